@@ -1,0 +1,163 @@
+========================
+fennel-ldq design review
+========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it: area and pins against the floorplan,
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. A second pass over the fixed plan checked the slow
+queue, the trainer, the resets and scan. Each fault below has a failing case
+that can be shown. Rows 1 to 11 come from the first pass and S1 to S5 from
+the second. Testbench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With 20 picker entries free, ``disp_ready`` admits five groups. Two
+       loads requeued meanwhile take two of the entries that the last group
+       counted on, and its loads have nowhere to go while D3 cannot stall.
+     - high
+     - Space is claimed only at the D3 write, from the counts of that cycle,
+       after the requeue writes. D3 holds until its loads are placed, and a
+       one-group skid register catches the group that the registered
+       ``disp_ready`` already admitted.
+     - ``+test=miss_storm`` with requeue bursts into a full picker, every
+       load checked by the scoreboard
+   * - 2
+     - Three misses in one cycle while D3 holds four uncertain loads ask for
+       seven slow-queue writes through four bank ports.
+     - high
+     - Tracker moves win the bank port and D3 waits for its uncertain loads'
+       ports (see S2 for the complete fix).
+     - ``+test=miss_storm`` with uncertain dispatch
+   * - 3
+     - At 24 picker entries, reserving entries from the steering decision to
+       D3 leaves about 18 of them empty. Four valid loads then cover three
+       banks only about two times in three, about 2.6 issues a cycle.
+     - high
+     - Entries are claimed at the write and a picked entry is free in the
+       next cycle, which leaves at most about six of 24 entries empty.
+     - ``+test=workload`` at 24, 32 and 40 entries, at least 2,970 issues
+       per 1,000 cycles each
+   * - 4
+     - A slow-queue load selected for requeue in the flush cycle is no longer
+       a key when the flush applies, enters the picker two cycles later and
+       issues four cycles after the flush. Tracker moves after the flush have
+       the same gap.
+     - high
+     - The flush is compared with the skid register, D1 to D3, picker
+       entries, keys and keys on their way in, the requeue stages, the issue
+       registers and every tracker stage.
+     - ``+test=flush`` aimed at each of these places, and a case in the
+       pipeline protocol model
+   * - 5
+     - A load moved after a bank conflict is keyed on a bank that no fill
+       holds, or on a bank whose free event came before its result. No event
+       ever matches and the load waits for the timeout.
+     - medium
+     - A bank key is ready at once when its bank is not busy at the write,
+       and events are matched against keys from the result cycle on.
+     - ``+test=conflict``, ``+test=wakeup`` against the 7-cycle bound,
+       ``+test=timeout``
+   * - 6
+     - The core performs a read and raises its acknowledge, and ``rst_n``
+       clears it one core cycle later. The register side may return cleared
+       read data, and the core performs the read again after reset.
+     - medium
+     - The core side of the handshake is reset by ``reg_rst_n``
+       synchronized into ``clk``. A core reset only delays a new access.
+     - ``+test=resets``, core reset in mid-access and an access in the first
+       cycle after each reset
+   * - 7
+     - Leaving scan test with only ``rst_n`` low starts a register access
+       that nobody issued, because the register-side flops still hold the
+       last shifted pattern.
+     - medium
+     - ``test_mode`` and ``mbist_mode`` change only while both resets are
+       low. The interface states it and the testbench asserts it.
+     - ``+test=modes`` (test-mode exit), ``+test=mbist``
+   * - 8
+     - ``scan_clk`` is not declared in func and mbist, so the phase ring is
+       unclocked there and the constrained check fails in two modes.
+     - medium
+     - ``scan_clk`` is declared in every mode, asynchronous to the others,
+       and the group test enables are ANDed with ``test_mode`` beside the
+       gates, so case analysis removes the ring's paths.
+     - ``signoff run --early`` in func, shift and mbist
+   * - 9
+     - The groups shift at 25 MHz, not at the 100 MHz scan clock, where
+       offsets of 2.5 ns at full rate were expected.
+     - none
+     - No change. The tester clock pulses each group in turn, a quarter of
+       the 40 ns group period apart, which is exact at every corner where a
+       delay line would not be. Capture is on one edge. Shift takes four
+       times as long as unstaggered shift, and the specification derives it.
+     - scan shift simulation of every chain on the final netlist,
+       ``signoff run --only slack`` for hold in shift at SS and FF
+   * - 10
+     - The platform's Liberty charges about 4.4 mW a macro in clock-pin
+       energy and leakage, and sign-off adds the fixed macro power on top,
+       75 mW where the requirements give 22 mW.
+     - medium
+     - The flow and sign-off read run-time Liberty copies without power
+       groups. Macro clocks are gated off in test mode.
+     - ``signoff run --only power``, macro power of 22 mW in the report
+   * - 11
+     - A straight M8 or M9 strap under a VDD bump passes under a VSS bump
+       50 um further on, so straps cannot run under checkerboard bumps.
+     - medium
+     - M8 and M9 carry narrow VDD and VSS straps interleaved at a few
+       microns, and each bump lands on its own net's straps under its pad.
+     - IR drop run with bump feed points on both rails
+       (``signoff run --only ir``)
+   * - S1
+     - The slow queue fills with waiting loads of one bank while more loads
+       of that bank are in the picker and tracker. A miss then finds its bank
+       full, so the load is lost or the tracker stalls, and a stalled tracker
+       deadlocks against results that arrive at a fixed time.
+     - high
+     - Every load is stored in the bank of its predicted bank, and a count
+       per bank covers it from D3 placement until it retires or is killed.
+       D3 places a load only while its bank's count stays at or below 32, so
+       every load has an entry reserved and a move never fails.
+     - ``+test=miss_storm`` with every load on one bank, ``+test=timeout``
+   * - S2
+     - Moves into the slow queue can need more write ports than exist when
+       the moved loads and D3's uncertain loads land on the same bank.
+     - high
+     - Storage bank equals predicted bank, so the moves of one cycle go to
+       different banks. D3 places loads one at a time over several cycles,
+       lowest slot first, and a move wins the port of its bank.
+     - ``+test=conflict`` with two loads of one group on one bank,
+       ``+test=miss_storm``
+   * - S3
+     - The trainer has no old field to update, since the table has one
+       read port per dispatch slot and none for training.
+     - medium
+     - Each load carries the 8-bit field it read at dispatch, and the
+       payload word stores it in place of ROB index and thread, which the
+       key holds. Training computes the new field from it.
+     - ``+test=workload`` (issue rate needs the banks learned),
+       ``+test=regs`` (steering against ``THRESH`` and ``CTRL``)
+   * - S4
+     - Resets asserted asynchronously reach flops in different cycles, and
+       no ASAP7 scan flop has an asynchronous reset to absorb it.
+     - medium
+     - Each reset passes through two plain flops of each destination clock,
+       so both assertion and release are synchronous. All other flops reset
+       synchronously.
+     - ``+test=resets`` in mid-traffic, four-state reset simulation
+   * - S5
+     - The tester cannot see which ``scan_clk`` edge shifts which group,
+       because the phase ring starts in an unknown state.
+     - medium
+     - The ``scan_phase_clear`` input sets the ring to state 0 on
+       ``scan_clk``, and the interface gives the shift edges of each group.
+     - scan shift simulation of every chain

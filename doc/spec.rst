@@ -1,0 +1,794 @@
+========================
+fennel-ldq specification
+========================
+
+fennel-ldq is the two-level load scheduler of an SMT out-of-order server
+core. Rename dispatches up to four loads a cycle, from two threads. A
+hit-and-bank confidence table decides for each load whether it is likely to
+hit in a predictable L1D bank. Confident loads go to the fast picker, an
+age-ordered queue in flops that issues three loads a cycle, one per load
+pipe. Uncertain loads wait in the slow queue, and so do loads that missed or
+met a busy bank. The slow queue keeps payloads in SRAM macros and wait keys
+in flops. When the L1D reports the fill or bank-free event that a load waits
+for, the load is requeued into the fast picker. A tracker follows every
+issued load until its result, moves mispredicted loads to the slow queue and
+trains the table.
+
+The block is built in ASAP7 at 800 MHz as one flat level, ``fennel_ldq``,
+with about 50,000 placed cells and twelve macros. It is placed 64 times on
+the processor. Everything seen at the ports and registers, with every
+latency and ordering rule that verification needs, is in the interface
+specification. This document covers the structure behind it and the
+physical plan.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``fennel_ldq``
+     - top level, port registers, wiring of the units
+   * - ``ldq_dispatch``
+     - skid register, D1 to D3 stages, ``disp_ready``, per-bank in-flight
+       counts, D3 placement
+   * - ``ldq_steer``
+     - table read addresses, field select, threshold compare
+   * - ``ldq_fast_picker``
+     - ``FAST_ENTRIES`` entries, age matrix, three-wide select, issue
+       registers
+   * - ``ldq_slow_queue``
+     - four banks of 32 entries, wait keys, event match, timeout, requeue
+       select and requeue buffer
+   * - ``ldq_tracker``
+     - one shift line per pipe, result handling, move register
+   * - ``ldq_trainer``
+     - training queue, table write port, table clear after reset
+   * - ``ldq_regs``
+     - register front end in ``reg_clk``, registers and counters in ``clk``,
+       handshake crossing
+   * - ``ldq_mbist``
+     - March C- engine and session sequencer for the twelve macros
+   * - ``ldq_clocks``
+     - root clock muxes, phase ring, group test enables, reset synchronizers
+   * - ``ldq_table_ram``, ``ldq_payload_ram``
+     - wrappers of ``fakeregfile_128x64`` and ``fakeregfile_32x46``, with
+       their clock gates and BIST muxes
+   * - ``ldq_icg``, ``ldq_clock_mux``, ``ldq_sync``
+     - leaf clock gate, root clock mux and two-flop synchronizer wrappers
+
+Shared types and widths live in the package ``ldq_pkg``. ``FAST_ENTRIES`` is
+the only parameter (32, legal 24 to 40).
+
+
+Dispatch pipeline
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Work
+   * - D0
+     - group at the port, captured at the end of the cycle
+   * - D1
+     - input register addresses each slot's own table copy at row
+       ``{thread, pc_hash[8:3]}``
+   * - D2
+     - table word out, field ``pc_hash[2:0]`` selected, compared with
+       ``THRESH`` and ``CTRL``, load steered
+   * - D3
+     - each load placed in a picker entry or a slow-queue entry
+
+``disp_ready`` is a flop. It promises that a group offered in the next cycle
+is taken, so a one-group skid register catches a group that arrives while D1
+cannot move. ``disp_ready`` is computed as "the skid register will be empty"
+and is also held low during core reset, during the table clear and in mbist
+mode. The only logic between the dispatch inputs and a flop is this valid
+qualification.
+
+D2 and D1 hold behind D3. The macro gives its word only in the cycle after
+a read, so D2 keeps the four selected fields in a holding register while it
+holds, and the table copies are not read again until D2 moves.
+
+D3 placement
+------------
+
+D3 places each load of its group on its own, as soon as the load's
+resources exist, and keeps a mask of the slots already placed. In each cycle
+it tries the unplaced slots lowest first. The group leaves D3 when every
+valid slot is placed. A load placed in one cycle is never taken back.
+
+* A confident load needs a free picker entry. Free means not valid at the
+  start of the cycle, after the requeue writes of the cycle and the lower
+  slots placed in the same cycle have taken theirs.
+* An uncertain load needs the write port of its bank in the slow queue. A
+  tracker move to that bank in the same cycle wins the port, and so does a
+  lower slot of the group. The load is keyed BANK on its predicted bank and
+  written ready when the registered ``l1d_bank_busy`` shows that bank free.
+* Every load also needs room in its bank's in-flight count (below).
+
+A flush applied in the cycle marks the covered slots as placed without
+writing them, so a killed load never blocks its group.
+
+In-flight count per bank
+------------------------
+
+Every load has a storage bank, which is its predicted bank. The slow queue
+stores a load only in the bank of its predicted bank, whether it comes from
+dispatch or from a tracker move. A count per bank covers every load from its
+D3 placement until a hit result retires it or a flush kills it, wherever the
+load is in between (picker, issue register, tracker, move register, slow
+queue, requeue stages). D3 places a load only if its bank's count stays at or
+below 32 after all placements of the cycle.
+
+A bank therefore never has more loads in flight than it has slow-queue
+entries. Every load always has an entry of its bank reserved, so a tracker
+move can never find its bank full and never has to wait. Moves of one cycle
+go to different banks, because the picker issues at most one load per bank
+in a cycle, so the four bank write ports always suffice for the moves.
+
+The increment must be exact in the cycle of placement. The decrements may
+arrive one cycle late, since a late decrement only makes the count
+conservative. The count is 6 bits per bank. Under the sustained workload
+with 40 picker entries, at most about 40 plus 18 tracked loads share four
+banks, so the count does not limit the issue rate.
+
+
+Fast picker
+===========
+
+Each entry holds a valid bit and a 97-bit payload: micro-op 64, load-queue
+index 7, ROB index 8, PC hash 9, thread 1 and the table field 8. The
+predicted bank is bits 1:0 of the field. Age is kept in a matrix by
+insertion order. Loads written in one cycle are aged requeue first, in bank
+order, then dispatch slots in slot order.
+
+An entry is eligible while valid and while its predicted bank is not busy in
+the registered ``l1d_bank_busy``. The select takes the oldest eligible entry
+of each bank, then the three oldest of those four. The picked loads go to
+the issue registers in the same cycle, and their entries are free for writes
+from the next cycle. The picked loads go to pipes 0, 1 and 2 in increasing
+bank order. This pick, the 97-bit payload mux and the issue register write
+make up the hardest path of the block (see Timing budgets).
+
+A flush is applied to the entries in parallel with the select and does not
+gate it. Putting the flush compare into the select path would lengthen the
+hardest path, so a load picked in the flush's apply cycle still goes out,
+untracked (see Flush reach).
+
+
+Tracker and results
+===================
+
+A load at the issue port in cycle *I* sits in the issue register during
+*I*, in four shift stages during *I* + 1 to *I* + 4, and in a result stage
+during *I* + 5, where it meets its result from the port register. Each pipe
+has its own line. In the result stage:
+
+* a hit (or status 3) retires the load and takes it off its bank count
+* a miss moves the load to the slow queue, keyed FILL on its thread and
+  ``l1d_res_fill_id``
+* a bank conflict moves the load keyed BANK on ``l1d_res_bank``, ready at once
+  if that bank is not busy at the write
+* every one of these results makes a training request
+
+Moves go through the move register during *I* + 6 and are written into the
+keys and the payload macros at the end of that cycle. The result stage
+checks ``l1d_res_lq_id`` against the tracked load and sets the sticky tag
+error on a mismatch. A tracked load without a result is retired as a hit,
+without training, and also sets the tag error, so that a faulty L1D cannot
+leave a bank count raised forever.
+
+
+Slow queue
+==========
+
+The slow queue has 128 entries in four banks of 32. Each bank keeps its
+payloads in a pair of ``fakeregfile_32x46`` macros and its keys in flops in
+the channel between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Key field
+     - Bits
+     - Use
+   * - valid
+     - 1
+     - entry holds a load
+   * - ready
+     - 1
+     - entry may be requeued
+   * - kind
+     - 1
+     - FILL or BANK
+   * - thread
+     - 1
+     - fill match and flush
+   * - fill_id
+     - 4
+     - fill match
+   * - bank
+     - 2
+     - bank-free match
+   * - rob_id
+     - 8
+     - flush
+   * - age
+     - 2
+     - ticks counted while waiting
+
+Each bank takes one write a cycle, into its lowest free entry. Tracker moves
+win over D3 inserts. The entry is freed when the requeue selects it, and the
+load stays counted in its bank until it retires.
+
+Events are registered at the port and compared in the next cycle with every
+key and with every key on its way in, which is the result stage (key built
+from the result register) and the move register. A fill event matches FILL
+keys of its thread and fill buffer. A bank-free event matches BANK keys of
+its bank. The compare of two events against 128 keys and six keys in flight
+fans each event bit out to about 140 comparators spread over the four bank
+channels, and is the second hardest path.
+
+A global tick counter runs on ``TIMEOUT``. On each tick every waiting entry
+counts up its 2-bit age and becomes ready when the age reaches 3.
+
+Requeue
+-------
+
+The requeue select reads the ready bits, takes the lowest-indexed ready
+entry of each bank, and picks up to two of those banks by a rotating
+priority. The pointer moves one past the last bank served. The selected
+entries present their read addresses to their macro pairs. In the next
+cycle the words come out and are joined with thread and ROB index from the
+keys. The requeue buffer holds two stages of up to two loads each, so a word
+that leaves a macro is always caught even when the picker is full. The
+select stops while the buffer has no room for another pair. Requeued loads
+are written into the picker before D3 in the same cycle.
+
+Wakeup pipeline
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - E
+     - event valid at the port, captured at the end of the cycle
+   * - E + 1
+     - compare with every key and key on its way in, ready bits written
+   * - E + 2
+     - requeue select, payload macro read address
+   * - E + 3
+     - payload word out of the macro, captured in the requeue buffer
+   * - E + 4
+     - written into a free picker entry
+   * - E + 5
+     - picked, issue registers written
+   * - E + 6
+     - load valid at the issue port
+
+This is six cycles against the specification's bound of seven. The spare
+cycle is held for whichever stage timing needs it for.
+
+
+Trainer
+=======
+
+The result stage computes the new 8-bit field from the field that the load
+carries and the result (the rules are in the interface specification), and
+offers a request of row 7 bits, field index 3 bits and value 8 bits. Up to
+three requests a cycle enter an 8-entry queue, and requests that do not fit
+are dropped and counted. One request a cycle is written into all four table
+copies at once, with the write mask enabling only the 8 bits of the field.
+
+Training uses the field that the load read at dispatch rather than the row
+as it stands. This saves a read port on the table. The cost is that two
+loads of one PC hash in flight together train from the same old value, and
+the later write wins. The load's field travels unchanged, so the
+storage bank of a moved load stays its predicted bank.
+
+After a core reset the trainer clears the four copies, one row a cycle with
+the full mask, and releases ``disp_ready`` when the last row is written. In
+mbist mode the clear does not run.
+
+
+Registers
+=========
+
+The register port front end runs in ``reg_clk``. The registers and counters
+sit in ``clk``, beside the events they count. The request crosses into
+``clk`` through a two-flop synchronizer and the acknowledge crosses back
+through another. Address, write data and read data do not pass through
+synchronizers. The four-phase protocol holds address and data stable from
+before the request until after the acknowledge, and the core holds its read
+data register stable until the request falls, so they are sampled only while
+stable.
+
+The core side of the handshake is reset by ``reg_rst_n`` synchronized into
+``clk``, and not by ``rst_n``. A core reset therefore cannot cut an
+acknowledge short, and it only delays the start of a new access until the
+core is out of reset. The counters clear on a write and take the write over
+an increment in the same cycle.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 18 52
+
+   * - Count
+     - Macro
+     - Size (um)
+     - Use
+   * - 4
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - confidence table, one copy per dispatch slot
+   * - 8
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - slow-queue payloads, macros 2\ *b* and 2\ *b* + 1 for bank *b*
+
+Both are 1R1W, with a clock pin per port, and both run on the core clock
+behind their own clock gates. Their pins are on the left edge on M4 and they
+block M1 to M4. The platform's behavioural model has the wrong ports, so we
+use our own models with the platform's pin names. A read of a word that is
+written in the same cycle returns the old word, and the read data is
+unknown in a cycle after ``ren_in`` was low.
+
+A table row is 64 bits, eight 8-bit fields, field *f* at bits
+``[8f+7:8f]``. Each field holds the hit count in bits 7:5, the bank count in
+bits 4:2 and the predicted bank in bits 1:0.
+
+A payload word is 92 bits, split over the two macros of its bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Macro
+   * - 63:0
+     - micro-op
+     - 45:0 in macro 2\ *b*, 63:46 in macro 2\ *b* + 1
+   * - 70:64
+     - load-queue index
+     - macro 2\ *b* + 1
+   * - 79:71
+     - PC hash
+     - macro 2\ *b* + 1
+   * - 87:80
+     - table field
+     - macro 2\ *b* + 1
+   * - 91:88
+     - spare, written 0
+     - macro 2\ *b* + 1
+
+Word bits 45:0 go to macro 2\ *b* and bits 91:46 to macro 2\ *b* + 1. Thread
+and ROB index are not stored in the word, because the key holds them.
+
+The platform's Liberty for both macros is typical only. Every timing and
+power figure that rests on it is an estimate, and we derate the macro
+timing arcs by 10% at the slow and fast corners. The same Liberty charges
+each macro about 4.4 mW at 800 MHz in clock-pin energy and leakage, while
+sign-off adds the specification's fixed macro power to each instance
+(1.5 mW for each ``fakeregfile_32x46`` and 2.5 mW for each
+``fakeregfile_128x64``, 22 mW in all). The flow therefore builds a run-time
+copy of each macro Liberty without its power groups, outside the
+repository, and the sign-off configuration names those copies, so macro
+power is counted once.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 34 40
+
+   * - Clock
+     - Period
+     - Source
+     - Modes
+   * - ``clk``
+     - 1.25 ns
+     - port
+     - func, mbist
+   * - ``reg_clk``
+     - 5.0 ns
+     - port, asynchronous to ``clk``
+     - func, mbist
+   * - ``scan_clk``
+     - 10.0 ns
+     - port, asynchronous to both
+     - shift, and the phase ring in every mode
+
+Each clock root has a mux (``ldq_clock_mux``) that selects ``scan_clk`` in
+test mode, so ``clk_root`` and ``reg_clk_root`` carry ``scan_clk`` in shift.
+Every flop except the phase ring and the reset synchronizers sits behind a
+leaf clock gate (``ldq_icg``). The wrapper forces its functional enable low
+in test mode and passes its group's test enable to the kit cell
+``ICGx1_ASAP7_75t_R``. Each gate has a ``GROUP`` parameter that selects one
+of four test enables. The RTL sets a first value and the flow reassigns
+gates to groups by location.
+
+The phase ring is four flops on ``scan_clk``, one-hot, advancing on every
+rising edge and set to state 0 by ``scan_phase_clear``. The group test enables
+are ``test_mode & (~scan_en | ring[g])``, formed beside the gates, so case
+analysis on ``test_mode`` removes the ring's paths from func and mbist.
+``scan_clk`` is declared in every mode, asynchronous to the others, so the
+ring is never an unclocked register. The macro clock gates take a test enable
+of 0, so the macros are never clocked in shift.
+
+We chose the gated ring over delay lines for the stagger because the group
+offsets are whole ``scan_clk`` periods at every corner. With ``scan_en``
+low, every group captures on the same edge, so capture paths between groups
+are timed like any other path on one clock.
+
+
+Resets
+======
+
+Each domain has its own synchronizer (``ldq_sync``), two plain flops on the
+destination clock, so a reset both asserts and releases synchronously. Every
+other flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. In test mode the synchronized resets are bypassed by the
+``rst_n`` pin, which keeps reset controllable from the tester.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Synchronizer
+     - Resets
+     - Effect alone
+   * - ``rst_n`` into ``clk``
+     - dispatch, picker, tracker, slow queue, trainer, core registers,
+       MBIST engine
+     - every queue empties and the table clear runs, register accesses
+       already performed complete
+   * - ``reg_rst_n`` into ``reg_clk``
+     - register front end
+     - the access in progress is abandoned
+   * - ``reg_rst_n`` into ``clk``
+     - core side of the handshake
+     - core registers and counters are untouched
+   * - none on ``scan_clk``
+     - phase ring
+     - the ring is set only by ``scan_phase_clear``
+
+The minimum pulse, the reset values and the behaviour at the ports are
+given in the interface specification.
+
+
+Modes
+=====
+
+The block has three modes: func, shift and mbist. ``test_mode`` and
+``mbist_mode`` change only while both resets are low. Leaving scan test with
+only ``rst_n`` low would let the register front end act on a request bit
+left over from the last shifted pattern, which is why both resets are
+required.
+
+In shift mode ``scan_en`` is left free in the timing constraints, so the
+capture paths between groups and between the two domains (both on
+``scan_clk`` then) are timed. In mbist mode the dispatch port is closed and
+the BIST engine owns the macro pins through muxes in the wrappers.
+
+
+Scan
+====
+
+Full scan runs in 16 balanced chains in four groups. The flow assigns the
+leaf clock gates to groups by location, so that each group covers one
+quarter of the die and holds the same number of flops, and stitches chains
+4\ *g* to 4\ *g* + 3 inside group *g*, ordered by placement. The phase ring
+and the reset synchronizers are the only flops outside the chains.
+
+The tester's 100 MHz scan clock clocks each group in turn, one group per
+edge. Each group therefore shifts at 25 MHz, and the four groups are a
+quarter of the 40 ns group period (one 10 ns ``scan_clk`` period) apart. At
+any edge only one group, a quarter of the flops, switches.
+
+We estimate about 11,000 flops at 32 picker entries. This is an estimate
+from the structures above, and the netlist gives the real count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Structure
+     - Flops (est.)
+   * - picker entries, age matrix, issue registers
+     - 3,900
+   * - slow-queue keys, event registers, requeue buffer
+     - 3,100
+   * - dispatch skid register and D1 to D3
+     - 1,500
+   * - tracker lines, result registers, move register
+     - 1,500
+   * - registers, counters, handshake, tick counter
+     - 450
+   * - trainer, MBIST engine, bank counts, control
+     - 300
+   * - total, rounded up for control state
+     - 11,000
+
+A chain then holds 11,000 / 16, about 688 flops. Each bit of a chain takes
+four ``scan_clk`` cycles, so loading one pattern takes
+4 x 688 x 10 ns, about 27.5 us, which is four times the 6.9 us that an
+unstaggered shift of the same chains would take. The unload of one pattern
+overlaps the load of the next.
+
+Hold in shift is met across group boundaries without exceptions. The four
+group clocks leave the same root through their own gates, and clock tree
+synthesis balances them as one clock, so a functional path from one group
+into another sees only the skew between the branches at capture.
+
+Why the groups are staggered
+----------------------------
+
+Shift toggles nearly every flop of a block that is mostly flops, and test
+patterns have far less correlation from one cycle to the next than
+functional data. Li Xiaowei, Han Yinhe, Hu Yu and Li Jia, *Digital
+Integrated Circuit Test Optimization: Test Compression, Test Power
+Optimization and Test Scheduling* (Science Press, in Chinese), Section 1.1
+(introduction to test optimization methods), gives the reasons that test
+power can exceed twice the functional power: power-saving features idle in
+function are not used in test, node toggle rates are several times higher,
+successive test vectors are nearly uncorrelated, and parallel testing adds
+up the power of many blocks. It notes that the peak power causes IR drop and
+noise. Nicolici and Al-Hashimi, *Power Conscious Test Synthesis and
+Scheduling for BIST RTL Data Paths*, section "Motivation", makes the same
+point for scan, where the shifted states have no correlation, and section
+"Power dissipation classification" separates shifting power from test
+application power.
+
+Dividing the flops into groups that shift in turn cuts the number that
+switch at one edge by the number of groups. The same book treats this in
+Chapter 5 (dynamic test power optimization), Sections 5.4.2 (grouped
+connection of scan cells) and 5.4.3 (scan chain partitioning and ordering),
+and Li Rui, *The Research on Low Power Built-in Self-test Design*
+(doctoral dissertation, Southeast University), Section 5.3 (low-power scan
+test) divides the shift and capture operations. We group by location, so
+that each quarter of the die draws its shift current at its own edge and the
+grid under it sees one quarter of the switching.
+
+
+MBIST
+=====
+
+``ldq_mbist`` runs March C- on every selected macro: up(w0), up(r0, w1),
+up(r1, w0), down(r0, w1), down(r1, w0), up(r0), with solid words and the
+full mask. A read and a write of one address share a cycle, since the macro
+returns the old word, and the read is compared in the next cycle. Each
+element takes one cycle per address, so a macro of *N* words takes 6\ *N*
+cycles: 768 for a table copy and 192 for a payload macro.
+
+All twelve macros at once would run every macro at its full rate, where in
+function they are not all busy together. We split them into three sessions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Session
+     - Macros
+     - Macro power
+     - Cycles
+   * - 0
+     - table copies 0 to 3
+     - 10 mW
+     - 768
+   * - 1
+     - payload macros 0 to 3
+     - 6 mW
+     - 192
+   * - 2
+     - payload macros 4 to 7
+     - 6 mW
+     - 192
+
+No session draws more than 10 mW of macro power, against 22 mW for all
+twelve, and the whole run takes 1,152 cycles plus a few cycles between
+sessions. Li Rui's dissertation (Abstract) gives the reason that BIST draws
+more power than function, low correlation between patterns and concurrent
+testing of many blocks, and schedules its test sessions so that none
+exceeds the power constraint. Nicolici and Al-Hashimi, section "Power
+conscious exploration" (test scheduling), shows the same trade between test
+time and the power of each session.
+
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle with the long edges north and south, at 50%
+starting utilization, and is fixed at RTL freeze from the synthesized area.
+
+Our first estimate is 8,300 um² of cells after repair. The macros take
+4 x 8.36 x 33.6 + 8 x 6.08 x 16.8 = 1,124 + 817 = 1,941 um². At 50%
+utilization of cells and macros together the core needs
+(8,300 + 1,941) / 0.5 = 20,482 um², which at 2:1 is 202.4 x 101.2 um. Rounded
+to whole rows (0.27 um) and sites (0.054 um) this is 202.5 x 101.25 um, 375
+rows of 3,750 sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Band
+     - Contents
+   * - north
+     - the four table copies under the north edge, one above each dispatch
+       slot's steering logic, with the dispatch and flush input registers
+       between them and the pins
+   * - middle
+     - the four payload macro pairs spread across the width, the two macros
+       of a pair facing each other, with the bank's keys, write muxes and
+       requeue select in the channel between them
+   * - south
+     - the fast picker in the middle, the tracker beside it, the issue and
+       L1D registers along the south edge
+   * - west strip
+     - register port, MBIST engine, clock muxes, phase ring and reset
+       synchronizers, beside their pins
+
+The table copies are placed unmirrored. In each payload pair the west macro
+is mirrored about the vertical axis, so that both pin edges face the channel.
+Every macro has a 1 um placement halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 15 45
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - north
+     - dispatch, ``disp_ready``, flush
+     - 368
+     - M5, 70.7 um of edge at one pin every four tracks
+   * - south
+     - issue, results, events, ``l1d_bank_busy``
+     - 319
+     - M5, 61.2 um of edge
+   * - west
+     - clocks, resets, register port, test
+     - 116
+     - M4, 22.3 um of edge
+   * - east
+     - none
+     - 0
+     -
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+
+Power grid and bumps
+====================
+
+The grid runs from the M1 rails under the standard cells to M5 straps,
+which also cross the macros and meet their M4 power pins, and from M5 up to
+M8 and M9. Bumps sit on a 50 um array over the block, with VDD and VSS in a
+checkerboard. A straight strap under a VDD bump also passes under VSS bumps,
+so M8 and M9 carry narrow VDD and VSS straps interleaved at a pitch of a few
+microns, and each bump lands on the straps of its own net under its pad. On
+a 202.5 x 101.25 um die the array gives eight bumps, four of each net.
+
+IR drop is analysed with each bump as a set of feed points on its own net's
+straps under its pad, never with the whole top layer as a source. The
+specification allows 3% per rail at 1.25 times the greater of full-load and
+shift power. Drop scales with current, so we hold it to 3% / 1.25 = 2.4% at
+the measured power, which is 15.1 mV at the 0.63 V slow corner. Full-load
+power comes from the testbench's sustained workload with all three issue
+ports busy, plus the fixed macro power. Shift power comes from our own shift
+simulation of the final netlist with random fill and all macros deselected.
+Clock gating of idle picker entries and slow-queue banks is the main lever
+on the full-load figure.
+
+In a hierarchy the IR-drop limit is shared out between the levels, because
+their drops add. This block is one flat level with its own bumps, so its grid
+takes the whole budget from the bumps down to the cells.
+
+
+Timing budgets
+==============
+
+Every port is registered at the boundary, so a port budget is spent only on
+the wire and buffers between the pin and its port register. The logic time
+left on each port path is the period less the external delay and the setup
+uncertainty of 35 ps. Flop setup (or clock-to-output on outputs) and the
+clock insertion delay of the port register come out of what is left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 16
+
+   * - Port
+     - Period (ps)
+     - External (ps)
+     - Left (ps)
+     - After 35 ps
+   * - ``l1d_*`` in
+     - 1,250
+     - 812
+     - 438
+     - 403
+   * - ``iss_*`` out
+     - 1,250
+     - 812
+     - 438
+     - 403
+   * - ``disp_*`` in, ``disp_ready`` out
+     - 1,250
+     - 560
+     - 690
+     - 655
+   * - ``flush_*`` in
+     - 1,250
+     - 500
+     - 750
+     - 715
+   * - ``reg_*`` in and out
+     - 5,000
+     - 2,000
+     - 3,000
+     - 2,965
+   * - scan and test pins
+     - 10,000
+     - 4,000
+     - 6,000
+     - 5,965
+
+The south edge is the tight one. On ``iss_*`` the 403 ps must cover the
+clock insertion delay to the issue registers, their clock-to-output and the
+wire to the pin, which is why the issue and L1D registers line the south
+edge and the picker that feeds them sits right behind them. The inputs have
+a minimum external delay of 0, so their hold check at the port registers
+carries the full insertion delay plus the 8 ps hold uncertainty, and the
+flow adds hold buffers on those inputs.
+
+Inside the block every register-to-register path has the full period less
+uncertainty, 1,215 ps. The two architectural paths, picker select and event
+compare, must fit in one cycle, since the select rate and the wakeup bound
+do not allow another stage. SLVT cells, limited to 32% of the cells, are
+kept for these two paths.
+
+
+Flush reach
+===========
+
+The flush is registered in cycle *F* and applied in *F* + 1 to every place a
+load can be: the skid register, D1, D2, D3, picker entries, slow-queue keys
+and the keys on their way in (result stage and move register), the requeue
+select stage and buffer, the issue registers and every tracker stage. Killed
+loads free their entries and their bank count at once.
+
+Two loads of the flushed range can still reach the issue port. A load picked
+in *F* is in the issue register in *F* + 1 and is killed in the tracker. A
+load picked in *F* + 1 from an entry that the flush kills in the same cycle
+reaches the issue port in *F* + 2 and enters the tracker as invalid. From
+*F* + 2 on no covered load is in the picker, the requeue path or D3, so none
+is picked and none reaches the issue port from *F* + 3 on. The load pipe
+drops the two early ones by ROB index, as it does for its own loads.
+
+
+Decisions from the protocol models
+==================================
+
+The findings of the protocol models, and the decisions their writing
+required, are listed in this section.
