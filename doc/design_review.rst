@@ -8,7 +8,8 @@ budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards. A second pass over the fixed plan checked the slow
 queue, the trainer, the resets and scan. Each fault below has a failing case
 that can be shown. Rows 1 to 11 come from the first pass and S1 to S5 from
-the second. Testbench runs are named by their ``+test=`` argument.
+the second. Rows C1 to C3 were found later by the protocol models and R1 by
+the reference model. Testbench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,43 @@ the second. Testbench runs are named by their ``+test=`` argument.
      - The ``scan_phase_clear`` input sets the ring to state 0 on
        ``scan_clk``, and the interface gives the shift edges of each group.
      - scan shift simulation of every chain
+   * - C1
+     - The L1D sends the bank-free event for a bank in its last busy cycle,
+       while D3 is writing an uncertain load of that bank. The event is
+       compared before the load is a key, and the key is written not ready
+       from the registered busy, so only the timeout releases the load.
+     - medium
+     - A bank-free event for bank *b* is sent only while
+       ``l1d_bank_busy[b]`` is low at the port, and every busy period is
+       followed by one such event. The interface states the rule.
+     - ``+test=conflict`` with ``CTRL.force_slow``, the event in the cycle
+       of the D3 write, issue within 7 cycles and ``CNT_TIMEOUT`` at 0
+   * - C2
+     - A load written ready by D3 in the flush cycle is selected for requeue
+       in the apply cycle. The flush clears its key, but the select stage
+       receives it valid and the load issues at *F* + 5.
+     - high
+     - In the apply cycle every load that moves between places is compared
+       too, so the place it goes to receives it invalid.
+     - ``+test=flush`` with the apply cycle on each transfer, nothing at the
+       issue port from *F* + 3 on
+   * - C3
+     - The requeue select counts the requeue register at the start of the
+       cycle. A picked entry frees only in the next cycle, the register
+       keeps its pair, and the word selected behind it leaves the macro with
+       nowhere to go.
+     - high
+     - A pair is selected only if the register, after this cycle's writes
+       into the picker, together with the pair in the select stage, leaves
+       room for one more pair.
+     - ``+test=miss_storm`` with a requeue burst on three banks against a
+       full picker, every load checked by the scoreboard
+   * - R1
+     - The trainer takes requests in fixed pipe order, and pipes are
+       assigned in bank order, so the lowest bank wins almost every
+       training slot under full load. After 60,000 cycles only 98 to 109
+       of 128 fields were confident.
+     - medium
+     - The pipe served first rotates by one every cycle. All fields were
+       learned and issue reached 2999 to 3000 per 1,000 cycles.
+     - ``+test=workload``, ``FIGURE issue_per_kcycle`` from a cleared table

@@ -472,11 +472,14 @@ The L1D side must keep two rules, and the testbench models them:
 
 * the fill event named by a miss result is sent in the same cycle as that
   result or later
-* whenever ``l1d_bank_busy[b]`` goes from 1 to 0 in cycle *c*, a bank-free
-  event for bank *b* is sent in cycle *c* or later
+* a bank-free event for bank *b* is sent only in a cycle in which
+  ``l1d_bank_busy[b]`` is 0 at the port, and every busy period of bank *b* is
+  followed by one bank-free event for *b*
 
-Extra events are harmless. A woken load that misses again simply waits
-again.
+Extra events that keep these rules are harmless. A woken load that misses
+again simply waits again. A bank-free event sent while its bank is still
+busy can miss an uncertain load that dispatch is writing into the slow queue,
+and that load then waits for the timeout.
 
 ``l1d_bank_busy`` is registered at the port. Its value in cycle *c* decides
 which loads may be picked in cycle *c* + 1, so a load can still appear at
@@ -906,8 +909,8 @@ testbench must accept any choice.
      - Applied in queue order. Each writes a value computed from its own
        load's field, so the later one overwrites the earlier one.
    * - training requests of one cycle and queue space
-     - They enter in pipe order 0, 1, 2. Those that find the queue full are
-       dropped.
+     - They enter in pipe order from a starting pipe that moves on by one
+       every cycle (0, 1, 2, 0). Those that do not fit are dropped.
    * - table clear and training or dispatch
      - Cannot meet. No load exists during the clear and ``disp_ready`` is 0.
    * - two events matching one key, same cycle
@@ -952,7 +955,9 @@ testbench must accept any choice.
      - Cannot meet. An entry picked in one cycle can be written from the
        next.
    * - two eligible picker loads of one bank
-     - Only the older one is picked in that cycle.
+     - Only the one written into the picker first is picked in that cycle.
+       Picker age is insertion order, not program order, so a younger load
+       can issue ahead of an older one.
    * - choice among ready slow-queue entries
      - Free. Up to two entries of different banks are requeued a cycle.
    * - choice of pipe for a picked load

@@ -43,7 +43,7 @@ Units
        registers
    * - ``ldq_slow_queue``
      - four banks of 32 entries, wait keys, event match, timeout, requeue
-       select and requeue buffer
+       select and requeue register
    * - ``ldq_tracker``
      - one shift line per pipe, result handling, move register
    * - ``ldq_trainer``
@@ -101,8 +101,9 @@ D3 placement
 
 D3 places each load of its group on its own, as soon as the load's
 resources exist, and keeps a mask of the slots already placed. In each cycle
-it tries the unplaced slots lowest first. The group leaves D3 when every
-valid slot is placed. A load placed in one cycle is never taken back.
+it tries the unplaced slots lowest first, and a slot that cannot be placed
+does not hold up the slots after it. The group leaves D3 when every valid
+slot is placed. A load placed in one cycle is never taken back.
 
 * A confident load needs a free picker entry. Free means not valid at the
   start of the cycle, after the requeue writes of the cycle and the lower
@@ -148,6 +149,11 @@ index 7, ROB index 8, PC hash 9, thread 1 and the table field 8. The
 predicted bank is bits 1:0 of the field. Age is kept in a matrix by
 insertion order. Loads written in one cycle are aged requeue first, in bank
 order, then dispatch slots in slot order.
+
+Insertion order is not program order. D3 places each load as soon as its
+resources exist, so a younger confident load can enter the picker ahead of
+an older one that waits for its bank count. Issue order is therefore
+insertion order only.
 
 An entry is eligible while valid and while its predicted bank is not busy in
 the registered ``l1d_bank_busy``. The select takes the oldest eligible entry
@@ -237,6 +243,13 @@ its bank. The compare of two events against 128 keys and six keys in flight
 fans each event bit out to about 140 comparators spread over the four bank
 channels, and is the second hardest path.
 
+An event matched while its key is in the result stage or the move register
+sets a ready bit that travels with the key into the slow queue. D3 writes are
+not compared with the event of the same cycle. The interface allows a
+bank-free event only in a cycle in which the bank's busy level is low at the
+port, so a key that D3 writes in the cycle after the event already sees the
+registered busy low and is written ready.
+
 A global tick counter runs on ``TIMEOUT``. On each tick every waiting entry
 counts up its 2-bit age and becomes ready when the age reaches 3.
 
@@ -245,13 +258,26 @@ Requeue
 
 The requeue select reads the ready bits, takes the lowest-indexed ready
 entry of each bank, and picks up to two of those banks by a rotating
-priority. The pointer moves one past the last bank served. The selected
-entries present their read addresses to their macro pairs. In the next
-cycle the words come out and are joined with thread and ROB index from the
-keys. The requeue buffer holds two stages of up to two loads each, so a word
-that leaves a macro is always caught even when the picker is full. The
-select stops while the buffer has no room for another pair. Requeued loads
-are written into the picker before D3 in the same cycle.
+priority. The pointer moves one past the last bank served. The key of a
+selected entry is cleared in the select cycle, and its read address goes to
+the macro pair. Writes go only to entries that were free at the start of the
+cycle, so a selected entry is never written in the same cycle and the read
+does not depend on the macro returning the old word.
+
+In the next cycle the words come out, are joined with thread and ROB index
+from the keys, and enter the requeue register, which holds two pairs. The
+register writes into the picker ahead of D3, as many loads as there are free
+entries, oldest pair first and in bank order within a pair. A partly written
+pair stays in the register.
+
+The macro word is out for one cycle only, so the pair in the select stage
+must enter the requeue register in the next cycle whatever the picker takes.
+A pair may therefore be selected only if the requeue register, after this
+cycle's writes into the picker, together with the pair in the select stage,
+leaves room for one more pair. This keeps two requeues a cycle in steady
+state. Counting the register as it stands at the start of the cycle is also
+safe but gives two pairs in three cycles. Note that the rule puts the
+picker's acceptance of requeued loads on the select path.
 
 Wakeup pipeline
 ---------------
@@ -269,7 +295,7 @@ Wakeup pipeline
    * - E + 2
      - requeue select, payload macro read address
    * - E + 3
-     - payload word out of the macro, captured in the requeue buffer
+     - payload word out of the macro, captured in the requeue register
    * - E + 4
      - written into a free picker entry
    * - E + 5
@@ -286,10 +312,26 @@ Trainer
 
 The result stage computes the new 8-bit field from the field that the load
 carries and the result (the rules are in the interface specification), and
-offers a request of row 7 bits, field index 3 bits and value 8 bits. Up to
-three requests a cycle enter an 8-entry queue, and requests that do not fit
-are dropped and counted. One request a cycle is written into all four table
-copies at once, with the write mask enabling only the 8 bits of the field.
+offers a request of row 7 bits, field index 3 bits and value 8 bits. One
+request a cycle is written from the head of an 8-entry queue into all four
+table copies at once, with the write mask enabling only the 8 bits of the
+field. The queue takes up to three requests a cycle, with its room counted
+after the write of the cycle. When it cannot take them all, it serves the
+pipes in turn from a starting pipe that moves on by one every cycle (0, 1,
+2, 0), and the requests that do not fit are dropped and counted in
+``CNT_TRAIN_DROP``.
+
+The starting pipe rotates because the picker sends its loads to the pipes
+in increasing bank order, so pipe 0 nearly always carries the lowest bank.
+Under the sustained workload three requests arrive a cycle and about one is
+written. With a fixed pipe order the lowest bank wins almost every slot and
+fields that predict a high bank are rarely trained. In the reference model
+with fixed order, only 109 of 128 fields (24 entries) and 98 of 128 (40
+entries) had become confident after 60,000 cycles, uncertain loads kept
+going through the slow queue at about 0.5 a cycle, and issue stayed at 2989
+to 2998 per 1,000 cycles. With the starting pipe rotated every cycle, all
+128 fields were confident within 20,000 cycles and issue reached 2999.1,
+3000.0 and 3000.0 per 1,000 cycles at 24, 32 and 40 entries.
 
 Training uses the field that the load read at dispatch rather than the row
 as it stands. This saves a read port on the table. The cost is that two
@@ -514,7 +556,7 @@ from the structures above, and the netlist gives the real count.
      - Flops (est.)
    * - picker entries, age matrix, issue registers
      - 3,900
-   * - slow-queue keys, event registers, requeue buffer
+   * - slow-queue keys, event registers, requeue register
      - 3,100
    * - dispatch skid register and D1 to D3
      - 1,500
@@ -775,20 +817,219 @@ Flush reach
 The flush is registered in cycle *F* and applied in *F* + 1 to every place a
 load can be: the skid register, D1, D2, D3, picker entries, slow-queue keys
 and the keys on their way in (result stage and move register), the requeue
-select stage and buffer, the issue registers and every tracker stage. Killed
-loads free their entries and their bank count at once.
+select stage and requeue register, the issue registers and every tracker
+stage. The range is fixed when the flush is registered. It holds the named
+load, every younger load of its thread in flight and the group accepted in
+*F*. Killed loads free their entries and their bank count at once.
 
-Two loads of the flushed range can still reach the issue port. A load picked
-in *F* is in the issue register in *F* + 1 and is killed in the tracker. A
-load picked in *F* + 1 from an entry that the flush kills in the same cycle
-reaches the issue port in *F* + 2 and enters the tracker as invalid. From
-*F* + 2 on no covered load is in the picker, the requeue path or D3, so none
-is picked and none reaches the issue port from *F* + 3 on. The load pipe
-drops the two early ones by ROB index, as it does for its own loads.
+In the apply cycle every load that moves between places is compared too, so
+the place it goes to receives it invalid. This covers these transfers:
+
+* requeue select into the select stage
+* select stage into the requeue register
+* requeue register into the picker
+* D3 into the picker or the slow queue
+* result stage into the move register
+* move register into the slow queue
+* each tracker stage into the next
+
+Clearing a place while letting its transfer go ahead would carry a killed
+load on to the issue port (see Decisions from the protocol models, case C2).
+
+The picker select is the exception. It works from the valid bits at the
+start of the cycle and the flush does not gate it, so a load picked from the
+picker in the apply cycle goes to the issue port but enters the tracker
+invalid.
+
+Two loads of the flushed range can therefore still reach the issue port. A
+load picked in *F* is in the issue register in *F* + 1 and is killed in the
+tracker. A load picked in *F* + 1 reaches the issue port in *F* + 2,
+untracked. From *F* + 2 on no covered load is in the picker, the requeue
+path or D3, so none is picked and none reaches the issue port from *F* + 3
+on. The load pipe drops the two early ones by ROB index, as it does for its
+own loads.
 
 
 Decisions from the protocol models
 ==================================
 
-The findings of the protocol models, and the decisions their writing
-required, are listed in this section.
+We checked the replay protocol with two Murphi models under rumur. The
+message model treats every step as one message or action in any order,
+and the pipeline model steps the same protocol cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Model
+     - Size
+     - Deadlock check
+   * - ``replay_messages``
+     - three loads (two of thread 0, one of thread 1), two banks of one
+       entry, two picker entries, two pipes, one fill id per thread
+     - stuck states in a drain phase
+   * - ``replay_pipeline``
+     - three loads of one thread (symmetric), two banks of two entries, one
+       picker entry, one pipe, a requeue register of one pair, the skid
+       register and D3
+     - stuttering states in a drain phase
+
+Both models check these properties in every state:
+
+* ownership, so every load in flight is held in exactly one place and no
+  dead copy exists anywhere
+* the count per bank, which must equal the placed loads of that bank and
+  stay within the bank size
+* lost wakeups, so every waiting key has a matching event still to come,
+  checked without the timeout
+* the flush rule, which in the pipeline model lets a killed load reach the
+  issue port only in *F* + 1 and *F* + 2, untracked
+* deadlock
+
+The pipeline model also checks that every payload and key keeps the fields
+of its load and that no macro word is lost, and the message model checks
+that picker age is a strict order over the valid entries.
+
+For deadlock the environment may enter a drain phase from any state. It
+then sends no more dispatch, flushes, misses, conflicts or new busy periods,
+but owed events and busy falls still come. Every drain path is finite, so a
+state that cannot move on while loads are in flight is reported as a
+deadlock. A plain liveness property was tried first. It was too slow, and it
+passed a deliberately stuck model because a flush can empty every place.
+
+``make model`` builds both models with two verifier threads and fails on an
+error, a deadlock or a run past 300 s. It is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 18 14 24
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``replay_messages``
+     - 1,394,320
+     - 10,396,336
+     - 76 s
+     - no error
+   * - ``replay_pipeline``
+     - 2,581,016
+     - 11,108,614
+     - 202 s
+     - no error
+
+The whole run, with both model builds, took 5 min 30 s. The pipeline model
+has the smaller margin against the 300 s limit. The ownership, count,
+lost-wakeup and deadlock checks were each seen to fail once on a
+deliberately broken model.
+
+Counterexamples
+---------------
+
+All three came from the pipeline model before the fix, and each was shown
+again on the final model with its fix reverted. The model has no D1 and D2
+and returns the result in the issue cycle, so its cycles are shorter than
+the design's.
+
+**C1. Bank-free event in the last busy cycle.** Bank 0 goes busy, and load A,
+uncertain on bank 0, is accepted. In the same cycle the L1D sends the
+bank-free event for bank 0 while ``l1d_bank_busy[0]`` is still high at the
+port. In the next cycle the event is compared with the keys, but A is still
+in D3 and not yet a key. D3 writes A not ready, because the registered busy
+is still 1, and no event is owed any more. Only the timeout releases A. This
+was found at 18,895 states. The rule is now part of the interface. A
+bank-free event for bank *b* comes only in a cycle in which
+``l1d_bank_busy[b]`` is low at the port, and every busy period is followed by
+one bank-free event for *b*. Comparing events with the D3 writes of the same
+cycle would also have worked for an event in the last busy cycle, but not for
+an earlier one.
+
+**C2. Flush misses a load selected for requeue.** Load A, uncertain on a free
+bank, is written by D3 ready at once, and a flush from A is at the port in
+the same cycle (*F*). In the apply cycle the flush clears A's key, but the requeue
+select picks A from the ready bits at the start of the cycle and the select
+stage receives a valid A. A would reach the picker at *F* + 3 and the issue
+port at *F* + 5. This was found at 124,286 states, and leaving only the move
+register uncompared fails the same way (362,355 states). The rule is that in
+the apply cycle every load that moves between places is compared too, so the
+place it goes to receives it invalid (see Flush reach).
+
+**C3. Requeue select overruns the requeue register.** With one picker entry,
+loads A and B are uncertain on bank 0 and C is confident on bank 1. C fills
+the picker. The register takes A while the select picks B, because the
+register was empty at the start of the cycle. In the next cycle C is picked,
+but its entry is free only a cycle later, so the register keeps A and B's
+word leaves the macro with nowhere to go. This was found at 281,009 states.
+The rule is that a pair may be selected only if the requeue register, after
+this cycle's writes into the picker, together with the pair in the select
+stage, leaves room for one more pair (see Requeue).
+
+Decisions taken in the models
+-----------------------------
+
+* Bank-free events follow the C1 rule. A fill event comes in the cycle of
+  its miss result or later, and a miss on a fill whose event is still owed
+  names that fill again.
+* The flush range is fixed when the flush is sampled, and follows the C2
+  rule. Loads that retire between sampling and apply are simply gone.
+* The requeue select follows the C3 room rule.
+* A picker or slow-queue entry is free for a write when it is not valid at
+  the start of the cycle, which includes entries freed by a pick, a requeue
+  select or a flush in the cycle before.
+* The count per bank is checked as the count at the start of the cycle plus
+  the D3 placements of the cycle. Retirements and kills of the cycle are
+  ignored, which is conservative.
+* D3 places loads in slot order, and an unplaced load does not block later
+  slots. Slot order only decides who gets a shared resource, so picker age is
+  insertion order.
+* The requeue register writes as many loads as there are free picker
+  entries, oldest pair first, in bank order within a pair and ahead of D3. A
+  partly written pair stays in the register.
+* The requeue select takes the lowest ready entry of each bank and up to one
+  pair a cycle, and clears the key on selection. The macro is read in the
+  select cycle.
+* An event matched while the key is in the result or move register sets a
+  ready bit that travels with the key. A BANK key is also ready at write if
+  the registered busy of its bank is low. D3 writes are not compared with the
+  event of the same cycle.
+* A move always finds a free entry in its storage bank. The model asserts
+  this, and the count per bank guarantees it.
+* Results for tracker stages killed by a flush are ignored.
+* The picker select uses the valid bits from the start of the cycle, so a
+  load killed in the apply cycle can still be picked and reaches the issue
+  port untracked in *F* + 2.
+
+What the models leave out
+-------------------------
+
+The message model leaves out these parts:
+
+* timing, with the flush applied at once to every place it reaches, so the
+  *F* + 3 rule, bypasses and stalls are left to the pipeline model
+* D1, D2, the skid register, the trainer and table, the registers and MBIST
+* the timeout counter, replaced by a free choice to make a waiting entry
+  ready
+* any data beyond the load identity, because a generation bit per load took
+  11.2 million states and 24 minutes against 0.7 million without it, and the
+  ownership check catches stale copies instead
+* the design's sizes, with the requeue register as one place per bank and
+  one event per step
+
+The pipeline model leaves out these parts:
+
+* the second thread, so thread matching of fills and flushes of the other
+  thread are covered only by the message model
+* D1, D2 and the table read, with steering chosen by the environment at the
+  port
+* the result latency, with the result in the issue cycle and one tracker
+  line
+* more than one pipe or picker entry, so the age matrix, one load per bank
+  per cycle and same-cycle moves to different banks are not exercised
+* a second requeue pair
+* busy periods of bank 1
+* more than one L1D event a cycle, or more than one of event, busy change
+  and flush a cycle
+* the timeout, with the lost-wakeup check standing in for it
+* the trainer, table, registers, reset and MBIST
