@@ -107,6 +107,7 @@ class Scheduler:
         self.rotate = 0
         self.inflight = [0] * SLOW_BANKS
         self.train_queue = []
+        self.train_first = 0
         self.tick_count = 0
 
         # port registers
@@ -172,7 +173,7 @@ class Scheduler:
             if self.killed(load):
                 killed.append(load)
                 continue
-            train.append((load, status, bank))
+            train.append((pipe, load, status, bank))
             if status == MISS:
                 key = Key(load, FILL_EVENT, fill_id=fill_id)
             elif status == CONFLICT:
@@ -349,13 +350,16 @@ class Scheduler:
             if load.placed:
                 self.release(load)
 
-        # trainer, one table word a cycle after the clear, then requests in pipe order
+        # trainer, one table word a cycle after the clear, then requests from a
+        # first pipe that moves on by one every cycle
         if self.clear_left > 0:
             self.clear_left -= 1
         elif self.train_queue:
             index, field, status, bank = self.train_queue.pop(0)
             self.table[index] = trained(field, status, bank)
-        for load, status, bank in train:
+        train.sort(key=lambda request: (request[0] - self.train_first) % LOAD_PIPES)
+        self.train_first = (self.train_first + 1) % LOAD_PIPES
+        for _, load, status, bank in train:
             if len(self.train_queue) < TRAIN_QUEUE_ENTRIES:
                 self.train_queue.append((self.table_index(load), load.field, status, bank))
             else:

@@ -85,9 +85,28 @@ module ldq_trainer
     assign update[k].value = {new_hit_count, new_bank_count, train[k].result_bank};
   end
 
+  // PIPE ROTATION
+  // The pipe that is served first moves on by one every cycle. Pipes carry
+  // banks in a fixed order, so a fixed order would let the lowest bank take
+  // almost every training slot under full load.
+  logic [1:0]                 first_pipe_q;
+  logic [LOAD_PIPES-1:0]      request_valid;
+  update_t [LOAD_PIPES-1:0]   request;
+
+  always_comb begin
+    for (int p = 0; p < LOAD_PIPES; p++) begin
+      logic [2:0] sum;
+      logic [1:0] source;
+      sum = 3'(p) + {1'b0, first_pipe_q};
+      source = (sum >= 3'(LOAD_PIPES)) ? 2'(sum - 3'(LOAD_PIPES)) : sum[1:0];
+      request_valid[p] = train_valid[source];
+      request[p] = update[source];
+    end
+  end
+
   // QUEUE PUSH
-  // Requests are taken in pipe order while there is room after this cycle's
-  // write, and the rest are dropped.
+  // Requests are taken in rotated pipe order while there is room after this
+  // cycle's write, and the rest are dropped.
   logic                    pop;
   logic [3:0]              room;
   logic [LOAD_PIPES-1:0]   push;
@@ -104,10 +123,10 @@ module ldq_trainer
     push_count = '0;
     drop_count_next = '0;
     for (int k = 0; k < LOAD_PIPES; k++) begin
-      push[k] = train_valid[k] & (4'(push_count) < room);
+      push[k] = request_valid[k] & (4'(push_count) < room);
       push_slot[k] = tail_q + 3'(push_count);
       push_count = push_count + {1'b0, push[k]};
-      drop_count_next = drop_count_next + {1'b0, train_valid[k] & ~push[k]};
+      drop_count_next = drop_count_next + {1'b0, request_valid[k] & ~push[k]};
     end
     for (int i = 0; i < DEPTH; i++) begin
       slot_write[i] = 1'b0;
@@ -115,7 +134,7 @@ module ldq_trainer
       for (int k = 0; k < LOAD_PIPES; k++) begin
         if (push[k] & (push_slot[k] == i[2:0])) begin
           slot_write[i] = 1'b1;
-          slot_update[i] = update[k];
+          slot_update[i] = request[k];
         end
       end
     end
@@ -191,6 +210,7 @@ module ldq_trainer
       init_done_q <= 1'b0;
       table_wen_q <= 1'b0;
       drop_count_q <= '0;
+      first_pipe_q <= '0;
     end else begin
       head_q <= head_q + {2'b0, pop};
       tail_q <= tail_q + {1'b0, push_count};
@@ -204,6 +224,7 @@ module ldq_trainer
       end
       table_wen_q <= write_next;
       drop_count_q <= drop_count_next;
+      first_pipe_q <= (first_pipe_q == 2'(LOAD_PIPES - 1)) ? 2'd0 : first_pipe_q + 2'd1;
     end
   end
 
