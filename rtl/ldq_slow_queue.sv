@@ -201,9 +201,11 @@ module ldq_slow_queue
     assign back_killed[s] = back_valid_q[s] & flush_hit(back_load_q[s].thread, back_load_q[s].rob_id);
   end
 
-  assign requeue_valid = front_valid_q & ~front_killed;
+  // Nothing is offered in a flush apply cycle, so the picker's accept path
+  // starts at flops. Killed loads leave the buffer at the edge.
+  assign requeue_valid = front_valid_q & {2{~flush_valid}};
   assign requeue_load = front_load_q;
-  assign front_left = requeue_valid & ~requeue_accept;
+  assign front_left = front_valid_q & ~front_killed & ~requeue_accept;
   assign back_left = back_valid_q & ~back_killed;
   assign front_holds = |front_left;
   assign back_holds = |back_left;
@@ -223,15 +225,15 @@ module ldq_slow_queue
   // then goes out in bank order, which is the age order the picker gives it.
   always_comb begin
     logic [1:0] served;
-    logic       two;
+    logic       pair_full;
     chosen = '0;
     served = pointer_q;
-    two = 1'b0;
+    pair_full = 1'b0;
     for (int k = 0; k < SLOW_BANKS; k++) begin
       logic [1:0] bank;
       bank = pointer_q + 2'(k);
-      if (has_ready[bank] & ~two) begin
-        two = |chosen;
+      if (has_ready[bank] & ~pair_full) begin
+        pair_full = |chosen;
         chosen[bank] = 1'b1;
         served = bank;
       end

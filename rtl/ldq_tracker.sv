@@ -158,21 +158,22 @@ module ldq_tracker
 
   // MOVE REGISTER
   // Loads of one result cycle were issued together, one per bank, so each
-  // storage bank receives at most one move.
-  logic [SLOW_BANKS-1:0]      move_valid_next;
-  ldq_move_t [SLOW_BANKS-1:0] move_next;
-  logic [SLOW_BANKS-1:0]      move_valid_q;
+  // storage bank receives at most one move. The payload is steered by the
+  // stage valid bits alone, which keeps the flush compare and the status off
+  // the select of the wide mux.
+  logic [SLOW_BANKS-1:0]                 move_valid_next;
+  logic [SLOW_BANKS-1:0][LOAD_PIPES-1:0] move_source;
+  ldq_move_t [SLOW_BANKS-1:0]            move_next;
+  logic [SLOW_BANKS-1:0]                 move_valid_q;
 
   always_comb begin
     for (int b = 0; b < SLOW_BANKS; b++) begin
-      move_valid_next[b] = 1'b0;
       move_next[b] = '0;
       for (int k = 0; k < LOAD_PIPES; k++) begin
-        if (moving[k] & (result_load[k].field[1:0] == 2'(b))) begin
-          move_valid_next[b] = 1'b1;
-          move_next[b] = move_next[b] | result_move[k];
-        end
+        move_source[b][k] = line_valid_q[k][RESULT_STAGE] & (result_load[k].field[1:0] == 2'(b));
+        move_next[b] = move_next[b] | ({$bits(ldq_move_t){move_source[b][k]}} & result_move[k]);
       end
+      move_valid_next[b] = |(move_source[b] & moving);
     end
   end
 
@@ -182,7 +183,7 @@ module ldq_tracker
 
     ldq_icg #(.GROUP(b)) u_move_gate (
       .clk         (clk),
-      .enable      (move_valid_next[b]),
+      .enable      (|move_source[b]),
       .test_mode   (test_mode),
       .test_enable (group_te[b]),
       .gclk        (move_clk)
@@ -220,6 +221,7 @@ module ldq_tracker
   // COUNTS
   logic [SLOW_BANKS-1:0][BANK_COUNT_WIDTH-1:0] bank_count_next;
   logic [SLOW_BANKS-1:0][BANK_COUNT_WIDTH-1:0] bank_count_q;
+  logic [LOAD_PIPES-1:0][2:0]                  pipe_kills_q;      // kills per line, summed a cycle later
   logic [4:0]                                  kill_count_q;
   logic [1:0]                                  moved_count_q;
   logic                                        tag_error_q;
@@ -241,6 +243,7 @@ module ldq_tracker
       move_valid_q <= '0;
       train_valid_q <= '0;
       bank_count_q <= '0;
+      pipe_kills_q <= '0;
       kill_count_q <= '0;
       moved_count_q <= '0;
       tag_error_q <= 1'b0;
@@ -248,7 +251,10 @@ module ldq_tracker
       move_valid_q <= move_valid_next;
       train_valid_q <= answered;
       bank_count_q <= bank_count_next;
-      kill_count_q <= 5'(count_ones(64'({line_killed, issue_killed})));
+      for (int k = 0; k < LOAD_PIPES; k++) begin
+        pipe_kills_q[k] <= 3'(count_ones(64'({line_killed[k], issue_killed[k]})));
+      end
+      kill_count_q <= 5'(pipe_kills_q[0]) + 5'(pipe_kills_q[1]) + 5'(pipe_kills_q[2]);
       moved_count_q <= 2'(count_ones(64'(moving)));
       tag_error_q <= |mismatch;
     end
@@ -261,13 +267,7 @@ module ldq_tracker
 
   // CHECKS
   for (genvar b = 0; b < SLOW_BANKS; b++) begin : g_check
-    logic [LOAD_PIPES-1:0] to_bank;
-
-    for (genvar k = 0; k < LOAD_PIPES; k++) begin : g_pipe
-      assign to_bank[k] = moving[k] & (result_load[k].field[1:0] == 2'(b));
-    end
-
-    assert property (@(posedge clk) disable iff (rst) $onehot0(to_bank));
+    assert property (@(posedge clk) disable iff (rst) $onehot0(move_source[b]));
   end
 
 endmodule
