@@ -1,0 +1,566 @@
+set_thread_count $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+set out_dir $::env(FLOW_DIR)
+set step $::env(PLACE_STEP)
+
+# LIBRARIES AND DATABASE
+source $platform/liberty_suppressions.tcl
+foreach lib [split [string trim [exec cat $::env(LIB_DIR)/SS.list]] "\n"] {
+    read_liberty $lib
+}
+if {$step eq "global"} {
+    read_db $out_dir/pdn.odb
+} else {
+    read_db $out_dir/global_place.odb
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+# Names as the netlist prints them, without the database's escapes
+proc plain {name} { return [string map {\\ {}} $name] }
+
+# CONSTRAINTS
+# read_sdc only warns about a name that matches nothing, so its messages are
+# caught and any such warning stops the stage.
+proc read_constraints {path} {
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $path} message]
+    set text [sta::redirect_string_end]
+    puts $text
+    if {$failed} {
+        error "reading $path failed: $message"
+    }
+    set misses [regexp -all -line {^.*(not found|no valid objects|matches no|no matches).*$} $text]
+    if {$misses > 0} {
+        error "$path names $misses objects that do not exist"
+    }
+}
+read_constraints $::env(FLOW_SDC)
+
+# PARASITICS AND LAYERS
+source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# CELLS FOR REPAIR
+# SLVT is held back from buffering and sizing, and freed only for setup repair.
+set_dont_use [lsearch -all -inline -not -regexp $::env(SYNTH_DONT_USE) {^(SDF|ICG)}]
+set_dont_use *_ASAP7_75t_SL
+
+# CHECKS
+# A failed check keeps its database beside the stage's for inspection
+proc fail {message} {
+    write_db $::out_dir/$::step.failed.odb
+    error $message
+}
+
+proc check_timing_setup {} {
+    sta::redirect_string_begin
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    set text [string trim [sta::redirect_string_end]]
+    if {$text ne ""} {
+        puts $text
+        fail "check_setup reports unconstrained or unclocked logic"
+    }
+    puts "check_setup: clean"
+}
+
+set start_time [clock seconds]
+proc elapsed {label} {
+    puts [format "elapsed %4d s: %s" [expr {[clock seconds] - $::start_time}] $label]
+}
+
+# The grid itself is checked in the power grid stage. Until the cells are
+# legalized onto the rails only the supply nets of the pins are checked here,
+# and after it every cell must reach the grid too.
+proc check_supplies {grid} {
+    global_connect
+    set missing 0
+    foreach inst [$::block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+                incr missing
+            }
+        }
+    }
+    if {$missing > 0} {
+        fail "$missing supply pins are unconnected"
+    }
+    if {!$grid} {
+        puts "supplies: every supply pin on its net"
+        return
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            fail "$net grid check failed: $message"
+        }
+    }
+    puts "supplies: every supply pin on its net, VDD and VSS pass check_power_grid"
+}
+
+proc check_macros {} {
+    set core [$::block getCoreArea]
+    set macros [lmap inst [$::block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    set faults {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {[$inst getOrient] ni {R0 MY MX R180}} {
+            lappend faults "$name has orientation [$inst getOrient]"
+        }
+        foreach other $macros {
+            if {$other eq $inst || [string compare [$other getName] $name] < 0} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] &&
+                [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    foreach row [$::block getRows] {
+        set rbox [$row getBBox]
+        foreach inst $macros {
+            set box [$inst getBBox]
+            if {[$box xMin] < [$rbox xMax] && [$rbox xMin] < [$box xMax] &&
+                [$box yMin] < [$rbox yMax] && [$rbox yMin] < [$box yMax]} {
+                lappend faults "row [$row getName] runs under [$inst getName]"
+            }
+        }
+    }
+    if {[llength $faults] > 0} {
+        puts [join $faults \n]
+        fail "[llength $faults] macro placement faults"
+    }
+    puts "macros: [llength $macros] fixed inside the core, no overlaps"
+}
+
+if {$step eq "global"} {
+
+    check_macros
+    check_supplies 0
+    elapsed "macro and supply checks"
+
+    # SCAN FLOPS
+    # Every register swaps to the scan flop of its drive strength and Vt. The
+    # phase ring and the reset synchronizers stay plain and outside the chains.
+    set excluded $::env(SCAN_EXCLUDE)
+    set scan_flops {}
+    set kept 0
+    foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^DFF([HL])QN(x\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} continue
+        set skip 0
+        foreach pattern $excluded {
+            if {[string match $pattern [$inst getName]]} { set skip 1 }
+        }
+        if {$skip} {
+            incr kept
+            continue
+        }
+        set twin [[ord::get_db] findMaster SDF${edge}${drive}_ASAP7_75t_$vt]
+        if {$twin eq "NULL"} {
+            error "no scan twin for [$inst getName] ($master_name)"
+        }
+        # swapMaster refuses masters with more pins, so the flop is rebuilt
+        # under its own name with its own nets.
+        set name [$inst getName]
+        set nets {}
+        foreach term {CLK D QN} {
+            dict set nets $term [[$inst findITerm $term] getNet]
+        }
+        odb::dbInst_destroy $inst
+        set inst [odb::dbInst_create $block $twin $name]
+        dict for {term net} $nets {
+            if {$net ne "NULL"} { [$inst findITerm $term] connect $net }
+        }
+        lappend scan_flops $inst
+    }
+    foreach inst [$block getInsts] {
+        if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+            set name [$inst getName]
+            set listed 0
+            foreach pattern $excluded {
+                if {[string match $pattern $name]} { set listed 1 }
+            }
+            if {!$listed} { error "flop $name ([[$inst getMaster] getName]) has no scan twin" }
+        }
+    }
+    global_connect
+    puts "scan: [llength $scan_flops] flops swapped, $kept kept plain"
+    elapsed "scan flops"
+
+    # GLOBAL PLACEMENT
+    global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+        -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
+    elapsed "global placement"
+
+    # The low-density strips beside the macro pins only steer global placement.
+    # The detailed placer reads any blockage as hard, so they go before it runs.
+    foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+    }
+
+    # SCAN GROUPS
+    # Flops are ranked west to east and cut into four strips of equal count, and
+    # each flop's clock gate must belong to the flop's own strip. A gate whose
+    # flops fall into several strips is cloned once for each further strip.
+    # A synchronizer pair stays together, so its first stage only feeds its second.
+    set chains $::env(SCAN_CHAINS)
+    set groups $::env(SCAN_GROUPS)
+    set per_group [expr {$chains / $groups}]
+    set flop_count [llength $scan_flops]
+
+    proc center {inst} {
+        set box [$inst getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+
+    set units {}
+    set paired {}
+    foreach inst $scan_flops {
+        if {[regexp {^(.*)\.first(\\?\[\d+\\?\])?$} [$inst getName] -> prefix bit]} {
+            set second [$block findInst "$prefix.second$bit"]
+            if {$second eq "NULL" || [lsearch -exact $scan_flops $second] < 0} {
+                error "synchronizer [$inst getName] has no scan second stage"
+            }
+            dict set paired $second 1
+            lassign [center $inst] x1 y1
+            lassign [center $second] x2 y2
+            lappend units [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] [list $inst $second]]
+        }
+    }
+    foreach inst $scan_flops {
+        if {[dict exists $paired $inst] || [regexp {\.first(\\?\[\d+\\?\])?$} [$inst getName]]} continue
+        lassign [center $inst] x y
+        lappend units [list $x $y [list $inst]]
+    }
+    set units [lsort -real -index 0 $units]
+
+    # Chain lengths differ by one at most, and the longer chains are dealt out
+    # across the groups, so group sizes differ by one at most too.
+    set base [expr {$flop_count / $chains}]
+    set extra [expr {$flop_count % $chains}]
+    for {set g 0} {$g < $groups} {incr g} {
+        for {set k 0} {$k < $per_group} {incr k} {
+            set length($g,$k) [expr {$base + (($k * $groups + $g) < $extra ? 1 : 0)}]
+        }
+        set target($g) 0
+        for {set k 0} {$k < $per_group} {incr k} {
+            incr target($g) $length($g,$k)
+        }
+    }
+
+    for {set g 0} {$g < $groups} {incr g} { set members($g) {} }
+    set g 0
+    set filled 0
+    foreach unit $units {
+        if {$filled >= $target($g) && $g < $groups - 1} {
+            incr g
+            set filled 0
+        }
+        lappend members($g) $unit
+        incr filled [llength [lindex $unit 2]]
+    }
+    # A pair at a strip edge can leave a group one over: hand its easternmost
+    # single flop to the next group, or take the westernmost one back.
+    proc group_size {list} {
+        set size 0
+        foreach unit $list { incr size [llength [lindex $unit 2]] }
+        return $size
+    }
+    for {set g 0} {$g < $groups - 1} {incr g} {
+        set next [expr {$g + 1}]
+        while {[group_size $members($g)] != $target($g)} {
+            if {[group_size $members($g)] > $target($g)} {
+                set index [lindex [lsearch -all -index 2 -regexp $members($g) {^\S+$}] end]
+                lappend members($next) [lindex $members($g) $index]
+                set members($g) [lreplace $members($g) $index $index]
+            } else {
+                set index [lindex [lsearch -all -index 2 -regexp $members($next) {^\S+$}] 0]
+                lappend members($g) [lindex $members($next) $index]
+                set members($next) [lreplace $members($next) $index $index]
+            }
+        }
+        set members($next) [lsort -real -index 0 $members($next)]
+    }
+    if {[group_size $members([expr {$groups - 1}])] != $target([expr {$groups - 1}])} {
+        error "scan groups do not add up to $flop_count flops"
+    }
+    for {set g 0} {$g < $groups} {incr g} {
+        foreach unit $members($g) {
+            foreach inst [lindex $unit 2] { set group_of($inst) $g }
+        }
+    }
+
+    # CLOCK GATES BY GROUP
+    # Escaped names keep their brackets as \[ and \] in the database
+    set te_nets {}
+    for {set g 0} {$g < $groups} {incr g} {
+        set net [$block findNet "u_clocks.group_te\\\[$g\\\]"]
+        if {$net eq "NULL"} { error "test enable net u_clocks.group_te\[$g\] not found" }
+        lappend te_nets $net
+    }
+
+    proc pin {inst name} {
+        set iterm [$inst findITerm $name]
+        if {$iterm eq "NULL"} { error "[$inst getName] has no pin $name" }
+        return $iterm
+    }
+
+    set gate_count 0
+    set clone_count 0
+    set gate_names {}
+    foreach inst $scan_flops {
+        set clock_net [[pin $inst CLK] getNet]
+        set driver [$clock_net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "flop [$inst getName] is not clocked by a leaf clock gate"
+        }
+        dict lappend gate_flops [$driver getInst] $inst
+    }
+    dict for {gate flops} $gate_flops {
+        set by_group {}
+        foreach inst $flops { dict lappend by_group $group_of($inst) $inst }
+        set home [lindex [lsort -integer -decreasing -index 1 \
+            [lmap {g list} $by_group {list $g [llength $list]}]] 0 0]
+        [pin $gate SE] connect [lindex $te_nets $home]
+        dict lappend gate_names $home [$gate getName]
+        incr gate_count
+        dict for {g list} $by_group {
+            if {$g == $home} continue
+            set name "[$gate getName]_group$g"
+            set clone [odb::dbInst_create $block [$gate getMaster] $name]
+            set net [odb::dbNet_create $block "[[[pin $gate GCLK] getNet] getName]_group$g"]
+            [pin $clone CLK] connect [[pin $gate CLK] getNet]
+            [pin $clone ENA] connect [[pin $gate ENA] getNet]
+            [pin $clone SE] connect [lindex $te_nets $g]
+            [pin $clone GCLK] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach inst $list {
+                [pin $inst CLK] connect $net
+                lassign [center $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $clone setLocation [expr {$sum_x / [llength $list]}] [expr {$sum_y / [llength $list]}]
+            $clone setPlacementStatus PLACED
+            dict lappend gate_names $g $name
+            incr clone_count
+        }
+    }
+    puts "scan groups: $gate_count leaf gates, $clone_count clones for flops across strip edges"
+
+    # CHAINS
+    # Each group's strip is cut into four bands from north to south, one chain
+    # a band, and a chain snakes through its band in rows of 2.16 um. SDFH has
+    # only QN, so every flop inverts the shifted data.
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set row_pitch [expr {round(2.16 * $dbu)}]
+    set report [open $out_dir/scan_chains.txt w]
+    puts $report [format "%-6s %-6s %-7s %-11s %-50s %s" chain group length inversions first last]
+    set json_chains {}
+
+    proc drop_dangling {net} {
+        # Remove a net left without loads, and the driver chain that fed only it
+        while {$net ne "NULL" && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+            set iterms [$net getITerms]
+            set upstream "NULL"
+            if {[llength $iterms] == 1} {
+                set inst [[lindex $iterms 0] getInst]
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set upstream [$iterm getNet] }
+                }
+                odb::dbInst_destroy $inst
+            }
+            odb::dbNet_destroy $net
+            set net $upstream
+        }
+    }
+
+    for {set g 0} {$g < $groups} {incr g} {
+        set group_units [lsort -real -decreasing -index 1 $members($g)]
+        set start 0
+        for {set k 0} {$k < $per_group} {incr k} {
+            set chain [expr {$g * $per_group + $k}]
+            # Take whole units until the chain has its length
+            set band {}
+            set size 0
+            while {$size < $length($g,$k) && $start < [llength $group_units]} {
+                set unit [lindex $group_units $start]
+                if {$size + [llength [lindex $unit 2]] > $length($g,$k)} {
+                    # A pair would overshoot: take the next single flop first
+                    set single [lsearch -start $start -index 2 -regexp $group_units {^\S+$}]
+                    if {$single < 0} break
+                    set unit [lindex $group_units $single]
+                    set group_units [lreplace $group_units $single $single]
+                    set group_units [linsert $group_units $start $unit]
+                }
+                lappend band $unit
+                incr size [llength [lindex $unit 2]]
+                incr start
+            }
+            if {$k == $per_group - 1} {
+                while {$start < [llength $group_units]} {
+                    lappend band [lindex $group_units $start]
+                    incr start
+                }
+            }
+            set order {}
+            foreach unit $band {
+                set row [expr {int([lindex $unit 1] / $row_pitch)}]
+                set x [expr {$row % 2 ? -[lindex $unit 0] : [lindex $unit 0]}]
+                lappend order [list $row $x [lindex $unit 2]]
+            }
+            set order [lsort -integer -decreasing -index 0 [lsort -real -index 1 $order]]
+            set flops [concat {*}[lmap unit $order {lindex $unit 2}]]
+
+            set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+                [$block findBTerm "scan_in\[$chain\]"] connect $previous
+            }
+            foreach inst $flops {
+                [pin $inst SI] connect $previous
+                [pin $inst SE] connect $scan_enable
+                set previous [[pin $inst QN] getNet]
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+                    [pin $inst QN] connect $previous
+                }
+            }
+            set last [lindex $flops end]
+            if {[regexp {\.first(\\?\[\d+\\?\])?$} [$last getName]]} {
+                error "chain $chain ends on synchronizer first stage [$last getName]"
+            }
+            set out_port [$block findBTerm "scan_out\[$chain\]"]
+            set old_net [$out_port getNet]
+            $out_port disconnect
+            drop_dangling $old_net
+            $out_port connect $previous
+
+            set length_now [llength $flops]
+            puts $report [format "%-6d %-6d %-7d %-11d %-50s %s" $chain $g $length_now $length_now \
+                [plain [[lindex $flops 0] getName]] [plain [$last getName]]]
+            set names [lmap inst $flops {format {"%s"} [plain [$inst getName]]}]
+            lappend json_chains [format {{"chain": %d, "group": %d, "scan_in": "scan_in[%d]", "scan_out": "scan_out[%d]", "length": %d, "inversions": %d, "flops": [%s]}} \
+                $chain $g $chain $chain $length_now $length_now [join $names ", "]]
+        }
+    }
+    close $report
+
+    # Machine-readable chains for the shift simulation. Flop k (from 0 at
+    # scan_in) is loaded through k inversions, and scan_out shows the last
+    # flop's QN, so a bit shifted in leaves inverted once per flop.
+    set json [open $out_dir/scan_chains.json w]
+    set group_json {}
+    for {set g 0} {$g < $groups} {incr g} {
+        set gates [lmap name [dict get $gate_names $g] {format {"%s"} [plain $name]}]
+        lappend group_json [format {{"group": %d, "test_enable": "u_clocks.group_te[%d]", "flops": %d, "gates": [%s]}} \
+            $g $g $target($g) [join $gates ", "]]
+    }
+    puts $json "{\"scan_enable\": \"scan_en\", \"shift_pin\": \"SI\", \"shift_from\": \"QN\","
+    puts $json " \"groups\": \[[join $group_json ",\n  "]\],"
+    puts $json " \"chains\": \[[join $json_chains ",\n  "]\]}"
+    close $json
+    puts "scan chains: $chains chains in $groups groups"
+    elapsed "scan groups and chains"
+
+    # PORT BUFFERS
+    # Every switching port gets its own buffer. buffer_ports skips inputs held
+    # by case analysis in this mode, so those get one by insert_buffer. Clock
+    # ports are left to the clock tree.
+    buffer_ports -inputs -outputs
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set port_buffer BUFx2_ASAP7_75t_$::env(SYNTH_FLOP_VT)
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+        set iterms [$net getITerms]
+        if {[llength $iterms] == 0} continue
+        if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+        set box [$bterm getBBox]
+        set port [string map {[ _ ] {}} [$bterm getName]]
+        # insert_buffer crashes when it has to make up the names itself
+        insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+            -buffer_name port_buffer_$port -net_name ${port}_buffered \
+            -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        incr added
+    }
+    puts "port buffers: $added added by insert_buffer"
+
+    check_timing_setup
+    check_supplies 0
+    elapsed "checks"
+
+    write_db $out_dir/global_place.odb
+    exit
+}
+
+# TIMING REPAIR
+estimate_parasitics -placement
+check_timing_setup
+report_tns
+report_wns
+
+# repair_design leaves nets that case analysis holds constant alone, and in
+# this mode that is the scan enable and the test enables. The test pins are
+# let go while it runs, so those nets are buffered for shift too, and the
+# constraints are read again afterwards.
+unset_case_analysis [get_ports {test_mode scan_en mbist_mode scan_in*}]
+repair_design
+read_constraints $::env(FLOW_SDC)
+elapsed "repair_design"
+unset_dont_use *_ASAP7_75t_SL
+repair_timing -setup -repair_tns 100
+set_dont_use *_ASAP7_75t_SL
+elapsed "repair_timing"
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+check_supplies 1
+elapsed "detailed placement and checks"
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/place_paths.txt
+report_checks -path_delay max -group_path_count 10 -format end > $out_dir/place_endpoints.txt
+report_tns > $out_dir/place_summary.txt
+report_wns >> $out_dir/place_summary.txt
+report_design_area >> $out_dir/place_summary.txt
+set counts [dict create cells 0 slvt 0 flops 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    dict incr counts cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { dict incr counts slvt }
+    if {[string match SDF* [$master getName]]} { dict incr counts flops }
+}
+set handle [open $out_dir/place_summary.txt a]
+puts $handle "placed cells (taps aside): [dict get $counts cells]"
+puts $handle "scan flops: [dict get $counts flops]"
+puts $handle [format "SLVT cells: %d (%.1f%%, limit %s%%)" [dict get $counts slvt] \
+    [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}] $::env(SLVT_MAX_PCT)]
+close $handle
+puts [exec cat $out_dir/place_summary.txt]
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def

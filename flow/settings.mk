@@ -1,0 +1,63 @@
+# DESIGN
+DESIGN       := fennel_ldq
+FAST_ENTRIES ?= 24
+THREADS      ?= 8
+
+# LIBRARIES
+# Every Vt flavour is read, so the timer and the resizer see the whole kit.
+# Synthesis and repair narrow it down below.
+LIB_VTS      := R L SL
+MACROS       := fakeregfile_128x64 fakeregfile_32x46
+
+# SYNTHESIS
+SYNTH_PERIOD_PS := 1250
+SYNTH_CORNER    := SS
+# Vt plan: ABC maps logic to RVT and LVT, flops are LVT, and SLVT enters only
+# where repair_timing swaps a critical cell. The SLVT share must stay under
+# the specification's 32% of cells.
+SYNTH_LOGIC_VTS := R L
+SYNTH_FLOP_VT   := L
+SLVT_MAX_PCT    := 32
+# Flops without a scan twin are barred, so every register can be swapped for
+# an SDFH/SDFL cell after synthesis.
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
+                   DFFASRHQNx1* DHLx* DLLx*
+
+# FLOORPLAN
+CORE_UTILIZATION := 50
+DIE_ASPECT       := 2
+CORE_MARGIN      := 1.08
+PIN_LAYER_HORIZONTAL := M4
+PIN_LAYER_VERTICAL   := M5
+# Band between the table copies and the north pins for the dispatch input registers
+NORTH_REGISTER_BAND := 10.8
+# Payload macro center line, as a fraction of the core height from the south edge
+PAYLOAD_BAND_CENTER := 0.45
+# Channel between the two macros of a bank pair
+BANK_CHANNEL     := 21.6
+# Rows are cut this far around every macro (keep-out for pin access and straps)
+MACRO_HALO       := 1.08
+# Extra room beside the macro pin edge, held at low density for hold buffers
+MACRO_PIN_CHANNEL := 6.48
+MACRO_PIN_CHANNEL_DENSITY := 40
+TAP_DISTANCE     := 25
+
+# POWER GRID
+SIGNAL_LAYERS    := M1 M2 M3 M4 M5 M6 M7
+POWER_ONLY_LAYERS := M8 M9
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+BUMP_PITCH       := 50
+BUMP_PAD         := 16
+
+# PLACEMENT
+PLACE_DENSITY    := 0.62
+# The placer's congestion estimate stays near 1.2 in the hottest tiles however
+# far it inflates cells (thirty rounds moved it from 1.27 to 1.19 and took ten
+# minutes), so inflation stops at 1.25, which the first rounds reach. Global
+# routing is the real measure of routability.
+PLACE_ROUTABILITY_TARGET := 1.25
+SCAN_CHAINS      := 16
+SCAN_GROUPS      := 4
+# Flops left out of the chains: the shift phase ring and the reset synchronizers
+SCAN_EXCLUDE     := u_clocks.phase* u_clocks.u_*_rst_sync.*
