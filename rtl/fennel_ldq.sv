@@ -2,7 +2,7 @@
 module fennel_ldq
   import ldq_pkg::*;
 #(
-  parameter int FAST_ENTRIES = 32
+  parameter int FAST_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

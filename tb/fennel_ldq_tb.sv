@@ -37,7 +37,6 @@ module fennel_ldq_tb;
   localparam bit [7:0] A_MBIST_STATUS = 8'h11;
 
   class Load;
-    int        uid;
     bit        thread;
     bit [6:0]  lq;
     bit [7:0]  rob;
@@ -56,7 +55,6 @@ module fennel_ldq_tb;
     bit        key_fill;
     bit [3:0]  fill_id;
     bit [1:0]  key_bank;
-    bit        bank_decided;
     int        ready_lb = NEVER;    // earliest reissue from an event or a ready-at-once write
     int        timeout_lb = NEVER;  // earliest reissue from the timeout
     int        wake_cyc = -1;
@@ -187,7 +185,7 @@ module fennel_ldq_tb;
   // RUN SETTINGS
   string test_name = "workload";
   int    seed = 1;
-  int    fast_entries = 32;
+  int    fast_entries = 24;
   real   clk_period = 1.25;
   real   reg_period = 5.0;
   real   scan_period = 10.0;
@@ -296,7 +294,6 @@ module fennel_ldq_tb;
   // RENAME STATE
   int  next_seq[2];
   int  lq_free[2][$];
-  int  uid_next = 0;
   bit  next_thread = 0;
   bit [1:0] pc_bank[2][512];
   int  pc_pool[2][$];
@@ -329,7 +326,6 @@ module fennel_ldq_tb;
   int  rst_rise_cyc = -1;
   bit  waiting_ready = 0;
   bit  ready_seen = 0;
-  int  ready_rise_cyc = -1;
 
   // EXPECTED COUNTS
   longint n_disp;
@@ -356,7 +352,7 @@ module fennel_ldq_tb;
   bit     window_on = 0;
 
   // MODE RULE
-  // The environment keeps this rule; a violation is a bench error.
+  // The environment must keep this rule, so a violation is a bench error.
   realtime rst_low_since = 0;
   realtime reg_rst_low_since = 0;
   realtime mode_changed_at = 0;
@@ -448,7 +444,6 @@ module fennel_ldq_tb;
   function automatic Load new_load(bit thread, int pc, int slot);
     Load l;
     l = new();
-    l.uid = uid_next++;
     l.thread = thread;
     l.pc = 9'(pc);
     l.slot = slot;
@@ -614,7 +609,6 @@ module fennel_ldq_tb;
   int  flush_sched_seq[int];
   Load flush_sched_load[int];
   int  flush_sched_mode[int];
-  int  flush_count = 0;
   int  last_flush_cyc = -1;
 
   function automatic void apply_flush(bit thread, int fseq);
@@ -623,7 +617,6 @@ module fennel_ldq_tb;
     flush_valid = 1'b1;
     flush_thread = thread;
     flush_rob_id = frob;
-    flush_count++;
     last_flush_cyc = cyc;
     for (int i = 0; i < 128; i++) begin
       Load l;
@@ -843,7 +836,6 @@ module fennel_ldq_tb;
         if (d < 128 || d > 136) fail($sformatf("disp_ready rose %0d cycles after rst_n", d));
         waiting_ready = 0;
         ready_seen = 1;
-        ready_rise_cyc = cyc;
       end else if (cyc - rst_rise_cyc > 136) begin
         fail("disp_ready did not rise within 136 cycles of rst_n");
         waiting_ready = 0;
@@ -893,7 +885,7 @@ module fennel_ldq_tb;
   endfunction
 
   // RESULTS
-  function automatic void retire(Load l, bit trained);
+  function automatic void retire(Load l);
     l.state = ST_DONE;
     by_tag[{l.thread, l.lq}] = null;
     lq_free[l.thread].push_back(l.lq);
@@ -981,7 +973,7 @@ module fennel_ldq_tb;
         l1d_res_status[2*k +: 2] = 2'(RES_HIT);
         l.skip_result = 0;
         exp_tag_error = 1;
-        retire(l, 0);
+        retire(l);
         continue;
       end
 
@@ -1031,7 +1023,7 @@ module fennel_ldq_tb;
       train_requests++;
       if (l.field_known) table_model[l.thread][l.pc] = train_update(l.field, status, rbank);
       if (status == RES_HIT) begin
-        retire(l, 1);
+        retire(l);
       end else begin
         n_moved++;
         l.state = ST_WAIT;
@@ -1043,7 +1035,6 @@ module fennel_ldq_tb;
         l.fill_id = fill;
         l.key_bank = rbank;
         l.lost = status == RES_MISS && fill_lost[l.thread][fill];
-        l.bank_decided = 0;
         if (status == RES_CONFLICT) bank_pending.push_back(l);
       end
     end
@@ -1306,7 +1297,6 @@ module fennel_ldq_tb;
   // REGISTER PORT
   int reg_req_cyc;
   int reg_ack_cyc;
-  bit reg_read_pending = 0;
 
   bit reg_aborted = 0;
 
@@ -1686,10 +1676,6 @@ module fennel_ldq_tb;
     set_ctrl(0, 0);
   endtask
 
-  task automatic random_phase(int length);
-    cycles(length);
-  endtask
-
   // WORKLOAD
   task automatic test_workload();
     int start;
@@ -2066,8 +2052,9 @@ module fennel_ldq_tb;
     if (rq_min != rq_max) fail("requeue count not exact with every load uncertain");
     check_counters("uncertain miss storm");
 
-    // Table steering with bursts of all-miss results
+    // Table steering with bursts of all-miss results, threads in any order
     set_ctrl(0, 0);
+    k_alternate = 0;
     k_offer = 90;
     k_group_min = 1;
     for (int i = 0; i < 8; i++) begin
@@ -2223,8 +2210,8 @@ module fennel_ldq_tb;
     end
 
     // Uncertain dispatch onto a busy bank. D3 writes the load in cycle D + 3
-    // with the bank busy of D + 2; a bank-free event from the write cycle on
-    // wakes it, an earlier one does not.
+    // with the bank busy of D + 2. A bank-free event from the write cycle on
+    // wakes it, and an earlier one does not.
     set_ctrl(1, 0);
     for (int k = -1; k <= 6; k++) dispatch_busy_case(k & 3, k, -1, 0, k <= 2 ? 8 : k + 6);
     dispatch_busy_case(1, 1, 2, 12, 18);
@@ -2259,8 +2246,9 @@ module fennel_ldq_tb;
     drain(1000);
     check_counters("directed conflicts");
 
-    // Random busy banks and conflicts
+    // Random busy banks and conflicts, threads in any order
     pcs_setup(32);
+    k_alternate = 0;
     k_offer = 80;
     k_busy = 2;
     k_busy_len_max = 40;
@@ -2414,7 +2402,7 @@ module fennel_ldq_tb;
   // FLUSH
   // One load into the idle block, and a flush at the offset from its dispatch.
   // The requeue of the load reaches the picker when the flush comes at
-  // requeue_from or later; a negative value means the load never requeues.
+  // requeue_from or later. A negative value means the load never requeues.
   bit [31:0] last_requeued;
   bit [31:0] last_flushed;
 
@@ -2531,8 +2519,9 @@ module fennel_ldq_tb;
     fill_check(1, "uncertain loads after flushes");
     fill_check(0, "confident loads after flushes");
 
-    // Random flushes over every bank
+    // Random flushes over every bank, threads in any order
     k_bank_zero = 0;
+    k_alternate = 0;
     k_offer = 80;
     k_flush = 5;
     k_miss = 15;
@@ -2734,8 +2723,8 @@ module fennel_ldq_tb;
     reg_expect(addr, 0, {name, " zero"});
   endtask
 
-  // The clear lands in one cycle of the access; the count after it must be
-  // the increments of the cycles after that one.
+  // The clear lands in one cycle of the access, and the count after it must
+  // be the increments of the cycles after that one.
   function automatic bit clear_consistent(int first, int last, int log[$], int value);
     for (int w = first; w <= last; w++) begin
       longint sum;

@@ -29,7 +29,8 @@ verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module fen
 figure=$(awk '$1 == "FIGURE" && $2 == "issue_per_kcycle" {print $3}' "$work/run.log")
 echo "FIGURE issue_per_kcycle ${figure:-none} at FAST_ENTRIES $entries"
 grep "BENCH FAIL" "$work/run.log" | head -20 || true
-if [ "$(tail -n 1 "$work/run.log")" != "BENCH PASS" ]; then
+# Verilator's own closing lines start with "- "
+if [ "$(grep -v '^- ' "$work/run.log" | tail -n 1)" != "BENCH PASS" ]; then
   echo "workload run failed, see $work/run.log"
   exit 1
 fi
