@@ -46,11 +46,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESETS
 # Both reset pins are asynchronous and keep the bound of the crossing file. They also get the
-# port budget of their destination clocks, so that the first synchronizer stages count as
-# constrained endpoints in the flow's own check_setup.
+# core clock's port budget, so that the first synchronizer stages count as constrained
+# endpoints in the flow's own check_setup. The budget counts inside that bound.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 500 [get_ports {rst_n reg_rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n reg_rst_n}]
-set outside [at_mean_arrival reg_clk]
-set_input_delay {*}$outside -max 2000 -add_delay [get_ports reg_rst_n]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports reg_rst_n]
