@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+Every run below is on the complete RTL. Slack is setup slack in ``func`` at SS after detailed
+placement and timing repair, with ideal clocks, 5% derates and 35 ps uncertainty. Hold, routing
+overflow and DRC are not reached yet. Cells are placed cells without taps. Utilization is the
+placer's design area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Entries
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+   * - place-32c
+     - ``cfe8744``
+     - 32
+     - placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 71,109
+     - 54%
+   * - ci-1
+     - ``0061843``
+     - 24
+     - global placement (stopped by check_setup)
+     - 
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
+   * - place-24a
+     - ``ec6dad5``
+     - 24
+     - placement
+     - -783.9
+     - -1567.7
+     - not run
+     - not run
+     - not run
+     - 60,913
+     - 53%
+   * - place-24b
+     - ``d9c3b3a``
+     - 24
+     - placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 60,929
+     - 53%
+
+Records:
+
+- `FAST_ENTRIES and the reset bound <place-24.rst>`_ (place-32c, ci-1, place-24a, place-24b)
+- ``place-24b-endpoints.txt``: worst endpoints and the worst ``clk`` path of place-24b
