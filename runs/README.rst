@@ -70,3 +70,18 @@ Records:
 
 - `FAST_ENTRIES and the reset bound <place-24.rst>`_ (place-32c, ci-1, place-24a, place-24b)
 - ``place-24b-endpoints.txt``: worst endpoints and the worst ``clk`` path of place-24b
+
+Checks seen to fail
+===================
+
+The project's own checks were each run once on a bad input:
+
+- ``flow/check_floorplan.tcl`` exits 1 on a settings copy with ``MAX_ROUTING_LAYER := M8``
+  ("FAIL settings routing range") and on a chain report with one length raised by one
+  ("FAIL chain structure: chain 2 in the report differs from the database").
+- The place stage exits 1 on an SDC line that names a missing pin ("names 2 objects that do not
+  exist"), on a payload macro moved onto its neighbour ("overlaps", "runs under"), and on an SDC
+  with only a clock (13,417 unconstrained items). ci-1 above is a real instance of the
+  unconstrained-endpoint check.
+- ``model/run_models.sh`` exits 1 when a model reports an error, and each model invariant was
+  broken once on purpose (the specification lists the cases).
