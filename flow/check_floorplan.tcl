@@ -395,12 +395,20 @@ proc source_port {net} {
     return ""
 }
 
+# A flop's group is the test enable on its clock gate, seen back through
+# the buffers that repair puts on the enable nets
 proc group_of_flop {inst} {
     set gate [[[$inst findITerm CLK] getNet] getFirstOutput]
     if {$gate eq "NULL"} { return -1 }
     set enable [[$gate getInst] findITerm SE]
-    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} { return -1 }
-    if {[regexp {group_te\\?\[(\d)\\?\]$} [[$enable getNet] getName] -> group]} { return $group }
+    if {$enable eq "NULL"} { return -1 }
+    set net [$enable getNet]
+    while {$net ne "NULL"} {
+        if {[regexp {group_te\\?\[(\d)\\?\]$} [$net getName] -> group]} { return $group }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return -1 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
     return -1
 }
 

@@ -35,7 +35,6 @@ proc read_constraints {path} {
         error "$path names $misses objects that do not exist"
     }
 }
-read_constraints $::env(FLOW_SDC)
 
 # PARASITICS AND LAYERS
 source $platform/setRC.tcl
@@ -57,15 +56,41 @@ proc fail {message} {
     error $message
 }
 
+# check_setup can list an endpoint that only a set_max_delay bounds, such as
+# a reset synchronizer fed straight from its pin. Sign-off takes that bound as
+# a constraint, so such an endpoint passes when a path delay path reaches it.
 proc check_timing_setup {} {
     sta::redirect_string_begin
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     set text [string trim [sta::redirect_string_end]]
-    if {$text ne ""} {
-        puts $text
-        fail "check_setup reports unconstrained or unclocked logic"
+    sta::redirect_string_begin
+    report_checks -path_delay max -path_group {path delay} -group_path_count 100000 -format end
+    set bounded_text [sta::redirect_string_end]
+    set bounded {}
+    foreach line [split $bounded_text "\n"] {
+        dict set bounded [lindex $line 0] 1
     }
-    puts "check_setup: clean"
+    set faults {}
+    set accepted 0
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Warning: (.*)$} $line -> section]} {
+            if {![string match "*unconstrained endpoint*" $section]} { lappend faults $line }
+            continue
+        }
+        set pin [string trim $line]
+        if {$pin eq "" || ![string match "*unconstrained endpoint*" $section]} continue
+        if {[dict exists $bounded $pin]} {
+            incr accepted
+        } else {
+            lappend faults "unconstrained endpoint $pin"
+        }
+    }
+    if {[llength $faults] > 0} {
+        puts [join $faults \n]
+        fail "check_setup reports [llength $faults] unconstrained or unclocked items"
+    }
+    puts "check_setup: clean ($accepted endpoints bounded by set_max_delay alone)"
 }
 
 set start_time [clock seconds]
@@ -199,6 +224,10 @@ if {$step eq "global"} {
     global_connect
     puts "scan: [llength $scan_flops] flops swapped, $kept kept plain"
     elapsed "scan flops"
+
+    # The constraints are read only now, because exceptions on the pins of a
+    # swapped flop would otherwise point at the instance it replaced.
+    read_constraints $::env(FLOW_SDC)
 
     # GLOBAL PLACEMENT
     global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
@@ -513,6 +542,7 @@ if {$step eq "global"} {
 }
 
 # TIMING REPAIR
+read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 check_timing_setup
 report_tns
@@ -545,22 +575,30 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay max -group_path_count 10 -format end > $out_dir/place_endpoints.txt
 report_tns > $out_dir/place_summary.txt
 report_wns >> $out_dir/place_summary.txt
-report_design_area >> $out_dir/place_summary.txt
+report_worst_slack -max >> $out_dir/place_summary.txt
 set counts [dict create cells 0 slvt 0 flops 0]
+set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
     dict incr counts cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { dict incr counts slvt }
     if {[string match SDF* [$master getName]]} { dict incr counts flops }
 }
+set core [$block getCoreArea]
+set slvt_share [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]
 set handle [open $out_dir/place_summary.txt a]
+puts $handle [format "utilization: %.1f%% (cells, taps and macros over the core)" \
+    [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]]
 puts $handle "placed cells (taps aside): [dict get $counts cells]"
 puts $handle "scan flops: [dict get $counts flops]"
-puts $handle [format "SLVT cells: %d (%.1f%%, limit %s%%)" [dict get $counts slvt] \
-    [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}] $::env(SLVT_MAX_PCT)]
+puts $handle [format "SLVT cells: %d (%.1f%%, limit %s%%)" [dict get $counts slvt] $slvt_share $::env(SLVT_MAX_PCT)]
 close $handle
 puts [exec cat $out_dir/place_summary.txt]
+if {$slvt_share >= $::env(SLVT_MAX_PCT)} {
+    fail "SLVT cells are [format %.1f $slvt_share]% of all cells"
+}
 
 write_db $out_dir/place.odb
 write_def $out_dir/place.def

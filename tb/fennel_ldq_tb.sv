@@ -12,6 +12,7 @@ module fennel_ldq_tb;
   localparam int RES_HIT = 0;
   localparam int RES_MISS = 1;
   localparam int RES_CONFLICT = 2;
+  localparam int RES_NONE = 3;   // in a plan: the L1D sends no result
 
   localparam int STEER_UNKNOWN = 0;
   localparam int STEER_FAST = 1;
@@ -197,14 +198,16 @@ module fennel_ldq_tb;
   // CLOCKS
   // The slow clocks start off the core clock's edges, so the crossings see a
   // phase that the commensurate periods would otherwise fix at zero.
+  bit clocks_held = 0;   // clk and reg_clk stopped low, for scan test
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.25;
-    forever #(clk_period / 2.0) clk = ~clk;
+    forever #(clk_period / 2.0) clk = clocks_held ? 1'b0 : ~clk;
   end
 
   initial begin
     #0.37;
-    forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+    forever #(reg_period / 2.0) reg_clk = clocks_held ? 1'b0 : ~reg_clk;
   end
 
   initial begin
@@ -766,7 +769,8 @@ module fennel_ldq_tb;
       if (l.bank_seen && l.bank != bank)
         fail($sformatf("thread %0d lq %0d reissued with bank %0d, first issue had %0d", l.thread, l.lq, bank, l.bank));
       if (l.field_known && l.field[1:0] != bank)
-        fail($sformatf("thread %0d lq %0d issued with bank %0d, table gives %0d", l.thread, l.lq, bank, l.field[1:0]));
+        fail($sformatf("thread %0d lq %0d pc %0d issued with bank %0d, table gives %0d (field %02x)", l.thread, l.lq, l.pc, bank,
+                       l.field[1:0], l.field));
       if (age_check) begin
         if (l.issues != 0 || !l.field_known || !l.confident) fail("age check met a load that is not a first confident issue");
         age_picked.push_back(l);
@@ -967,6 +971,12 @@ module fennel_ldq_tb;
         continue;
       end
       if (l.after_kill && l.state == ST_KILLED && chance(k_skip_covered)) continue;
+      if (l.state == ST_ISSUED && l.plan_status.size() > 0 && l.plan_status[0] == RES_NONE) begin
+        void'(l.plan_status.pop_front());
+        if (l.plan_bank.size() > 0) void'(l.plan_bank.pop_front());
+        if (l.plan_delay.size() > 0) void'(l.plan_delay.pop_front());
+        l.skip_result = 1;
+      end
       if (l.skip_result && l.state == ST_ISSUED) begin
         // idle fields that match the load, so only the valid bit tells
         l1d_res_lq_id[7*k +: 7] = l.lq;
@@ -1001,7 +1011,7 @@ module fennel_ldq_tb;
       fill = 4'(urand(0, 15));
       if (status == RES_MISS && l.plan_fill.size() > 0) begin
         fill = 4'(l.plan_fill.pop_front());
-        if (fill_state[l.thread][fill] != 0) fail("directed fill buffer is already in use");
+        if (fill_state[l.thread][fill] != 0 && !(lost && fill_lost[l.thread][fill])) fail("directed fill buffer is already in use");
         fill_state[l.thread][fill] = 1;
         fill_due[l.thread][fill] = cyc + delay;
         fill_lost[l.thread][fill] = lost;
@@ -1238,7 +1248,8 @@ module fennel_ldq_tb;
       if (iss_valid[k]) line = {line, $sformatf(" iss%0d t%0d lq%0d b%0d", k, iss_thread[k], iss_lq_id[7*k +: 7], iss_bank[2*k +: 2])};
     if (disp_this_cycle > 0) begin
       line = {line, $sformatf(" disp t%0d", disp_thread)};
-      for (int s = 0; s < 4; s++) if (disp_valid[s]) line = {line, $sformatf(" s%0d:lq%0d", s, disp_lq_id[7*s +: 7])};
+      for (int s = 0; s < 4; s++)
+        if (disp_valid[s]) line = {line, $sformatf(" s%0d:lq%0d/pc%0d", s, disp_lq_id[7*s +: 7], disp_pc_hash[9*s +: 9])};
     end
     if (flush_valid) line = {line, $sformatf(" flush t%0d rob %02x", flush_thread, flush_rob_id)};
     for (int k = 0; k < 3; k++)
@@ -1339,6 +1350,8 @@ module fennel_ldq_tb;
 
   task automatic reg_write(input bit [7:0] addr, input bit [31:0] data);
     bit [31:0] unused;
+    // loads accepted during the access may steer by either value
+    if (addr == A_CTRL) steer_now = STEER_UNKNOWN;
     reg_access(1'b1, addr, data, unused);
     if (reg_aborted) return;
     if (addr == A_CTRL) begin
@@ -1712,6 +1725,83 @@ module fennel_ldq_tb;
     return pc_pool[thread][0];
   endfunction
 
+  // Every slow-queue entry gets a load that missed: 32 groups of one load
+  // per bank, the four loads of a group waiting on one fill buffer whose
+  // event the L1D model never sends. Needs confident loads on trained banks.
+  task automatic fill_slow_queue(output Load waiting[$]);
+    int guard;
+    int left;
+    waiting.delete();
+    k_rob_gap = 0;
+    for (int j = 0; j < 32; j++) begin
+      Group g;
+      g = new();
+      g.thread = 1'(j & 1);
+      for (int b = 0; b < 4; b++) begin
+        Load l;
+        l = new_load(g.thread, pool_pc_of_bank(g.thread, b), b);
+        l.plan_status.push_back(RES_MISS);
+        l.plan_delay.push_back(-1);
+        l.plan_fill.push_back(j >> 1);
+        g.slot_load[b] = l;
+        waiting.push_back(l);
+      end
+      send_group(g);
+    end
+    guard = 0;
+    do begin
+      cycles(1);
+      guard++;
+      left = 0;
+      foreach (waiting[i]) if (waiting[i].state != ST_WAIT) left++;
+    end while (left > 0 && guard < 600);
+    if (left > 0) fail($sformatf("%0d loads never reached the slow queue", left));
+    k_rob_gap = 2;
+  endtask
+
+  // One fill event per key while every entry waits. Each event wakes its
+  // four loads and nothing else, and they issue within two cycles of the
+  // uncontended six.
+  task automatic wake_every_entry();
+    Load waiting[$];
+    int order[$];
+    fill_slow_queue(waiting);
+    for (int f = 0; f < 16; f++) begin
+      if (chance(50)) begin
+        order.push_back(2 * f);
+        order.push_back(2 * f + 1);
+      end else begin
+        order.push_back(2 * f + 1);
+        order.push_back(2 * f);
+      end
+    end
+    foreach (order[k]) begin
+      Event e;
+      int at;
+      bit thread;
+      int fill;
+      thread = 1'(order[k] & 1);
+      fill = order[k] >> 1;
+      at = cyc + 2;
+      e = new();
+      e.at_cyc = at;
+      e.kind = 1'b0;
+      e.thread = thread;
+      e.fill = 4'(fill);
+      evt_q.push_back(e);
+      while (cyc < at + 10) cycles(1);
+      foreach (waiting[i]) begin
+        Load l;
+        l = waiting[i];
+        if (l.thread != thread || l.fill_id != fill) continue;
+        if (l.issue_cyc.size() != 2 || l.issue_cyc[1] < at + 6 || l.issue_cyc[1] > at + 8)
+          fail($sformatf("thread %0d fill %0d: load of bank %0d reissued %0d cycles after its event", thread, fill,
+                         l.bank, l.issue_cyc.size() == 2 ? l.issue_cyc[1] - at : -1));
+      end
+    end
+    drain(500);
+  endtask
+
   function automatic void record_wakeup(int latency, string what);
     if (latency > worst_wakeup) worst_wakeup = latency;
     if (latency != 6) fail($sformatf("%s: load reached the issue port %0d cycles after its event, expected 6", what, latency));
@@ -1857,6 +1947,9 @@ module fennel_ldq_tb;
         fail("two loads woken by one fill took more than 7 cycles");
     end
 
+    // Every entry of every bank, woken by its own fill event
+    wake_every_entry();
+
     $display("FIGURE wakeup_cycles %0d", worst_wakeup);
     if (worst_wakeup > 7) fail($sformatf("wakeup latency %0d is above the bound of 7", worst_wakeup));
     drain(2000);
@@ -1934,7 +2027,9 @@ module fennel_ldq_tb;
     end
   endtask
 
-  // Repeated results of one kind on one field, in its predicted bank
+  // Repeated results of one kind on one field, in its predicted bank. A
+  // reissue after a miss or conflict gets no result, so the table keeps the
+  // miss or conflict update and not that of a later hit.
   task automatic steer_repeat(bit thread, int pc, int status, int count);
     for (int i = 0; i < count; i++) begin
       int plan[$];
@@ -1944,11 +2039,61 @@ module fennel_ldq_tb;
       plan_bank.push_back(table_model[thread][pc][1:0]);
       plan_delay.push_back(3);
       if (status != RES_HIT) begin
-        plan.push_back(RES_HIT);
-        plan_bank.push_back(table_model[thread][pc][1:0]);
+        plan.push_back(RES_NONE);
+        plan_bank.push_back(0);
         plan_delay.push_back(0);
       end
       steer_one(thread, pc, i % 4, plan, plan_bank, plan_delay);
+      if (status != RES_HIT) begin
+        reg_write(A_STATUS, 32'h0000_0002);
+        exp_tag_error = 0;
+      end
+    end
+  endtask
+
+  // Groups of loads on different fields, so that every picker write
+  // position and requeue slot carries a load whose training the table
+  // model follows
+  task automatic steer_groups(int count);
+    bit [31:0] now;
+    for (int i = 0; i < count; i++) begin
+      Group g;
+      Load loads[$];
+      int picks[$];
+      int n;
+      int expected;
+      g = new();
+      g.thread = 1'(urand(0, 1));
+      n = urand(2, 4);
+      while (picks.size() < n) begin
+        int k;
+        bit seen;
+        k = urand(0, pc_pool[g.thread].size() - 1);
+        seen = 0;
+        foreach (picks[j]) if (picks[j] == k) seen = 1;
+        if (!seen) picks.push_back(k);
+      end
+      foreach (picks[j]) begin
+        Load l;
+        int status;
+        l = new_load(g.thread, pc_pool[g.thread][picks[j]], j);
+        status = chance(60) ? RES_HIT : urand(RES_MISS, RES_CONFLICT);
+        l.plan_status.push_back(status);
+        l.plan_bank.push_back(chance(50) ? l.true_bank : urand(0, 3));
+        l.plan_delay.push_back(urand(2, 5));
+        if (status != RES_HIT) l.plan_status.push_back(RES_HIT);
+        g.slot_load[j] = l;
+        loads.push_back(l);
+      end
+      send_group(g);
+      foreach (loads[j]) wait_gone(loads[j], 400);
+      cycles(12);
+      expected = 0;
+      foreach (loads[j]) expected += (loads[j].confident ? 0 : 1) + loads[j].issues - 1;
+      reg_read(A_CNT_REQUEUED, now);
+      if (now - steer_requeued != expected)
+        fail($sformatf("group of %0d loads: CNT_REQUEUED went up by %0d, expected %0d", n, now - steer_requeued, expected));
+      steer_requeued = now;
     end
   endtask
 
@@ -1980,6 +2125,8 @@ module fennel_ldq_tb;
     steer_requeued = 0;
 
     steer_random(72);
+    steer_groups(16);
+    steer_random(16);
 
     // force_slow wins when both force bits are set
     set_ctrl(1, 1);
@@ -2088,6 +2235,25 @@ module fennel_ldq_tb;
     fill_check(0, "confident loads into one bank");
     check_counters("full bank");
 
+    // Bank 0 held at its in-flight limit by long misses, with loads in the
+    // issue registers, the tracker and the move register all the time
+    set_ctrl(0, 1);
+    k_group_min = 4;
+    k_contiguous = 1;
+    k_offer = 100;
+    k_miss = 85;
+    k_fill_same = 0;
+    k_fill_delay_max = 200;
+    k_fill_share = 30;
+    cycles(1500);
+    drain(3000);
+    check_counters("bank 0 at its limit");
+    k_contiguous = 0;
+    k_group_min = 1;
+    k_fill_same = 20;
+    k_fill_delay_max = 20;
+    set_ctrl(0, 0);
+
     // Requeue buffer full behind a picker of bank-0 loads on a busy bank,
     // with ready uncertain loads of the other banks
     k_bank_zero = 0;
@@ -2170,6 +2336,61 @@ module fennel_ldq_tb;
                      rise_offset >= 0 ? $sformatf(" busy again at +%0d", rise_offset) : "", l.issue_cyc[0] - d, expected));
   endtask
 
+  // Trained PCs not yet used by a bank-key phase, by thread and bank. Each
+  // load of the phase gets its own, because its conflict moves the field to
+  // the key bank while the other loads are still dispatched.
+  int unused_pcs[2][4][$];
+
+  task automatic bank_keys_full(int key);
+    Load held[$];
+    int guard;
+    int left;
+    k_rob_gap = 0;
+    for (int b = 0; b < 4; b++) busy_force[b] = b == key;
+    k_stall_ok = 1;
+    cycles(3);
+    for (int j = 0; j < 32; j++) begin
+      Group g;
+      int s;
+      g = new();
+      g.thread = 1'(j & 1);
+      s = 0;
+      for (int b = 0; b < 4; b++) begin
+        Load l;
+        if (b == key) continue;
+        l = new_load(g.thread, unused_pcs[g.thread][b].pop_front(), s);
+        l.plan_status.push_back(RES_CONFLICT);
+        l.plan_bank.push_back(key);
+        g.slot_load[s] = l;
+        held.push_back(l);
+        s++;
+      end
+      send_group(g);
+    end
+    guard = 0;
+    do begin
+      cycles(1);
+      guard++;
+      left = 0;
+      foreach (held[i]) if (held[i].state != ST_WAIT) left++;
+    end while (left > 0 && guard < 600);
+    if (left > 0) fail($sformatf("%0d loads keyed on bank %0d never reached the slow queue", left, key));
+    for (int i = 0; i < 24; i++) begin
+      Event e;
+      e = new();
+      e.at_cyc = cyc + 2 + i;
+      e.kind = 1'b1;
+      e.bank = 2'((key + 1 + i % 3) % 4);
+      evt_q.push_back(e);
+    end
+    cycles(40);
+    busy_force[key] = 0;
+    foreach (held[i]) wait_gone(held[i], 400);
+    for (int b = 0; b < 4; b++) busy_force[b] = -1;
+    k_stall_ok = 0;
+    k_rob_gap = 2;
+  endtask
+
   task automatic test_conflict();
     idle_defaults();
     pcs_setup(8);
@@ -2216,6 +2437,25 @@ module fennel_ldq_tb;
     for (int k = -1; k <= 6; k++) dispatch_busy_case(k & 3, k, -1, 0, k <= 2 ? 8 : k + 6);
     dispatch_busy_case(1, 1, 2, 12, 18);
     dispatch_busy_case(2, 2, 3, 9, 11);
+
+    // Three full banks of loads keyed on the fourth, busy bank, while the
+    // idle banks send bank-free events
+    set_ctrl(0, 1);
+    pcs_setup(256);
+    train_banks(1);
+    for (int t = 0; t < 2; t++) begin
+      for (int b = 0; b < 4; b++) unused_pcs[t][b].delete();
+      foreach (pc_pool[t][i]) unused_pcs[t][pc_bank[t][pc_pool[t][i]]].push_back(pc_pool[t][i]);
+    end
+    for (int key = 0; key < 4; key++) bank_keys_full(key);
+
+    // The trainer drops requests when the freed loads all hit together, so
+    // the fields of the PCs used above are no longer known. Carry on with
+    // the others.
+    for (int t = 0; t < 2; t++) begin
+      pc_pool[t].delete();
+      for (int b = 0; b < 4; b++) foreach (unused_pcs[t][b][i]) pc_pool[t].push_back(unused_pcs[t][b][i]);
+    end
 
     // Picker age order with a full picker and in steady traffic
     set_ctrl(0, 1);
@@ -2386,6 +2626,27 @@ module fennel_ldq_tb;
     end
     drain(1000);
     check_counters("directed timeouts");
+
+    // Every entry of every bank released by the timeout
+    begin
+      Load waiting[$];
+      train_banks(1);
+      set_ctrl(0, 1);
+      reg_write(A_TIMEOUT, 100);
+      k_stall_ok = 1;
+      fill_slow_queue(waiting);
+      foreach (waiting[i]) wait_gone(waiting[i], 600);
+      k_stall_ok = 0;
+      foreach (waiting[i]) begin
+        Load l;
+        l = waiting[i];
+        if (l.issue_cyc.size() == 2 && l.issue_cyc[1] - l.res_cyc > 3 * 100 + 80)
+          fail($sformatf("entry of bank %0d released %0d cycles after its result", l.bank, l.issue_cyc[1] - l.res_cyc));
+      end
+      reg_write(A_TIMEOUT, period);
+      drain(500);
+      check_counters("every entry timed out");
+    end
 
     // Traffic with lost events
     set_ctrl(0, 0);
@@ -3013,6 +3274,44 @@ module fennel_ldq_tb;
       check_counters("func after scan test");
     end
 
+    // Scan test with clk and reg_clk stopped. Capture runs the block on
+    // scan_clk alone, so the table clear opens dispatch, and a low rst_n
+    // brings the outputs to their reset values within three scan cycles.
+    both_resets_low();
+    test_mode = 1'b1;
+    #(5 * scan_period);
+    clocks_held = 1;
+    #(2 * scan_period);
+    @(negedge scan_clk);
+    rst_n = 1'b1;
+    core_rst_cmd = 1;
+    begin
+      int edges;
+      edges = 0;
+      while (!disp_ready && edges < 200) begin
+        @(negedge scan_clk);
+        edges++;
+      end
+      if (edges < 120 || edges > 140)
+        fail($sformatf("in scan capture disp_ready rose %0d scan_clk cycles after rst_n, expected 120 to 140", edges));
+      repeat (20) @(negedge scan_clk);
+      rst_n = 1'b0;
+      core_rst_cmd = 0;
+      repeat (3) @(negedge scan_clk);
+      if (disp_ready || iss_valid != 3'd0 || reg_ack)
+        fail("outputs not at reset values three scan_clk cycles after rst_n fell in scan test");
+    end
+    clocks_held = 0;
+    both_resets_low();
+    test_mode = 1'b0;
+    both_resets_release();
+    wait_init();
+    check_reset_values("after scan test with stopped clocks", 1);
+    busy_traffic();
+    cycles(400);
+    drain(3000);
+    check_counters("func after scan test with stopped clocks");
+
     // Mbist mode closes dispatch
     both_resets_low();
     mbist_mode = 1'b1;
@@ -3034,7 +3333,6 @@ module fennel_ldq_tb;
 
   // MAIN
   initial begin
-    int guard_us;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("fast_entries=%d", fast_entries));
