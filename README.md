@@ -31,7 +31,7 @@ commit `d9c3b3a`, both recorded in `runs/`.
 | SLVT share of cells | at most 32% | 1 cell (0.0%) | `place-24b` |
 | Core clock, register clock, scan clock | 1.25, 5.0, 10.0 ns | constrained in every mode; early check passes | `signoff run --early` |
 | Hold in shift at SS and FF, IR drop, DRC, LVS | | not run yet (no clock tree, no routing) | |
-| Mutants caught | 85% overall, 70% in control logic | 67% overall (20 of 30), 75% in control (15 of 20) | `signoff run --only mutants` |
+| Mutants caught | 85% overall, 70% in control logic | 83% overall (25 of 30), 95% in control (19 of 20) | CI run on `e217e1c` |
 | Line and branch coverage | 90% | passes (not yet in CI) | `signoff run --only coverage`, before the trainer rotation |
 
 ## Layout of the repository
@@ -68,11 +68,11 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Mutants: 20 of 30 caught overall. The survivors need directed cases for the fill-event thread and
-  fill id compare, the timeout age count, the slow queue's free-entry pick, the root clock mux and
-  the phase ring.
+- Mutants: 25 of 30 caught overall, short of 85%. The survivors need directed cases for the skid
+  queue pointer, the phase ring, the per-bank in-flight counts near their limit and the fill-event
+  thread compare.
 - The bench takes about 15 minutes to compile under the sign-off command (the testbench's timing
-  coroutine is one large C++ function), which sets the CI time of about 30 minutes.
+  coroutine is one large C++ function), which sets the CI time of about 31 minutes (measured on a clean clone of `e217e1c`).
 - Placed cells (60,929) are above the planned 50,000 even at 24 entries, the smallest size the
   specification accepts. The fast picker holds about half the cells.
 - The scan groups clone 217 leaf clock gates at the strip edges; at 32 entries a clone sat on a
