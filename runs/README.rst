@@ -65,11 +65,31 @@ placer's design area over the core.
      - not run
      - 60,929
      - 53%
+   * - ci-2
+     - ``e217e1c``
+     - 24
+     - global placement, early check, floorplan check (all pass)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     - 52.95%
 
 Records:
 
 - `FAST_ENTRIES and the reset bound <place-24.rst>`_ (place-32c, ci-1, place-24a, place-24b)
 - ``place-24b-endpoints.txt``: worst endpoints and the worst ``clk`` path of place-24b
+
+Notes
+=====
+
+- ci-2 is a clean clone run of ``.ci/run`` (31 minutes): bench 17 of 17, mutants 25 of 30 (open),
+  early check on the global placement with ``sdc``, ``constrained`` and ``exceptions`` passing in
+  every mode, and the floorplan check passing. Its utilization is at global placement.
+- Synthesis of the same inputs gave 54,919 cells in one run and 54,975 in another, so it does not
+  yet repeat exactly. The cause is not found.
 
 Checks seen to fail
 ===================
