@@ -148,7 +148,7 @@ entries:
 	bash tests/run_entries.sh 40
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
 
 ci-flow: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb -j 2 --out build/ci/early

@@ -84,6 +84,7 @@ module fennel_ldq_tb;
 
   class Event;
     int       at_cyc;
+    int       slot = -1;   // event port 0 or 1, or the first free one
     bit       kind;
     bit       thread;
     bit [3:0] fill;
@@ -302,6 +303,7 @@ module fennel_ldq_tb;
   int  pc_pool[2][$];
 
   // SCOREBOARD
+  int  issued_live[4];        // loads in flight that have issued, by bank
   Load by_tag[256];
   Load killed_q[$];
   Load pipe_rec[8][3];
@@ -581,6 +583,7 @@ module fennel_ldq_tb;
 
   // FLUSH
   function automatic void kill_load(Load l, int flush_cyc);
+    if (l.issues > 0) issued_live[l.bank]--;
     l.kill_cyc = flush_cyc;
     n_flushed++;
     // requeue bounds for a load that leaves without retiring
@@ -771,6 +774,13 @@ module fennel_ldq_tb;
       if (l.field_known && l.field[1:0] != bank)
         fail($sformatf("thread %0d lq %0d pc %0d issued with bank %0d, table gives %0d (field %02x)", l.thread, l.lq, l.pc, bank,
                        l.field[1:0], l.field));
+      // Every load that has issued is placed, so these never pass the 32
+      // slow-queue entries of their bank.
+      if (l.issues == 0) begin
+        issued_live[bank]++;
+        if (issued_live[bank] > 32)
+          fail($sformatf("%0d loads of bank %0d in flight, more than its 32 slow-queue entries", issued_live[bank], bank));
+      end
       if (age_check) begin
         if (l.issues != 0 || !l.field_known || !l.confident) fail("age check met a load that is not a first confident issue");
         age_picked.push_back(l);
@@ -890,6 +900,7 @@ module fennel_ldq_tb;
 
   // RESULTS
   function automatic void retire(Load l);
+    if (l.issues > 0) issued_live[l.bank]--;
     l.state = ST_DONE;
     by_tag[{l.thread, l.lq}] = null;
     lq_free[l.thread].push_back(l.lq);
@@ -1078,9 +1089,17 @@ module fennel_ldq_tb;
     end
   endfunction
 
+  bit [1:0] evt_used;
+
+  function automatic int free_event_slot();
+    if (!evt_used[0]) return 0;
+    if (!evt_used[1]) return 1;
+    return -1;
+  endfunction
+
   function automatic void do_events();
     int slot;
-    slot = 0;
+    evt_used = 2'b00;
     l1d_evt_valid = 2'b00;
     l1d_evt_kind = 2'($urandom);
     l1d_evt_thread = 2'($urandom);
@@ -1092,21 +1111,20 @@ module fennel_ldq_tb;
     end
     if (test_mode || mbist_mode) return;
 
-    // Directed events first
-    for (int i = 0; i < evt_q.size() && slot < 2; i++) begin
-      if (evt_q[i].at_cyc == cyc) begin
-        send_event(slot, evt_q[i].kind, evt_q[i].thread, evt_q[i].fill, evt_q[i].bank);
-        slot++;
-        evt_q.delete(i);
-        i--;
-      end
+    // Directed events first, on their own port where they name one
+    for (int i = 0; i < evt_q.size(); i++) begin
+      if (evt_q[i].at_cyc != cyc) continue;
+      slot = evt_q[i].slot >= 0 && !evt_used[evt_q[i].slot] ? evt_q[i].slot : free_event_slot();
+      if (slot < 0) break;
+      send_event(slot, evt_q[i].kind, evt_q[i].thread, evt_q[i].fill, evt_q[i].bank);
+      evt_q.delete(i);
+      i--;
     end
 
     // Bank-free events, each in a cycle where its bank is idle
-    for (int i = 0; i < bankfree_due.size() && slot < 2; i++) begin
+    for (int i = 0; i < bankfree_due.size() && free_event_slot() >= 0; i++) begin
       if (bankfree_due[i] <= cyc && !busy_now[bankfree_bank[i]]) begin
-        send_event(slot, 1'b1, 1'($urandom), 4'($urandom), 2'(bankfree_bank[i]));
-        slot++;
+        send_event(free_event_slot(), 1'b1, 1'($urandom), 4'($urandom), 2'(bankfree_bank[i]));
         bankfree_due.delete(i);
         bankfree_bank.delete(i);
         i--;
@@ -1114,7 +1132,7 @@ module fennel_ldq_tb;
     end
 
     // Fill events that are due, oldest first
-    while (slot < 2) begin
+    while (free_event_slot() >= 0) begin
       int best_t;
       int best_f;
       best_t = -1;
@@ -1131,24 +1149,21 @@ module fennel_ldq_tb;
       end
       if (best_t < 0) break;
       fill_state[best_t][best_f] = 0;
-      send_event(slot, 1'b0, 1'(best_t), 4'(best_f), 2'($urandom));
-      slot++;
+      send_event(free_event_slot(), 1'b0, 1'(best_t), 4'(best_f), 2'($urandom));
     end
 
     // Fill events for idle buffers, which match nothing
-    if (slot < 2 && k_fill_extra > 0 && chance(k_fill_extra)) begin
+    if (free_event_slot() >= 0 && k_fill_extra > 0 && chance(k_fill_extra)) begin
       bit t;
       int f;
       t = 1'($urandom);
       f = urand(0, 15);
-      if (fill_state[t][f] == 0) begin
-        send_event(slot, 1'b0, t, 4'(f), 2'($urandom));
-        slot++;
-      end
+      if (fill_state[t][f] == 0) send_event(free_event_slot(), 1'b0, t, 4'(f), 2'($urandom));
     end
   endfunction
 
   function automatic void send_event(int slot, bit kind, bit thread, bit [3:0] fill, bit [1:0] bank);
+    evt_used[slot] = 1'b1;
     l1d_evt_valid[slot] = 1'b1;
     l1d_evt_kind[slot] = kind;
     l1d_evt_thread[slot] = thread;
@@ -1185,6 +1200,7 @@ module fennel_ldq_tb;
   // CORE RESET
   function automatic void core_reset_fall();
     rst_fall_cyc = cyc;
+    for (int b = 0; b < 4; b++) issued_live[b] = 0;
     for (int i = 0; i < 256; i++) begin
       Load l;
       l = by_tag[i];
@@ -1761,45 +1777,42 @@ module fennel_ldq_tb;
 
   // One fill event per key while every entry waits. Each event wakes its
   // four loads and nothing else, and they issue within two cycles of the
-  // uncontended six.
+  // uncontended six. Entries are filled in the same order every round, so
+  // over the four rounds each entry sees its own event and the other
+  // thread's event of its fill buffer on both event ports.
   task automatic wake_every_entry();
-    Load waiting[$];
-    int order[$];
-    fill_slow_queue(waiting);
-    for (int f = 0; f < 16; f++) begin
-      if (chance(50)) begin
-        order.push_back(2 * f);
-        order.push_back(2 * f + 1);
-      end else begin
-        order.push_back(2 * f + 1);
-        order.push_back(2 * f);
+    for (int round = 0; round < 4; round++) begin
+      Load waiting[$];
+      bit first_thread;
+      first_thread = round[0];
+      fill_slow_queue(waiting);
+      for (int f = 0; f < 16; f++) begin
+        for (int n = 0; n < 2; n++) begin
+          Event e;
+          int at;
+          bit thread;
+          thread = n == 0 ? first_thread : !first_thread;
+          at = cyc + 2;
+          e = new();
+          e.at_cyc = at;
+          e.slot = n ^ round[1];
+          e.kind = 1'b0;
+          e.thread = thread;
+          e.fill = 4'(f);
+          evt_q.push_back(e);
+          while (cyc < at + 10) cycles(1);
+          foreach (waiting[i]) begin
+            Load l;
+            l = waiting[i];
+            if (l.thread != thread || l.fill_id != f) continue;
+            if (l.issue_cyc.size() != 2 || l.issue_cyc[1] < at + 6 || l.issue_cyc[1] > at + 8)
+              fail($sformatf("thread %0d fill %0d on event port %0d: load of bank %0d reissued %0d cycles after its event", thread, f,
+                             e.slot, l.bank, l.issue_cyc.size() == 2 ? l.issue_cyc[1] - at : -1));
+          end
+        end
       end
+      drain(500);
     end
-    foreach (order[k]) begin
-      Event e;
-      int at;
-      bit thread;
-      int fill;
-      thread = 1'(order[k] & 1);
-      fill = order[k] >> 1;
-      at = cyc + 2;
-      e = new();
-      e.at_cyc = at;
-      e.kind = 1'b0;
-      e.thread = thread;
-      e.fill = 4'(fill);
-      evt_q.push_back(e);
-      while (cyc < at + 10) cycles(1);
-      foreach (waiting[i]) begin
-        Load l;
-        l = waiting[i];
-        if (l.thread != thread || l.fill_id != fill) continue;
-        if (l.issue_cyc.size() != 2 || l.issue_cyc[1] < at + 6 || l.issue_cyc[1] > at + 8)
-          fail($sformatf("thread %0d fill %0d: load of bank %0d reissued %0d cycles after its event", thread, fill,
-                         l.bank, l.issue_cyc.size() == 2 ? l.issue_cyc[1] - at : -1));
-      end
-    end
-    drain(500);
   endtask
 
   function automatic void record_wakeup(int latency, string what);
@@ -2254,6 +2267,27 @@ module fennel_ldq_tb;
     k_fill_delay_max = 20;
     set_ctrl(0, 0);
 
+    // Every bank at its in-flight limit, with loads of each bank on every
+    // pipe, in the issue registers and the tracker
+    k_bank_zero = 0;
+    pcs_setup(32);
+    train_banks(1);
+    set_ctrl(0, 1);
+    k_alternate = 0;
+    k_offer = 100;
+    k_miss = 90;
+    k_fill_same = 0;
+    k_fill_delay_max = 300;
+    k_fill_share = 50;
+    cycles(2000);
+    drain(3000);
+    check_counters("every bank at its limit");
+    k_fill_same = 20;
+    k_fill_delay_max = 20;
+    k_fill_share = 20;
+    k_alternate = 1;
+    set_ctrl(0, 0);
+
     // Requeue buffer full behind a picker of bank-0 loads on a busy bank,
     // with ready uncertain loads of the other banks
     k_bank_zero = 0;
@@ -2379,6 +2413,7 @@ module fennel_ldq_tb;
       Event e;
       e = new();
       e.at_cyc = cyc + 2 + i;
+      e.slot = i % 2;
       e.kind = 1'b1;
       e.bank = 2'((key + 1 + i % 3) % 4);
       evt_q.push_back(e);
@@ -3332,6 +3367,8 @@ module fennel_ldq_tb;
   endtask
 
   // MAIN
+  bit started = 0;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3344,6 +3381,7 @@ module fennel_ldq_tb;
     for (int b = 0; b < 4; b++) begin
       busy_force[b] = -1;
       busy_end[b] = 0;
+      issued_live[b] = 0;
     end
     for (int i = 0; i < HIST; i++) begin
       busy_hist[i] = 4'd0;
@@ -3368,27 +3406,33 @@ module fennel_ldq_tb;
     rst_low_since = 0;
     reg_rst_low_since = 0;
     note($sformatf("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period));
+    if (!(test_name inside {"workload", "wakeup", "miss_storm", "conflict", "timeout", "flush", "resets", "regs", "steer",
+                            "mbist", "modes"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      $finish;
+    end
+    started = 1;
+  end
 
-    case (test_name)
-      "workload": test_workload();
-      "wakeup": test_wakeup();
-      "miss_storm": test_miss_storm();
-      "conflict": test_conflict();
-      "timeout": test_timeout();
-      "flush": test_flush();
-      "resets": test_resets();
-      "regs": test_regs();
-      "steer": test_steer();
-      "mbist": test_mbist();
-      "modes": test_modes();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-
+  task automatic finish_run();
     cycles(8);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
     $finish;
-  end
+  endtask
+
+  // One process per test keeps each compiled coroutine to a single test.
+  initial begin wait (started); if (test_name == "workload") begin test_workload(); finish_run(); end end
+  initial begin wait (started); if (test_name == "wakeup") begin test_wakeup(); finish_run(); end end
+  initial begin wait (started); if (test_name == "miss_storm") begin test_miss_storm(); finish_run(); end end
+  initial begin wait (started); if (test_name == "conflict") begin test_conflict(); finish_run(); end end
+  initial begin wait (started); if (test_name == "timeout") begin test_timeout(); finish_run(); end end
+  initial begin wait (started); if (test_name == "flush") begin test_flush(); finish_run(); end end
+  initial begin wait (started); if (test_name == "resets") begin test_resets(); finish_run(); end end
+  initial begin wait (started); if (test_name == "regs") begin test_regs(); finish_run(); end end
+  initial begin wait (started); if (test_name == "steer") begin test_steer(); finish_run(); end end
+  initial begin wait (started); if (test_name == "mbist") begin test_mbist(); finish_run(); end end
+  initial begin wait (started); if (test_name == "modes") begin test_modes(); finish_run(); end end
 
   // WATCHDOG
   initial begin
