@@ -291,7 +291,7 @@ module fennel_ldq_tb;
   int k_skip_covered = 50;
   int k_spurious_result = 0;
   bit k_junk = 1;
-  bit k_bank_zero = 0;        // every load uses bank 0
+  int k_one_bank = -1;        // every load uses this bank
   bit k_stall_ok = 0;
   bit k_checks = 0;           // outputs are judged
 
@@ -453,7 +453,7 @@ module fennel_ldq_tb;
     l.pc = 9'(pc);
     l.slot = slot;
     l.uop = {$urandom, $urandom};
-    l.true_bank = k_bank_zero ? 2'd0 : pc_bank[thread][pc];
+    l.true_bank = k_one_bank >= 0 ? 2'(k_one_bank) : pc_bank[thread][pc];
     return l;
   endfunction
 
@@ -2243,24 +2243,33 @@ module fennel_ldq_tb;
     // result names bank 0, so training keeps every field on bank 0.
     core_reset_pulse(6);
     idle_defaults();
-    k_bank_zero = 1;
+    k_one_bank = 0;
     fill_check(1, "uncertain loads into one bank");
     fill_check(0, "confident loads into one bank");
     check_counters("full bank");
 
-    // Bank 0 held at its in-flight limit by long misses, with loads in the
-    // issue registers, the tracker and the move register all the time
-    set_ctrl(0, 1);
-    k_group_min = 4;
-    k_contiguous = 1;
-    k_offer = 100;
-    k_miss = 85;
-    k_fill_same = 0;
-    k_fill_delay_max = 200;
-    k_fill_share = 30;
-    cycles(1500);
-    drain(3000);
-    check_counters("bank 0 at its limit");
+    // Each bank in turn held alone at its in-flight limit by long misses,
+    // with loads in the issue registers, the tracker and the move register
+    // all the time. With one bank in use, no load of another bank shares its
+    // pipes, so a count that misses a stage of its own bank is not made up
+    // by loads of other banks.
+    for (int b = 0; b < 4; b++) begin
+      if (b > 0) begin
+        k_one_bank = b;
+        train_banks(1);
+      end
+      set_ctrl(0, 1);
+      k_group_min = 4;
+      k_contiguous = 1;
+      k_offer = 100;
+      k_miss = 85;
+      k_fill_same = 0;
+      k_fill_delay_max = 200;
+      k_fill_share = 30;
+      cycles(b == 0 ? 1500 : 1000);
+      drain(3000);
+      check_counters($sformatf("bank %0d at its limit", b));
+    end
     k_contiguous = 0;
     k_group_min = 1;
     k_fill_same = 20;
@@ -2269,7 +2278,7 @@ module fennel_ldq_tb;
 
     // Every bank at its in-flight limit, with loads of each bank on every
     // pipe, in the issue registers and the tracker
-    k_bank_zero = 0;
+    k_one_bank = -1;
     pcs_setup(32);
     train_banks(1);
     set_ctrl(0, 1);
@@ -2290,7 +2299,7 @@ module fennel_ldq_tb;
 
     // Requeue buffer full behind a picker of bank-0 loads on a busy bank,
     // with ready uncertain loads of the other banks
-    k_bank_zero = 0;
+    k_one_bank = -1;
     begin
       int trained[$];
       int picker_groups;
@@ -2422,6 +2431,27 @@ module fennel_ldq_tb;
     busy_force[key] = 0;
     foreach (held[i]) wait_gone(held[i], 400);
     for (int b = 0; b < 4; b++) busy_force[b] = -1;
+
+    // One bank-free event wakes every held load, so three banks hold ready
+    // entries together. The rotating requeue select serves each of them
+    // within two select cycles.
+    begin
+      int first[4];
+      int earliest;
+      earliest = NEVER;
+      for (int b = 0; b < 4; b++) first[b] = NEVER;
+      foreach (held[i]) begin
+        if (held[i].issue_cyc.size() < 2) continue;
+        if (held[i].issue_cyc[1] < first[held[i].bank]) first[held[i].bank] = held[i].issue_cyc[1];
+      end
+      for (int b = 0; b < 4; b++) if (first[b] < earliest) earliest = first[b];
+      for (int b = 0; b < 4; b++) begin
+        if (b == key) continue;
+        if (first[b] > earliest + 3)
+          fail($sformatf("loads keyed on bank %0d: first reissue of bank %0d came %0d cycles after that of the first bank",
+                         key, b, first[b] - earliest));
+      end
+    end
     k_stall_ok = 0;
     k_rob_gap = 2;
   endtask
@@ -2742,7 +2772,7 @@ module fennel_ldq_tb;
 
   task automatic test_flush();
     idle_defaults();
-    k_bank_zero = 1;
+    k_one_bank = 0;
     pcs_setup(32);
     power_on(0);
 
@@ -2816,7 +2846,7 @@ module fennel_ldq_tb;
     fill_check(0, "confident loads after flushes");
 
     // Random flushes over every bank, threads in any order
-    k_bank_zero = 0;
+    k_one_bank = -1;
     k_alternate = 0;
     k_offer = 80;
     k_flush = 5;

@@ -1,0 +1,321 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  // PINS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         scan_clk = 1'b0;
+  logic         test_mode = 1'b1;
+  logic         scan_en = 1'b1;
+  logic         scan_phase_clear = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+  logic         mbist_mode = 1'b0;
+  logic         disp_ready;
+  logic [2:0]   iss_valid;
+  logic [2:0]   iss_thread;
+  logic [20:0]  iss_lq_id;
+  logic [23:0]  iss_rob_id;
+  logic [191:0] iss_uop;
+  logic [5:0]   iss_bank;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+
+  // Functional inputs are held at 0, since shift does not look at them
+  fennel_ldq dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .disp_valid       (4'd0),
+    .disp_thread      (1'b0),
+    .disp_lq_id       (28'd0),
+    .disp_rob_id      (32'd0),
+    .disp_pc_hash     (36'd0),
+    .disp_uop         (256'd0),
+    .disp_ready       (disp_ready),
+    .flush_valid      (1'b0),
+    .flush_thread     (1'b0),
+    .flush_rob_id     (8'd0),
+    .iss_valid        (iss_valid),
+    .iss_thread       (iss_thread),
+    .iss_lq_id        (iss_lq_id),
+    .iss_rob_id       (iss_rob_id),
+    .iss_uop          (iss_uop),
+    .iss_bank         (iss_bank),
+    .l1d_res_valid    (3'd0),
+    .l1d_res_status   (6'd0),
+    .l1d_res_lq_id    (21'd0),
+    .l1d_res_fill_id  (12'd0),
+    .l1d_res_bank     (6'd0),
+    .l1d_evt_valid    (2'd0),
+    .l1d_evt_kind     (2'd0),
+    .l1d_evt_thread   (2'd0),
+    .l1d_evt_fill_id  (8'd0),
+    .l1d_evt_bank     (4'd0),
+    .l1d_bank_busy    (4'd0),
+    .reg_clk          (reg_clk),
+    .reg_rst_n        (reg_rst_n),
+    .reg_req          (1'b0),
+    .reg_we           (1'b0),
+    .reg_addr         (8'd0),
+    .reg_wdata        (32'd0),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .scan_clk         (scan_clk),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_phase_clear (scan_phase_clear),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .mbist_mode       (mbist_mode)
+  );
+
+  // CHAIN PROBES
+  `include "scan_map.svh"
+
+  wire [3:0] group_te = {dut.\u_clocks.group_te[3] , dut.\u_clocks.group_te[2] ,
+                         dut.\u_clocks.group_te[1] , dut.\u_clocks.group_te[0] };
+
+  // RUN SETTINGS
+  int    seed = 1;
+  int    loads = 2;
+  string flop_list = "scan_flops.txt";
+  string vcd_path = "";
+  int    window_load = 3;      // the dump starts in this load, counted from 0
+  int    window_offset = 100;  // scan_clk cycles into that load
+  int    window_cycles = 100;
+
+  always #5 scan_clk = ~scan_clk;
+
+  // FLOP NAMES
+  string flop_name [CHAIN_COUNT][LONGEST];
+
+  task automatic read_flop_list();
+    int handle;
+    int chain;
+    int position;
+    string name;
+    int count;
+    handle = $fopen(flop_list, "r");
+    if (handle == 0) begin
+      $fatal(1, "SCAN SHIFT FAIL cannot open %s", flop_list);
+    end
+    count = 0;
+    while ($fscanf(handle, "%d %d %s\n", chain, position, name) == 3) begin
+      flop_name[chain][position] = name;
+      count++;
+    end
+    $fclose(handle);
+    if (count == 0) begin
+      $fatal(1, "SCAN SHIFT FAIL %s holds no flops", flop_list);
+    end
+  endtask
+
+  // SHIFT MODEL
+  // The model follows the phase ring as the interface describes it and knows
+  // a position once a bit from scan_in has reached it.
+  logic [LONGEST-1:0] length_mask [CHAIN_COUNT];
+  logic [LONGEST-1:0] model [CHAIN_COUNT];
+  logic [LONGEST-1:0] known [CHAIN_COUNT];
+  logic [LONGEST-1:0] previous [CHAIN_COUNT];
+  int                 shifts [CHAIN_COUNT];
+  longint             compared [CHAIN_COUNT];
+  int                 mismatches [CHAIN_COUNT];
+  int                 phase = 0;
+  bit                 phase_known = 0;
+  bit                 edge_known = 0;  // the groups clocked at the last edge are known
+  logic [3:0]         clocked = '0;
+  int                 edges = 0;
+  int                 checked_edges = 0;
+  longint             still_checks = 0;
+  int                 phase_checks = 0;
+  int                 phase_faults = 0;
+  int                 reports = 0;
+  bit                 checking = 0;
+
+  initial begin
+    for (int c = 0; c < CHAIN_COUNT; c++) begin
+      length_mask[c] = '0;
+      for (int k = 0; k < chain_length(c); k++) length_mask[c][k] = 1'b1;
+      model[c] = '0;
+      known[c] = '0;
+      previous[c] = '0;
+      shifts[c] = 0;
+      compared[c] = 0;
+      mismatches[c] = 0;
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    edges++;
+    if (test_mode && scan_en && phase_known) begin
+      clocked = 4'b0001 << phase;
+      edge_known = 1;
+    end else begin
+      clocked = 4'b1111;
+      edge_known = 0;
+    end
+    for (int c = 0; c < CHAIN_COUNT; c++) begin
+      if (!edge_known) begin
+        known[c] = '0;
+      end else if (clocked[chain_group(c)]) begin
+        model[c] = ~((model[c] << 1) | LONGEST'(scan_in[c])) & length_mask[c];
+        known[c] = ((known[c] << 1) | LONGEST'(1)) & length_mask[c];
+        shifts[c]++;
+      end
+    end
+    if (scan_phase_clear) begin
+      phase = 0;
+      phase_known = 1;
+    end else begin
+      phase = (phase + 1) % 4;
+    end
+  end
+
+  function automatic void report(string text);
+    reports++;
+    if (reports <= 20) $display("SCAN SHIFT MISMATCH edge %0d: %s", edges, text);
+  endfunction
+
+  // CHECKS
+  // Half a cycle after each edge every known position must hold the model's
+  // bit, and every chain of a group that was not clocked must be unchanged.
+  always @(negedge scan_clk) begin
+    if (checking) begin
+      checked_edges++;
+      if (test_mode && scan_en && phase_known) begin
+        phase_checks++;
+        if (group_te !== 4'b0001 << phase) begin
+          report($sformatf("group test enables are %b in ring state %0d", group_te, phase));
+          phase_faults++;
+        end
+      end
+      for (int c = 0; c < CHAIN_COUNT; c++) begin
+        logic [LONGEST-1:0] state;
+        logic [LONGEST-1:0] diff;
+        int last;
+        state = chain_state[c];
+        last = chain_length(c) - 1;
+        diff = (state ^ model[c]) & known[c];
+        compared[c] += $countones(known[c]);
+        if (diff != '0) begin
+          for (int k = 0; k < chain_length(c); k++) begin
+            if (diff[k]) begin
+              mismatches[c]++;
+              report($sformatf("chain %0d position %0d %s holds %b, expected %b",
+                               c, k, flop_name[c][k], state[k], model[c][k]));
+            end
+          end
+        end
+        if (known[c][last]) begin
+          compared[c]++;
+          if (scan_out[c] !== model[c][last]) begin
+            mismatches[c]++;
+            report($sformatf("chain %0d scan_out is %b, expected %b from position %0d", c, scan_out[c],
+                             model[c][last], last));
+          end
+        end
+        if (edge_known && !clocked[chain_group(c)]) begin
+          still_checks++;
+          if (state != previous[c]) begin
+            mismatches[c]++;
+            report($sformatf("chain %0d of group %0d changed at an edge that clocked group %0d only",
+                             c, chain_group(c), $clog2(clocked)));
+          end
+        end
+        previous[c] = state;
+      end
+    end
+  end
+
+  // STIMULUS
+  task automatic next_cycle();
+    @(posedge scan_clk);
+    #1;
+    scan_in = 16'($urandom);
+  endtask
+
+  task automatic start_window();
+    if (vcd_path != "") begin
+      $display("SCAN SHIFT ACTIVITY %s scope scan_shift_tb.dut from %0d ns to %0d ns (%0d scan_clk cycles)",
+               vcd_path, $time, $time + window_cycles * 10, window_cycles);
+      $dumpfile(vcd_path);
+      $dumpvars(1, dut);
+    end
+  endtask
+
+  task automatic summary();
+    int total_mismatches;
+    int flops;
+    int shortest;
+    int longest_seen;
+    total_mismatches = 0;
+    flops = 0;
+    shortest = LONGEST;
+    longest_seen = 0;
+    for (int c = 0; c < CHAIN_COUNT; c++) begin
+      $display("SCAN SHIFT chain %2d group %0d length %3d shifts %5d bits compared %8d mismatches %0d",
+               c, chain_group(c), chain_length(c), shifts[c], compared[c], mismatches[c]);
+      total_mismatches += mismatches[c];
+      flops += chain_length(c);
+      if (chain_length(c) < shortest) shortest = chain_length(c);
+      if (chain_length(c) > longest_seen) longest_seen = chain_length(c);
+      // A chain that never reached scan_out with known data proves nothing
+      if (shifts[c] < 2 * chain_length(c) && vcd_path == "") begin
+        $display("SCAN SHIFT chain %0d shifted only %0d times", c, shifts[c]);
+        total_mismatches++;
+      end
+    end
+    $display("SCAN SHIFT %0d edges checked, %0d unclocked-chain checks, %0d group test enable checks with %0d faults",
+             checked_edges, still_checks, phase_checks, phase_faults);
+    total_mismatches += phase_faults;
+    if (total_mismatches == 0 && checked_edges > 0 && phase_checks > 0) begin
+      $display("SCAN SHIFT PASS %0d chains, %0d flops, lengths %0d to %0d", CHAIN_COUNT, flops, shortest,
+               longest_seen);
+    end else begin
+      $fatal(1, "SCAN SHIFT FAIL %0d mismatches", total_mismatches);
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("loads=%d", loads));
+    void'($value$plusargs("flops=%s", flop_list));
+    void'($value$plusargs("vcd=%s", vcd_path));
+    void'($value$plusargs("window_load=%d", window_load));
+    void'($value$plusargs("window_offset=%d", window_offset));
+    void'($value$plusargs("window_cycles=%d", window_cycles));
+    void'($urandom(seed));
+    read_flop_list();
+    if (vcd_path != "" && loads <= window_load) loads = window_load + 1;
+
+    // Reset held for four scan_clk cycles in test mode, then released as for capture
+    repeat (4) next_cycle();
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    next_cycle();
+    checking = 1;
+
+    // Each load starts with a one-cycle phase clear and lasts four shifts per position
+    for (int load = 0; load < loads; load++) begin
+      scan_phase_clear = 1'b1;
+      next_cycle();
+      scan_phase_clear = 1'b0;
+      for (int cycle = 0; cycle < 4 * LONGEST; cycle++) begin
+        if (vcd_path != "" && load == window_load && cycle == window_offset) start_window();
+        if (vcd_path != "" && load == window_load && cycle == window_offset + window_cycles) begin
+          summary();
+          $finish;
+        end
+        next_cycle();
+      end
+    end
+    @(negedge scan_clk);
+    if (vcd_path != "") $fatal(1, "SCAN SHIFT FAIL the activity window was not reached");
+    summary();
+    $finish;
+  end
+
+endmodule
