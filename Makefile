@@ -14,6 +14,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 TCLSH ?= tclsh
 PYTHON_EXE ?= python3
+KLAYOUT ?= klayout
 
 # RTL list from design.json once it exists
 json_list = $(shell echo 'package require json; puts [join [dict get [json::json2dict [read [open design.json]]] $(1)]]' | $(TCLSH))
@@ -35,7 +36,8 @@ export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN PIN_LAYER_HORIZONTAL PIN_LAYER_VE
 export NORTH_REGISTER_BAND PAYLOAD_BAND_CENTER BANK_CHANNEL MACRO_HALO
 export MACRO_PIN_CHANNEL MACRO_PIN_CHANNEL_DENSITY TAP_DISTANCE
 export SIGNAL_LAYERS POWER_ONLY_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUMP_PITCH BUMP_PAD
-export PLACE_DENSITY PLACE_ROUTABILITY_TARGET SCAN_CHAINS SCAN_GROUPS SCAN_EXCLUDE FLOW_SDC
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET SCAN_CHAINS SCAN_GROUPS SCAN_EXCLUDE FLOW_SDC LEAF_GATE_FLOPS LEAF_GATE_SPAN LEAF_GATE_CELL
+export CTS_MAX_SLEW CTS_NETS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER RING_DELAY_CELL RING_CLOCK_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENTS FILL_CELLS
 export TMPDIR := /tmp
 export TERM ?= xterm
 
@@ -55,7 +57,7 @@ $(FLOW_DIR)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: lib synth floorplan pdn global_place place bumps check_floorplan images FORCE
+.PHONY: lib synth floorplan pdn global_place place cts grt route finish gds handoff bumps check_floorplan images FORCE
 
 # LIBRARIES
 lib: $(LIB_DIR)/SS.list
@@ -100,16 +102,99 @@ bumps: $(FLOW_DIR)/pdn.odb
 global_place: $(FLOW_DIR)/global_place.odb
 place: $(FLOW_DIR)/place.odb
 
-$(eval $(call stamp,global_place,flow/place.tcl $(FLOW_DIR)/pdn.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_TARGET) $(SCAN_CHAINS) $(SCAN_GROUPS) $(SCAN_EXCLUDE) \
+$(eval $(call stamp,global_place,flow/place.tcl flow/common.tcl $(FLOW_DIR)/pdn.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
+	$(THREADS) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_TARGET) $(SCAN_CHAINS) $(SCAN_GROUPS) $(SCAN_EXCLUDE) $(LEAF_GATE_FLOPS) $(LEAF_GATE_SPAN) $(LEAF_GATE_CELL) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_DONT_USE) $(SYNTH_FLOP_VT) $(FLOW_SDC)))
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
 	$(call run,global_place,env PLACE_STEP=global $(OPENROAD) -no_init -no_splash -exit flow/place.tcl)
 
-$(eval $(call stamp,place,flow/place.tcl $(FLOW_DIR)/global_place.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
+$(eval $(call stamp,place,flow/place.tcl flow/common.tcl $(FLOW_DIR)/global_place.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
 	$(THREADS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_DONT_USE) $(SLVT_MAX_PCT) $(FLOW_SDC)))
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 	$(call run,place,env PLACE_STEP=detail $(OPENROAD) -no_init -no_splash -exit flow/place.tcl)
+
+# CLOCK TREE
+# The tree and the function mode's repair come first, then hold repair in the
+# shift and mbist modes, each in a session of its own.
+cts: $(FLOW_DIR)/cts_modes.odb
+
+$(eval $(call stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
+	$(THREADS) $(CTS_MAX_SLEW) $(CTS_NETS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(RING_DELAY_CELL) $(RING_CLOCK_MARGIN) \
+	$(SETUP_MARGIN) $(HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
+	$(call run,cts,$(OPENROAD) -no_init -no_splash -exit flow/cts.tcl)
+
+$(eval $(call stamp,cts_modes,flow/mode_repair.tcl flow/common.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,$(THREADS) $(HOLD_MARGIN)))
+$(FLOW_DIR)/cts_modes.odb: $(FLOW_DIR)/cts_modes.inputs
+	$(call run,repair_shift,env REPAIR_MODE=shift REPAIR_IN=$(FLOW_DIR)/cts.odb REPAIR_OUT=$(FLOW_DIR)/cts_shift.odb \
+		$(OPENROAD) -no_init -no_splash -exit flow/mode_repair.tcl)
+	$(call run,repair_mbist,env REPAIR_MODE=mbist REPAIR_IN=$(FLOW_DIR)/cts_shift.odb REPAIR_OUT=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/mode_repair.tcl)
+
+# ROUTING
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb
+
+$(eval $(call stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_DIR)/cts_modes.odb $(SDC_FILES),\
+	$(THREADS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs
+	$(call run,grt,$(OPENROAD) -no_init -no_splash -exit flow/grt.tcl)
+
+$(eval $(call stamp,route,flow/route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb,$(THREADS)))
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
+	$(call run,route,$(OPENROAD) -no_init -no_splash -exit flow/route.tcl)
+
+# FINISH AND GDS
+# Fill, the final database, DEF and netlists, then the GDS streamed by the
+# platform's KLayout script. The register files have no layout, so their
+# cells are allowed to stay empty in the GDS.
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+$(eval $(call stamp,finish,flow/finish.tcl flow/common.tcl $(FLOW_DIR)/route.odb,$(THREADS) $(FILL_CELLS)))
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.inputs
+	$(call run,finish,$(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
+
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.odb ;
+
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(LIB_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,$(LIB_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(GDS_LEFS) --reference-dir $(abspath $(FLOW_DIR))
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	$(call run,gds,env GDS_ALLOW_EMPTY='fakeregfile.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) \
+		-rd in_def=$(abspath $(FLOW_DIR))/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+		-rd out_file=$(abspath $@) -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py)
+
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, and a timing model and constraints for
+# each mode, each corner's model written in a session of its own.
+VIEW_DIR := build/handoff
+VIEW_MODES := func shift mbist
+VIEW_CORNERS := SS FF TT
+
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
+	$(call run,extract,$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
+
+handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
+	@mkdir -p $(VIEW_DIR)
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		echo "views $$mode $$corner"; \
+		VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
+		$(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(LOG_DIR)/views_$${mode}_$${corner}.log 2>&1 \
+		|| { tail -n 20 $(LOG_DIR)/views_$${mode}_$${corner}.log; exit 1; }; \
+	done; done
+	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/final.lef $(VIEW_DIR)/$(DESIGN).lef
+	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
+	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
+	@ls $(VIEW_DIR)
 
 # CHECKS AND PICTURES
 # The floorplan check holds a placed database and the settings to the
@@ -128,6 +213,12 @@ images: $(FLOW_DIR)/place.png
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/write_images.py
 	$(PYTHON_EXE) flow/write_images.py $(FLOW_DIR)/place.def $(FLOW_DIR)/scan_chains.json $@
+
+# PROJECT CHECKS
+# The netlist simulations (scan shift, four-state reset, activity for power)
+# and the physical checks that the sign-off command does not make.
+include tests/netlist.mk
+include flow/checks.mk
 
 # SIGN-OFF AND CI
 # The function checks need only the sources. CI runs them beside the flow up

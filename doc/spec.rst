@@ -463,7 +463,7 @@ test mode, so ``clk_root`` and ``reg_clk_root`` carry ``scan_clk`` in shift.
 Every flop except the phase ring and the reset synchronizers sits behind a
 leaf clock gate (``ldq_icg``). The wrapper forces its functional enable low
 in test mode and passes its group's test enable to the kit cell
-``ICGx1_ASAP7_75t_R``. Each gate has a ``GROUP`` parameter that selects one
+``ICGx1_ASAP7_75t_R``, which the flow resizes. Each gate has a ``GROUP`` parameter that selects one
 of four test enables. The RTL sets a first value and the flow reassigns
 gates to groups by location.
 
@@ -479,6 +479,42 @@ We chose the gated ring over delay lines for the stagger because the group
 offsets are whole ``scan_clk`` periods at every corner. With ``scan_en``
 low, every group captures on the same edge, so capture paths between groups
 are timed like any other path on one clock.
+
+Clock trees
+-----------
+
+Trees are built only on the three root nets (``clk_root``, ``reg_clk_root``
+and ``scan_clk``). Their sinks are the leaf clock gates, the reset
+synchronizers and the phase ring. Below the root trees there are no clock
+buffers, and each leaf gate drives its own flops, or its one macro clock
+pin, directly:
+
+- After global placement the flow splits every gate whose flops number more
+  than 16, or spread over more than 20 um of half perimeter, by halving its
+  flops across the longer side of their box. Each part gets its own copy of
+  the gate at the centre of its flops. The copies share the enable and test
+  enable nets, so the function and the group are unchanged.
+- The gates are sized up to ``ICGx3_ASAP7_75t_L`` for that load.
+- Every flop then sits one gate delay behind a root tree sink, so neighbouring
+  flops, which the chains join, differ only by the root tree's skew and the
+  spread of the gate delays. The gate enables lose only the gate's own delay
+  to the clock tree.
+
+The macros' clock pins hang on their own gates in the wrappers, so they sit
+on the register tree at the same depth as the flops.
+
+The phase ring is clocked straight from ``scan_clk``, much earlier than the
+leaf gates, which see ``scan_clk`` through the root mux and the ``clk_root``
+tree in shift. A ring that changed before the last gate had latched its test
+enable would clock a group on the wrong edge. The flow therefore delays the
+ring's clock with buffers until its edge lies 40 ps after the latest leaf
+gate's, and the group enables are then checked like any other hold path.
+
+The register port's flops run on ``reg_clk_root``, whose tree is much
+shorter than ``clk_root``'s. In shift both carry ``scan_clk``, so the chain
+order puts those flops at the end of their chain. The chain then steps once
+from the later tree to the earlier one, where hold has the whole difference
+to spare.
 
 
 Resets

@@ -87,10 +87,21 @@ proc open_clock_gates {text} {
     return [join $kept "\n"]
 }
 
+# CLOCK GATES IN SHIFT
+# OpenSTA takes an integrated clock gate's output as CLK and ENA alone, so
+# in shift mode, where case analysis holds ENA at 0 and only the group test
+# enable SE toggles, every shift clock stops at the gates. The flow's timing
+# sessions in test modes read copies in which the gates are plain cells; their
+# setup and hold arcs on ENA and SE stay, so the enables are still checked.
+proc plain_clock_gates {text} {
+    return [regsub -all -line {^\s*(clock_gating_integrated_cell|clock_gate_\w+_pin)\s*:.*$\n} $text {}]
+}
+
 # STANDARD CELLS BY CORNER
 # Plain copies, because ABC reads no compressed Liberty.
 foreach corner {SS TT FF} {
     set paths {}
+    set test_paths {}
     foreach vt $vts {
         foreach pattern [list asap7sc7p5t_*_${vt}VT_${corner}_nldm_*.lib*] {
             foreach source [lsort [glob -directory $lib_dir $pattern]] {
@@ -101,6 +112,11 @@ foreach corner {SS TT FF} {
                 set text [read_text $source]
                 if {[string match *_SEQ_* $name]} {
                     set text [open_clock_gates $text]
+                    file mkdir $out_dir/test
+                    write_if_changed $out_dir/test/$name [plain_clock_gates $text]
+                    lappend test_paths $out_dir/test/$name
+                } else {
+                    lappend test_paths $out_dir/$name
                 }
                 write_if_changed $out_dir/$name $text
                 lappend paths $out_dir/$name
@@ -111,4 +127,5 @@ foreach corner {SS TT FF} {
         lappend paths $out_dir/${macro}_nopower.lib
     }
     write_if_changed $out_dir/$corner.list "[join $paths \n]\n"
+    write_if_changed $out_dir/${corner}_test.list "[join [concat $test_paths [lrange $paths end-[expr {[llength $macros] - 1}] end]] \n]\n"
 }

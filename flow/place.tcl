@@ -1,131 +1,14 @@
-set_thread_count $::env(THREADS)
-set platform $::env(PLATFORM_DIR)
-set out_dir $::env(FLOW_DIR)
+source [file join [file dirname [info script]] common.tcl]
 set step $::env(PLACE_STEP)
 
-# LIBRARIES AND DATABASE
-source $platform/liberty_suppressions.tcl
-foreach lib [split [string trim [exec cat $::env(LIB_DIR)/SS.list]] "\n"] {
-    read_liberty $lib
-}
+read_corner_libraries {SS}
 if {$step eq "global"} {
-    read_db $out_dir/pdn.odb
+    open_database $out_dir/pdn.odb
 } else {
-    read_db $out_dir/global_place.odb
+    open_database $out_dir/global_place.odb
 }
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-proc um {value} { return [expr {double($value) / $::dbu}] }
-# Names as the netlist prints them, without the database's escapes
-proc plain {name} { return [string map {\\ {}} $name] }
-
-# CONSTRAINTS
-# read_sdc only warns about a name that matches nothing, so its messages are
-# caught and any such warning stops the stage.
-proc read_constraints {path} {
-    sta::redirect_string_begin
-    set failed [catch {read_sdc $path} message]
-    set text [sta::redirect_string_end]
-    puts $text
-    if {$failed} {
-        error "reading $path failed: $message"
-    }
-    set misses [regexp -all -line {^.*(not found|no valid objects|matches no|no matches).*$} $text]
-    if {$misses > 0} {
-        error "$path names $misses objects that do not exist"
-    }
-}
-
-# PARASITICS AND LAYERS
-source $platform/setRC.tcl
-# The platform gives M8 and M9 no resistance, which stops the grid analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock M4-$::env(MAX_ROUTING_LAYER)
-
-# CELLS FOR REPAIR
-# SLVT is held back from buffering and sizing, and freed only for setup repair.
-set_dont_use [lsearch -all -inline -not -regexp $::env(SYNTH_DONT_USE) {^(SDF|ICG)}]
-set_dont_use *_ASAP7_75t_SL
-
-# CHECKS
-# A failed check keeps its database beside the stage's for inspection
-proc fail {message} {
-    write_db $::out_dir/$::step.failed.odb
-    error $message
-}
-
-# check_setup can list an endpoint that only a set_max_delay bounds, such as
-# a reset synchronizer fed straight from its pin. Sign-off takes that bound as
-# a constraint, so such an endpoint passes when a path delay path reaches it.
-proc check_timing_setup {} {
-    sta::redirect_string_begin
-    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
-    set text [string trim [sta::redirect_string_end]]
-    sta::redirect_string_begin
-    report_checks -path_delay max -path_group {path delay} -group_path_count 100000 -format end
-    set bounded_text [sta::redirect_string_end]
-    set bounded {}
-    foreach line [split $bounded_text "\n"] {
-        dict set bounded [lindex $line 0] 1
-    }
-    set faults {}
-    set accepted 0
-    set section ""
-    foreach line [split $text "\n"] {
-        if {[regexp {^Warning: (.*)$} $line -> section]} {
-            if {![string match "*unconstrained endpoint*" $section]} { lappend faults $line }
-            continue
-        }
-        set pin [string trim $line]
-        if {$pin eq "" || ![string match "*unconstrained endpoint*" $section]} continue
-        if {[dict exists $bounded $pin]} {
-            incr accepted
-        } else {
-            lappend faults "unconstrained endpoint $pin"
-        }
-    }
-    if {[llength $faults] > 0} {
-        puts [join $faults \n]
-        fail "check_setup reports [llength $faults] unconstrained or unclocked items"
-    }
-    puts "check_setup: clean ($accepted endpoints bounded by set_max_delay alone)"
-}
-
-set start_time [clock seconds]
-proc elapsed {label} {
-    puts [format "elapsed %4d s: %s" [expr {[clock seconds] - $::start_time}] $label]
-}
-
-# The grid itself is checked in the power grid stage. Until the cells are
-# legalized onto the rails only the supply nets of the pins are checked here,
-# and after it every cell must reach the grid too.
-proc check_supplies {grid} {
-    global_connect
-    set missing 0
-    foreach inst [$::block getInsts] {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-                puts "ERROR: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
-                incr missing
-            }
-        }
-    }
-    if {$missing > 0} {
-        fail "$missing supply pins are unconnected"
-    }
-    if {!$grid} {
-        puts "supplies: every supply pin on its net"
-        return
-    }
-    foreach net {VDD VSS} {
-        if {[catch {check_power_grid -net $net} message]} {
-            fail "$net grid check failed: $message"
-        }
-    }
-    puts "supplies: every supply pin on its net, VDD and VSS pass check_power_grid"
-}
+set_layers
+set_repair_cells
 
 proc check_macros {} {
     set core [$::block getCoreArea]
@@ -347,9 +230,30 @@ if {$step eq "global"} {
         return $iterm
     }
 
+    # A copy of a leaf gate, named and netted with the suffix, on the same
+    # clock and enable, that clocks the given flops from the centre of them
+    proc copy_gate {gate master suffix test_enable flops} {
+        set clone [odb::dbInst_create $::block $master "[$gate getName]$suffix"]
+        set net [odb::dbNet_create $::block "[[[pin $gate GCLK] getNet] getName]$suffix"]
+        [pin $clone CLK] connect [[pin $gate CLK] getNet]
+        [pin $clone ENA] connect [[pin $gate ENA] getNet]
+        [pin $clone SE] connect $test_enable
+        [pin $clone GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach inst $flops {
+            [pin $inst CLK] connect $net
+            lassign [center $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $clone setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+        $clone setPlacementStatus PLACED
+        return $clone
+    }
+
     set gate_count 0
     set clone_count 0
-    set gate_names {}
     foreach inst $scan_flops {
         set clock_net [[pin $inst CLK] getNet]
         set driver [$clock_net getFirstOutput]
@@ -364,32 +268,72 @@ if {$step eq "global"} {
         set home [lindex [lsort -integer -decreasing -index 1 \
             [lmap {g list} $by_group {list $g [llength $list]}]] 0 0]
         [pin $gate SE] connect [lindex $te_nets $home]
-        dict lappend gate_names $home [$gate getName]
         incr gate_count
         dict for {g list} $by_group {
             if {$g == $home} continue
-            set name "[$gate getName]_group$g"
-            set clone [odb::dbInst_create $block [$gate getMaster] $name]
-            set net [odb::dbNet_create $block "[[[pin $gate GCLK] getNet] getName]_group$g"]
-            [pin $clone CLK] connect [[pin $gate CLK] getNet]
-            [pin $clone ENA] connect [[pin $gate ENA] getNet]
-            [pin $clone SE] connect [lindex $te_nets $g]
-            [pin $clone GCLK] connect $net
-            set sum_x 0
-            set sum_y 0
-            foreach inst $list {
-                [pin $inst CLK] connect $net
-                lassign [center $inst] x y
-                incr sum_x $x
-                incr sum_y $y
-            }
-            $clone setLocation [expr {$sum_x / [llength $list]}] [expr {$sum_y / [llength $list]}]
-            $clone setPlacementStatus PLACED
-            dict lappend gate_names $g $name
+            copy_gate $gate [$gate getMaster] _group$g [lindex $te_nets $g] $list
             incr clone_count
         }
     }
     puts "scan groups: $gate_count leaf gates, $clone_count clones for flops across strip edges"
+
+    # LEAF GATE FANOUT
+    # Every leaf gate drives its flops without a buffer below it, so that all
+    # flops sit one gate delay after the root tree. That keeps skew between
+    # neighbouring flops to the root tree's, and costs the gate enables only
+    # the gate's own delay. A gate with more flops than the limit, or with
+    # flops spread wider than the span (half the perimeter of their box), is
+    # split by location, halving its flops across the longer side of their
+    # box, and each part gets a copy of the gate at the centre of its flops.
+    proc split_by_location {flops limit span} {
+        set points [lmap inst $flops {concat [center $inst] [list $inst]}]
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[llength $flops] == 1 ||
+            ([llength $flops] <= $limit && $width + $height <= $span * $::dbu)} {
+            return [list $flops]
+        }
+        set axis [expr {$width >= $height ? 0 : 1}]
+        set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+        set half [expr {[llength $sorted] / 2}]
+        return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                    [split_by_location [lrange $sorted $half end] $limit $span]]
+    }
+
+    set leaf_master [[ord::get_db] findMaster $::env(LEAF_GATE_CELL)]
+    set split_count 0
+    set leaf_gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} { lappend leaf_gates $inst }
+    }
+    foreach gate $leaf_gates {
+        $gate swapMaster $leaf_master
+        set loads {}
+        foreach iterm [[[pin $gate GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "CLK"} {
+                if {[$iterm getInst] ne $gate} { lappend loads [$iterm getInst] }
+            }
+        }
+        set flops [lmap inst $loads {expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+        if {[llength $flops] != [llength $loads]} continue
+        set parts [split_by_location $flops $::env(LEAF_GATE_FLOPS) $::env(LEAF_GATE_SPAN)]
+        set part_index 0
+        foreach part [lrange $parts 1 end] {
+            incr part_index
+            copy_gate $gate $leaf_master _part$part_index [[pin $gate SE] getNet] $part
+            incr split_count
+        }
+    }
+    # The gates of each group, clones included, for the shift simulation
+    set gate_names {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set index [lsearch -exact $te_nets [[pin $inst SE] getNet]]
+        if {$index >= 0} { dict lappend gate_names $index [$inst getName] }
+    }
+    puts "leaf gates: $split_count copies added, at most $::env(LEAF_GATE_FLOPS) flops and $::env(LEAF_GATE_SPAN) um a gate"
 
     # CHAINS
     # Each group's strip is cut into four bands from north to south, one chain
@@ -454,6 +398,23 @@ if {$step eq "global"} {
             }
             set order [lsort -integer -decreasing -index 0 [lsort -real -index 1 $order]]
             set flops [concat {*}[lmap unit $order {lindex $unit 2}]]
+
+            # The register port's flops run on reg_clk_root, whose tree is far
+            # shorter than clk_root's. They go last in their chain, so the one
+            # step between the trees runs from clk_root to reg_clk_root, where
+            # the later launch helps hold instead of needing buffers that would
+            # also slow the port's crossings into clk.
+            set core_flops {}
+            set port_flops {}
+            foreach inst $flops {
+                set gate [[[pin $inst CLK] getNet] getFirstOutput]
+                if {[[[pin [$gate getInst] CLK] getNet] getName] eq "reg_clk_root"} {
+                    lappend port_flops $inst
+                } else {
+                    lappend core_flops $inst
+                }
+            }
+            set flops [concat $core_flops $port_flops]
 
             set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
             if {$previous eq "NULL"} {

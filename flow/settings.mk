@@ -61,3 +61,34 @@ SCAN_CHAINS      := 16
 SCAN_GROUPS      := 4
 # Flops left out of the chains: the shift phase ring and the reset synchronizers
 SCAN_EXCLUDE     := u_clocks.phase* u_clocks.u_*_rst_sync.*
+# Leaf clock gates drive their flops directly, at most this many each, and
+# spread over at most this half perimeter in um
+LEAF_GATE_FLOPS  := 16
+LEAF_GATE_SPAN   := 20
+LEAF_GATE_CELL   := ICGx3_ASAP7_75t_L
+
+# CLOCK TREE
+# Clock pin slew is held below the sign-off limit of 60 ps at the typical corner
+CTS_MAX_SLEW     := 60
+CTS_NETS         := clk_root reg_clk_root scan_clk
+CTS_ROOT_BUFFER  := BUFx24_ASAP7_75t_L
+CTS_BUFFERS      := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_CLUSTER_SIZE := 20
+CTS_CLUSTER_DIAMETER := 40
+# The leaf gates are the root trees' sinks, and the tree builder clusters
+# them by its macro settings
+CTS_GATE_CLUSTER_SIZE := 8
+CTS_GATE_CLUSTER_DIAMETER := 30
+# The phase ring's clock is delayed past the latest leaf gate by this margin
+RING_DELAY_CELL  := BUFx2_ASAP7_75t_L
+RING_CLOCK_MARGIN := 40
+SETUP_MARGIN     := 0
+# Hold margin in ps at every corner for the step from estimated to extracted wires
+HOLD_MARGIN      := 10
+
+# ROUTING
+# Global-route capacity taken off each layer, by layer
+GRT_ADJUSTMENTS  := M2 0.4 M3 0.25 M4 0.15 M5 0.15 M6 0.1 M7 0.1
+
+# FINISH
+FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

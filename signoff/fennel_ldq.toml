@@ -73,18 +73,83 @@ reason = "both change only while rst_n and reg_rst_n are low, which the testbenc
 # POWER AND IR DROP
 [power]
 mode = "func"
-# Feed points, one per bump on its own net's M9 straps: a 50 um checkerboard over a
-# 200 x 100 um die, VDD where the column and row indices add up to an even number.
-# Replace with the points that the flow's bump script writes for the final outline.
+# Feed points of the bump plan on the final outline (211.68 x 105.84 um), written by
+# `make bumps`: a 50 um checkerboard of 16 um pads, VDD where the column and row numbers
+# add up to an even number, each pad feeding the M9 straps of its net under it at
+# three heights.
 sources.VDD = [
-    ["M9", 25.0, 25.0],
-    ["M9", 125.0, 25.0],
-    ["M9", 75.0, 75.0],
-    ["M9", 175.0, 75.0],
+    ["M9", 32.130, 21.000],
+    ["M9", 32.130, 25.000],
+    ["M9", 32.130, 29.000],
+    ["M9", 26.730, 21.000],
+    ["M9", 26.730, 25.000],
+    ["M9", 26.730, 29.000],
+    ["M9", 21.330, 21.000],
+    ["M9", 21.330, 25.000],
+    ["M9", 21.330, 29.000],
+    ["M9", 80.730, 71.000],
+    ["M9", 80.730, 75.000],
+    ["M9", 80.730, 79.000],
+    ["M9", 75.330, 71.000],
+    ["M9", 75.330, 75.000],
+    ["M9", 75.330, 79.000],
+    ["M9", 69.930, 71.000],
+    ["M9", 69.930, 75.000],
+    ["M9", 69.930, 79.000],
+    ["M9", 129.330, 21.000],
+    ["M9", 129.330, 25.000],
+    ["M9", 129.330, 29.000],
+    ["M9", 123.930, 21.000],
+    ["M9", 123.930, 25.000],
+    ["M9", 123.930, 29.000],
+    ["M9", 118.530, 21.000],
+    ["M9", 118.530, 25.000],
+    ["M9", 118.530, 29.000],
+    ["M9", 177.930, 71.000],
+    ["M9", 177.930, 75.000],
+    ["M9", 177.930, 79.000],
+    ["M9", 172.530, 71.000],
+    ["M9", 172.530, 75.000],
+    ["M9", 172.530, 79.000],
+    ["M9", 167.130, 71.000],
+    ["M9", 167.130, 75.000],
+    ["M9", 167.130, 79.000],
 ]
 sources.VSS = [
-    ["M9", 75.0, 25.0],
-    ["M9", 175.0, 25.0],
-    ["M9", 25.0, 75.0],
-    ["M9", 125.0, 75.0],
+    ["M9", 29.430, 71.000],
+    ["M9", 29.430, 75.000],
+    ["M9", 29.430, 79.000],
+    ["M9", 24.030, 71.000],
+    ["M9", 24.030, 75.000],
+    ["M9", 24.030, 79.000],
+    ["M9", 18.630, 71.000],
+    ["M9", 18.630, 75.000],
+    ["M9", 18.630, 79.000],
+    ["M9", 78.030, 21.000],
+    ["M9", 78.030, 25.000],
+    ["M9", 78.030, 29.000],
+    ["M9", 72.630, 21.000],
+    ["M9", 72.630, 25.000],
+    ["M9", 72.630, 29.000],
+    ["M9", 67.230, 21.000],
+    ["M9", 67.230, 25.000],
+    ["M9", 67.230, 29.000],
+    ["M9", 132.030, 71.000],
+    ["M9", 132.030, 75.000],
+    ["M9", 132.030, 79.000],
+    ["M9", 126.630, 71.000],
+    ["M9", 126.630, 75.000],
+    ["M9", 126.630, 79.000],
+    ["M9", 121.230, 71.000],
+    ["M9", 121.230, 75.000],
+    ["M9", 121.230, 79.000],
+    ["M9", 180.630, 21.000],
+    ["M9", 180.630, 25.000],
+    ["M9", 180.630, 29.000],
+    ["M9", 175.230, 21.000],
+    ["M9", 175.230, 25.000],
+    ["M9", 175.230, 29.000],
+    ["M9", 169.830, 21.000],
+    ["M9", 169.830, 25.000],
+    ["M9", 169.830, 29.000],
 ]
