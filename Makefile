@@ -37,7 +37,7 @@ export NORTH_REGISTER_BAND PAYLOAD_BAND_CENTER BANK_CHANNEL MACRO_HALO
 export MACRO_PIN_CHANNEL MACRO_PIN_CHANNEL_DENSITY TAP_DISTANCE
 export SIGNAL_LAYERS POWER_ONLY_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUMP_PITCH BUMP_PAD
 export PLACE_DENSITY PLACE_ROUTABILITY_TARGET SCAN_CHAINS SCAN_GROUPS SCAN_EXCLUDE FLOW_SDC LEAF_GATE_FLOPS LEAF_GATE_SPAN LEAF_GATE_CELL
-export CTS_MAX_SLEW CTS_NETS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER RING_DELAY_CELL RING_CLOCK_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENTS FILL_CELLS
+export CTS_MAX_SLEW CTS_NETS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CLOCK_DELAY_CELL RING_CLOCK_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENTS FILL_CELLS
 export TMPDIR := /tmp
 export TERM ?= xterm
 
@@ -119,7 +119,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 cts: $(FLOW_DIR)/cts_modes.odb
 
 $(eval $(call stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(CTS_MAX_SLEW) $(CTS_NETS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(RING_DELAY_CELL) $(RING_CLOCK_MARGIN) \
+	$(THREADS) $(CTS_MAX_SLEW) $(CTS_NETS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(CLOCK_DELAY_CELL) $(RING_CLOCK_MARGIN) \
 	$(SETUP_MARGIN) $(HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	$(call run,cts,$(OPENROAD) -no_init -no_splash -exit flow/cts.tcl)
@@ -225,6 +225,26 @@ include flow/checks.mk
 # to global placement, then the early constraint check on that database.
 SIGNOFF_CONFIG := signoff/fennel_ldq.toml
 SIGNOFF_JOBS ?= 6
+
+# FULL SIGN-OFF
+# Rebuilds everything to GDS and the hand-off views, runs the project's own
+# checks on the final database and netlist, then the sign-off command. Every
+# check runs even when an earlier one fails, and the target fails if any did.
+OWN_CHECKS := check_floorplan check_slvt port_skew scan_shift reset_four_state \
+	shift_activity workload_activity power_ir
+
+.PHONY: signoff
+signoff: handoff
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/final.odb DB=$(FLOW_DIR)/final.odb \
+			SPEF=$(FLOW_DIR)/final.spef || failed="$$failed $$check"; \
+	done; \
+	echo "== signoff run"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "all checks passed"
 
 .PHONY: model bench entries ci ci-function ci-flow
 

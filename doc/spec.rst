@@ -510,11 +510,19 @@ enable would clock a group on the wrong edge. The flow therefore delays the
 ring's clock with buffers until its edge lies 40 ps after the latest leaf
 gate's, and the group enables are then checked like any other hold path.
 
-The register port's flops run on ``reg_clk_root``, whose tree is much
-shorter than ``clk_root``'s. In shift both carry ``scan_clk``, so the chain
-order puts those flops at the end of their chain. The chain then steps once
-from the later tree to the earlier one, where hold has the whole difference
-to spare.
+The register port's flops run on ``reg_clk_root``, whose tree has six gates
+against some 2,200 on ``clk_root``. In shift both carry ``scan_clk``, and the
+paths from the register port into the core are capture paths on one clock.
+The flow therefore delays the ``reg_clk_root`` tree at its root until its
+gates sit at the mean depth of the ``clk_root`` gates. In func the two
+clocks are asynchronous and the register port's budgets count from its own
+mean arrival, so the delay costs nothing there. The chain order also puts
+the register port's flops at the end of their chain, so that any step
+between the trees that is left runs from the later tree to the earlier one.
+
+Each root mux is synthesized to two small gates, and the flow sizes the
+last one up before the tree is built, because it drives the root buffer of a
+whole tree.
 
 
 Resets

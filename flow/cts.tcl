@@ -7,6 +7,17 @@ set_layers
 set_repair_cells
 read_constraints $::env(FLOW_SDC)
 
+# ROOT MUXES
+# Synthesis maps each root mux to small gates, and the last of them drives
+# the root buffer of a whole tree, so it is sized up first.
+foreach net {clk_root reg_clk_root} {
+    set driver [[[$block findNet $net] getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    set stronger [[ord::get_db] findMaster [regsub {x[0-9p]+_ASAP7} $master x2_ASAP7]]
+    if {$stronger eq "NULL"} { fail "no x2 drive of $master for the $net mux" }
+    $driver swapMaster $stronger
+}
+
 # CLOCK TREE
 # Clock nets are estimated on M5, which the clock routing layers favour, at
 # about a third of the platform's default clock resistance. The tree is built
@@ -31,25 +42,69 @@ read_constraints $::env(FLOW_SDC)
 detailed_placement
 estimate_parasitics -placement
 
-# PHASE RING DELAY
-# In shift the leaf gates latch their group test enable when scan_clk rises
-# at their clock pins, deep in the clk_root tree, while the phase ring sits
-# on the short scan_clk tree and would change the enables before the gates
-# have closed. Buffers on the ring's clock move its edge past the latest
-# gate, so the enables change only after every gate has taken the old one.
-proc worst_arrival {pins} {
-    set worst 0.0
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival > $worst} { set worst $arrival }
-    }
-    return $worst
+# CLOCK DELAYS
+# The leaf gates of clk_root sit deepest. Two other sinks are moved to their
+# depth by buffers on their clock, each until its edge reaches a target.
+proc arrival {pins kind} {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    if {$kind eq "latest"} { return [tcl::mathfunc::max {*}$values] }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-set gate_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+# The second buffer gives the delay of one (the first also unloads the
+# driver), and most of the rest of the shortfall is then inserted at once
+# before the last ones are added one by one, because every estimate of the
+# parasitics takes about twenty seconds.
+proc delay_clock {name loads measured kind target} {
+    set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] {um $value}]
+    estimate_parasitics -placement
+    set added 0
+    set step 1
+    while {[set now [arrival $measured $kind]] < $target} {
+        for {set k 0} {$k < $step} {incr k} {
+            insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $loads \
+                -buffer_name ${name}_delay_$added -net_name ${name}_clock_$added -location $location
+            incr added
+        }
+        estimate_parasitics -placement
+        if {$added == 2} {
+            set each [expr {max([arrival $measured $kind] - $now, 1.0)}]
+            set step [expr {max(int(($target - [arrival $measured $kind]) / $each) - 1, 1)}]
+        } else {
+            set step 1
+        }
+        if {$added > 60} { fail "the $name clock does not reach its target of $target ps" }
+    }
+    puts [format "%s: %d delay buffers, %s clock arrival %.1f ps, target %.1f ps" \
+        $name $added $kind [arrival $measured $kind] $target]
+}
+
+set core_gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+set register_gates {}
+set other_gates {}
+foreach pin $core_gates {
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_full_name $clock}] reg_clk] >= 0} {
+        lappend register_gates $pin
+    } else {
+        lappend other_gates $pin
+    }
+}
+set core_gates $other_gates
+
+# In shift both roots carry scan_clk, and the paths from the register port
+# into the core are timed as capture paths on one clock. The reg_clk_root
+# tree, with its few gates, is therefore brought to the mean depth of the
+# clk_root gates. In func the two clocks are asynchronous, and the register
+# port's budgets count from its own mean arrival, so the delay costs nothing.
+set register_root [get_pins -of_objects [get_nets reg_clk_root] -filter "direction == input"]
+delay_clock register $register_root $register_gates mean [arrival $core_gates mean]
+
+# In shift the leaf gates latch their group test enable when scan_clk rises
+# at their clock pins, while the phase ring sits on the short scan_clk tree
+# and would change the enables before the gates have closed. The ring's
+# edge is moved past the latest gate, so the enables change only after every
+# gate has taken the old one. The tree may split the four flops over two
+# leaf nets, so they are first joined on one.
 set ring_clocks [get_pins u_clocks.phase*/CLK]
-set target [expr {[worst_arrival $gate_clocks] + $::env(RING_CLOCK_MARGIN)}]
-# The tree may split the four flops over two leaf nets. They are joined on
-# the first one, so that one chain of buffers delays them all.
 set ring_net [get_nets -of_objects [lindex $ring_clocks 0]]
 foreach pin [lrange $ring_clocks 1 end] {
     set net [get_nets -of_objects $pin]
@@ -58,20 +113,9 @@ foreach pin [lrange $ring_clocks 1 end] {
         connect_pin $ring_net $pin
     }
 }
-set ring_inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $ring_clocks 0]]]
-set ring_location [lmap value [$ring_inst getLocation] {um $value}]
-estimate_parasitics -placement
-set added 0
-while {[worst_arrival $ring_clocks] < $target} {
-    insert_buffer -buffer_cell $::env(RING_DELAY_CELL) -load_pins $ring_clocks \
-        -buffer_name ring_delay_$added -net_name ring_clock_$added -location $ring_location
-    estimate_parasitics -placement
-    incr added
-    if {$added > 40} { fail "the phase ring's clock does not reach the gates' latest edge" }
-}
+delay_clock ring $ring_clocks $ring_clocks latest \
+    [expr {[arrival [concat $core_gates $register_gates] latest] + $::env(RING_CLOCK_MARGIN)}]
 detailed_placement
-puts [format "phase ring: %d delay buffers, ring clock %.1f ps, latest gate clock %.1f ps" \
-    $added [worst_arrival $ring_clocks] [worst_arrival $gate_clocks]]
 estimate_parasitics -placement
 file delete $out_dir/cts_summary.txt
 report_slack $out_dir/cts_summary.txt "after the clock tree, before repair"

@@ -24,9 +24,9 @@ file delete $summary
 report_slack $summary "after global route, before repair"
 
 # TIMING REPAIR ON ROUTED ESTIMATES
-# Repair runs inside an incremental route, so that only the nets it touches
-# are routed again.
-global_route -start_incremental
+# An incremental route after repair ended with overflow in the tiles beside
+# the table macros, where the first route had needed eleven extra rounds. The
+# whole design is therefore routed again after repair.
 repair_design
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
@@ -34,8 +34,9 @@ set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out_dir/grt_congestion_repair.rpt
 elapsed "repair"
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/grt_congestion_repair.rpt -verbose
+elapsed "global route after repair"
 
 check_supplies 1
 estimate_parasitics -global_routing

@@ -7,10 +7,9 @@ set_layers
 read_guides $out_dir/grt.guide
 
 # DETAILED ROUTE
-# The router ends early once the violations stop falling, and the stage
-# fails on any violation left.
+# The layers come from set_routing_layers. The stage fails on any violation
+# left.
 detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 64 -verbose 1
 elapsed "detailed route"
 set violations [drt::detailed_route_num_drvs]

@@ -79,8 +79,9 @@ CTS_CLUSTER_DIAMETER := 40
 # them by its macro settings
 CTS_GATE_CLUSTER_SIZE := 8
 CTS_GATE_CLUSTER_DIAMETER := 30
-# The phase ring's clock is delayed past the latest leaf gate by this margin
-RING_DELAY_CELL  := BUFx2_ASAP7_75t_L
+# Clock delays for the register tree and the phase ring, which is delayed
+# past the latest leaf gate by this margin
+CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_L
 RING_CLOCK_MARGIN := 40
 SETUP_MARGIN     := 0
 # Hold margin in ps at every corner for the step from estimated to extracted wires

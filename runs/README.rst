@@ -105,3 +105,15 @@ The project's own checks were each run once on a bad input:
   unconstrained-endpoint check.
 - ``model/run_models.sh`` exits 1 when a model reports an error, and each model invariant was
   broken once on purpose (the specification lists the cases).
+- ``tests/scan_shift`` (``make scan_shift``) fails on netlist copies with two links of chain 5
+  swapped ("SCAN SHIFT FAIL 4124 mismatches"), with chain 9 cut and fed from chain 10, with chain
+  14 one flop short ("chain 14 scan_out is 0, expected 1 from position 660"), with a group-1 flop
+  clocked by a group-2 gate ("changed at an edge that clocked group 2 only"), and with the nets
+  ``group_te[1]`` and ``group_te[2]`` swapped ("group test enables are 0100 in ring state 1").
+- ``tests/reset`` (``make reset_four_state``) fails on a netlist copy whose ``disp_ready`` flop
+  lost its reset ("RESET FAULT at 3750 ps: disp_ready is x").
+- ``flow/check_slvt.tcl`` fails with its limit set to 0.1% on the clock-tree database of cts-a
+  (0.129% SLVT). ``flow/port_skew.tcl`` fails with a bar of 1 ps ("lies 22.5 ps from the clock
+  mean, bar 1.0 ps"). ``flow/power_ir.tcl`` fails on a missing VCD, on a VCD that annotates 2 of
+  283,722 pins, on a VCD with a 2.5 ns clock, and with a 0.1% limit.
+

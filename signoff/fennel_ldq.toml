@@ -1,10 +1,14 @@
 include = "signoff/fennel_ldq.limits.toml"
 design = "design.json"
 
+# The flow's folder; a run on another build folder passes -D flow=PATH
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
