@@ -517,8 +517,9 @@ The flow therefore delays the ``reg_clk_root`` tree at its root until its
 gates sit at the mean depth of the ``clk_root`` gates. In func the two
 clocks are asynchronous and the register port's budgets count from its own
 mean arrival, so the delay costs nothing there. The chain order also puts
-the register port's flops at the end of their chain, so that any step
-between the trees that is left runs from the later tree to the earlier one.
+the register port's flops at the start of their chain, so that a chain
+steps between the trees once and never ends on a ``reg_clk_root`` flop,
+which would make ``scan_out`` (timed on ``clk`` in func) a crossing.
 
 Each root mux is synthesized to two small gates, and the flow sizes the
 last one up before the tree is built, because it drives the root buffer of a

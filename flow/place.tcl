@@ -399,11 +399,10 @@ if {$step eq "global"} {
             set order [lsort -integer -decreasing -index 0 [lsort -real -index 1 $order]]
             set flops [concat {*}[lmap unit $order {lindex $unit 2}]]
 
-            # The register port's flops run on reg_clk_root, whose tree is far
-            # shorter than clk_root's. They go last in their chain, so the one
-            # step between the trees runs from clk_root to reg_clk_root, where
-            # the later launch helps hold instead of needing buffers that would
-            # also slow the port's crossings into clk.
+            # The register port's flops run on reg_clk_root. They go first in
+            # their chain, so that a chain steps between the two trees once
+            # and never ends on them: scan_out is timed on clk in func, and a
+            # reg_clk flop at a chain's end would make it a crossing.
             set core_flops {}
             set port_flops {}
             foreach inst $flops {
@@ -414,7 +413,7 @@ if {$step eq "global"} {
                     lappend core_flops $inst
                 }
             }
-            set flops [concat $core_flops $port_flops]
+            set flops [concat $port_flops $core_flops]
 
             set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
             if {$previous eq "NULL"} {

@@ -2,10 +2,11 @@
 Runs
 ====
 
-Every run below is on the complete RTL. Slack is setup slack in ``func`` at SS after detailed
-placement and timing repair, with ideal clocks, 5% derates and 35 ps uncertainty. Hold, routing
-overflow and DRC are not reached yet. Cells are placed cells without taps. Utilization is the
-placer's design area over the core.
+Every run below is on the complete RTL. Slack is setup slack in ``func`` at SS, with 5% derates
+and 35 ps uncertainty, after the last repair of the stage reached: ideal clocks up to placement,
+propagated clocks with placement estimates after the clock tree, global-route estimates after
+global route. Hold is the worst hold slack of the same point at FF. Cells are placed cells
+without taps. Utilization is the placer's design area over the core.
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +78,79 @@ placer's design area over the core.
      -
      - 52.95%
 
+   * - ci-3
+     - ``bad7ee5`` and the new bench
+     - 24
+     - CI (failed: the mutant row in ``signoff/pending`` no longer failed)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
+   * - ci-4
+     - ``caa5326``
+     - 24
+     - CI, clean clone, 12 minutes (pass)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
+   * - cts-a
+     - ``caa5326``, stock trees
+     - 24
+     - clock tree and repair
+     - +4.6
+     - 0.0
+     - +6.5
+     - not run
+     - not run
+     - 72,872
+     -
+   * - cts-b
+     - ``caa5326``, no span limit
+     - 24
+     - clock tree, mode repair
+     - -8.0
+     - -11.7
+     - -2.4
+     - not run
+     - not run
+     -
+     -
+   * - cts-e
+     - ``675c06c``
+     - 24
+     - clock tree, mode repair, global route
+     - -57.7
+     - -2864.1
+     - -44.4
+     - 0
+     - not run
+     -
+     -
+   * - route-d
+     - ``caa5326`` to the tree, ``675c06c`` after
+     - 24
+     - global route; detailed route running
+     - -48.3
+     - -1875.4
+     - -51.6
+     - 0
+     - 26,530 after round 1
+     -
+     -
+
 Records:
 
 - `FAST_ENTRIES and the reset bound <place-24.rst>`_ (place-32c, ci-1, place-24a, place-24b)
 - ``place-24b-endpoints.txt``: worst endpoints and the worst ``clk`` path of place-24b
+- `Clock tree: from stock trees to leaf gates <cts.rst>`_ (cts-a to cts-e)
+- `First global and detailed route <route.rst>`_ (route-d)
 
 Notes
 =====

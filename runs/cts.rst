@@ -109,7 +109,33 @@ where the mux gate alone took 176 ps driving the root buffer.
      - 5,439, 2,301
      - +3.3 ps
      - +6.3 ps
+   * - cts-e
+     - 5,343, 926
+     - +3.3 ps
+     - +6.3 ps
 
-Next: size the root mux gates up, and bring the ``reg_clk_root`` tree to the
-mean depth of the ``clk_root`` gates with delay buffers at its root, as the
-ring already is.
+cts-e: register tree balanced, root muxes sized
+===============================================
+
+The mux gate that drives each root buffer is sized to x2, and the
+``reg_clk_root`` tree is delayed at its root until its gates reach the mean
+depth of the ``clk_root`` gates (commit ``675c06c``, on the placement of
+cts-d).
+
+::
+
+    register: 14 delay buffers, mean clock arrival 400.0 ps, target 382.4 ps
+    ring: 19 delay buffers, latest clock arrival 453.7 ps, target 441.3 ps
+    [INFO RSZ-0032] Inserted 5343 hold buffers.                      (func)
+    shift before repair: SS hold -37.1 ps, total -1180.8 ps
+    [INFO RSZ-0032] Inserted 926 hold buffers.                       (shift)
+    [INFO RSZ-0032] Inserted 243 hold buffers.                       (mbist)
+
+The latest gate moved from 463 to 401 ps, and the shift hold misses
+between the trees are gone. Of the 5,343 hold buffers in func, the last
+buffer of a string drives a scan input in 2,493 cases, a flop's data input
+in 806, other logic in about 1,240 and a macro pin in 26 (the remaining
+1,485 drive the next buffer of a string). The scan links join flops of
+different gates, whose delays differ by the spread of the gate loads.
+Ordering each chain by clock arrival as well as by place would take many of
+them away, and is not done yet.

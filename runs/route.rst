@@ -1,0 +1,80 @@
+==================================
+route-d: first global and detailed route
+==================================
+
+The first route runs on the clock tree of cts-d (placement and tree from the
+scripts of ``caa5326``, routing from ``675c06c``), with 8 threads for global
+route and 10 for detailed route.
+
+Global route
+============
+
+The first try, with capacity adjustments of 0.5 on M2, 0.3 on M3 and 0.2 to
+0.25 above (on the tree of cts-b), ended after 50 extra rounds with 119
+overflows, all beside the table copy ``g_table[1]`` and the channel between
+payload macros 2 and 3 (x 76 to 96 um, y 50 to 70 um)::
+
+    M4    524002   323602   61.76%    4 /  0 / 25
+    M6    398425   177515   44.55%    4 /  0 / 47
+    Total 2702928 1368538   50.63%   11 / 12 / 119
+
+With 0.4 on M2, 0.25 on M3 and 0.1 to 0.15 above, route-d reached no
+overflow after eleven extra rounds. An incremental route after timing
+repair then ended with overflow in the same tiles, so the stage now routes
+the whole design again after repair, which also ended with none::
+
+    M2    388608   236919   60.97%    0 /  0 /  0
+    M3    643495   354413   55.08%    0 /  0 /  0
+    M4    586765   311038   53.01%    0 /  0 /  0
+    Total 3024227 1310379   43.33%    0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - after global route
+     - -76.9 ps
+     - +134.7 ps
+     - -16.2 ps
+     - -30.3 ps
+   * - after repair and the second route
+     - -48.3 ps
+     - +115.3 ps
+     - -26.7 ps
+     - -51.6 ps
+
+Hold repair reported its 703 endpoints fixed to +4.9 ps with 12 buffers
+and "Unable to repair all hold checks within margin", and the second route
+moved the wires under it. The worst hold path runs between picker entries
+(``u_fast_picker.g_entry[21].entry_q[66]`` to ``g_entry[4].entry_q[71]``),
+where setup is tight too.
+
+Detailed route
+==============
+
+The first two rounds of the router::
+
+    [INFO DRT-0199]   Number of violations = 63117.     (round 0, 18 minutes, 27.8 GB)
+    [INFO DRT-0199]   Number of violations = 26530.     (round 1)
+
+Most of round 0's markers were end-of-line keep-outs on M2 (18,861).
+
+Sign-off checks on the globally routed database
+===============================================
+
+``signoff run --only gatesim,equiv,rtl,structure,crossings,placement,macros,grid,size`` on a
+copy of the globally routed database (``-D flow=build/flow_dg``):
+
+- ``equiv`` passes: the placed netlist with its tree and repairs equals the
+  synthesized one, with scan held off. ``size``, ``placement``, ``macros``
+  and ``grid`` pass.
+- ``structure`` lists 15 unread inputs, ``reg_wdata[30:16]``, which no
+  register uses. They are now listed under ``[[allow]]``.
+- ``crossings`` finds ``scan_out[0]``, ``[1]`` and ``[2]`` driven by
+  register-port flops on ``reg_clk`` while ``scan_out`` is timed on ``clk`` in
+  func, because the chains put those flops last. The placement script now
+  puts them first.

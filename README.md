@@ -16,23 +16,30 @@ table copies under the north edge, the eight payload macros as four facing bank 
 
 ## Status
 
-RTL is **not frozen** and the block is **not signed off**. The trial netlist is complete: RTL,
-testbench, protocol models, reference model, constraints and the flow through placement. Clock
-tree, routing, GDS and the sign-off run of every mode are still to come. Every open item is listed
-in `signoff/pending`. Bench figures come from the CI run on commit `0061843`, placement figures from run `place-24b` on
-commit `d9c3b3a`, both recorded in `runs/`.
+RTL is **not frozen** and the block is **not signed off**. The first full pass is under way: the
+clock tree, mode repair, global and detailed routing, fill, GDS, hand-off views and `make signoff`
+are scripted, and the first routed database (run `route-d`) was still in detailed routing when
+these figures were written. Every open item is listed in `signoff/pending`. Bench, coverage and
+mutant figures come from the clean-clone CI run `ci-4` (commit `caa5326`), placement figures from
+`place-24b` (commit `d9c3b3a`), clock-tree and routing figures from the runs in `runs/cts.rst` and
+`runs/route.rst`.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained issue rate, loads per 1000 cycles | at least 2970 | 3000 at 24 entries, 3000 at 40 | bench `+test=workload` (24), `tests/run_entries.sh 40` |
-| Event to woken load at the issue port | at most 7 cycles | 6 | bench `+test=wakeup` |
-| Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 60,929 at 24 entries (71,109 at 32) | `place-24b` (`place-32c`) |
-| Setup slack in `func` at SS after placement (ideal clocks, 5% OCV, 35 ps) | about -60 ps or better | 0.0 ps, worst `clk` endpoint +14.6 ps | `place-24b` |
-| SLVT share of cells | at most 32% | 1 cell (0.0%) | `place-24b` |
+| Sustained issue rate, loads per 1000 cycles | at least 2970 | 3000 at 24 entries, 3000 at 40 | `ci-4` (24), `tests/run_entries.sh 40` |
+| Event to woken load at the issue port | at most 7 cycles | 6 | `ci-4`, bench `+test=wakeup` |
+| Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 60,929 at 24 entries before the clock tree (71,109 at 32) | `place-24b` (`place-32c`) |
+| Setup slack in `func` at SS after placement (ideal clocks, 5% OCV, 35 ps) | about -60 ps or better | 0.0 ps | `place-24b` |
+| Setup slack in `func` at SS after global route and repair (estimated wires) | met at sign-off | -48.3 ps (FF hold -51.6 ps) | `route-d` |
+| Global route overflow, M2 to M7 | none | 0 | `route-d` |
+| SLVT share of cells | at most 32% | 0.13% after the clock tree | `cts-a`, `flow/check_slvt.tcl` |
+| Hold in shift at SS and FF | met, no exceptions | +14.3 / +5.2 ps after repair (estimated wires) | `cts-e` |
+| Static IR drop per rail at 1.25 times the greater power | at most 3% | 1.52% (VSS, full load 49.6 mW; shift 3.05 mW), on a clock-tree database without SPEF | `flow/power_ir.tcl` on `cts-a` |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 20 of 20 | `ci-4` |
+| Line and branch coverage | 90% | 100% and 100% | `ci-4` |
+| Equivalence, synthesized to placed netlist with its clock tree | proved | passes | `signoff run --only equiv` on the global route of `route-d` |
 | Core clock, register clock, scan clock | 1.25, 5.0, 10.0 ns | constrained in every mode; early check passes | `signoff run --early` |
-| Hold in shift at SS and FF, IR drop, DRC, LVS | | not run yet (no clock tree, no routing) | |
-| Mutants caught | 85% overall, 70% in control logic | 83% overall (25 of 30), 95% in control (19 of 20) | CI run on `e217e1c` |
-| Line and branch coverage | 90% | passes (not yet in CI) | `signoff run --only coverage`, before the trainer rotation |
+| DRC, LVS, parasitic timing in every mode | | not run yet (no final GDS) | |
 
 ## Layout of the repository
 
@@ -45,18 +52,27 @@ commit `d9c3b3a`, both recorded in `runs/`.
 | `constraints/` | SDC for the `func`, `shift` and `mbist` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
+| `tests/` | netlist simulations (scan shift, four-state reset, activity for power) and the entries runner |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on the design
-description, the bench and the mutants, beside the flow up to global placement, then the early
-constraint check on the placed database and the floorplan check.
+description, the bench, coverage and the mutants, beside the flow up to global placement, then the
+early constraint check on the placed database and the floorplan check. A clean clone takes about
+12 minutes.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks above |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/flow/` |
+| `make cts` | clock tree, timing repair in func, then hold and setup repair in shift and mbist |
+| `make grt`, `make route` | global route with repair, then detailed route |
+| `make finish`, `make gds` | fill, final database, DEF and netlists, then the GDS |
+| `make handoff` | GDS, LEF, netlist, SPEF, and a Liberty model and SDC for each mode and corner in `build/handoff/` |
+| `make signoff` | everything above, the project's own checks, then the sign-off command on the final database |
+| `make scan_shift`, `make reset_four_state` | scan shift through every chain, and the four-state reset run, on `build/flow/final.v` |
+| `make power_ir`, `make port_skew`, `make check_slvt` | shift and full-load power with static IR drop, port-register skew, SLVT share |
 | `make bench` | the twelve bench runs through the sign-off command |
 | `make entries` | the sustained workload at 32 and 40 entries |
 | `make model` | both Murphi models (outside CI, about six minutes) |
@@ -68,13 +84,20 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Mutants: 25 of 30 caught overall, short of 85%. The survivors need directed cases for the skid
-  queue pointer, the phase ring, the per-bank in-flight counts near their limit and the fill-event
-  thread compare.
-- The bench takes about 15 minutes to compile under the sign-off command (the testbench's timing
-  coroutine is one large C++ function), which sets the CI time of about 31 minutes (measured on a clean clone of `e217e1c`).
-- Placed cells (60,929) are above the planned 50,000 even at 24 entries, the smallest size the
-  specification accepts. The fast picker holds about half the cells.
-- The scan groups clone 217 leaf clock gates at the strip edges; at 32 entries a clone sat on a
-  picker enable path 17 ps short. Timing repair after the clock tree has to cover them.
-- Clock tree, routing, GDS, parasitics, hold in shift, IR drop, DRC and LVS: not started.
+- No `make signoff` has run to the end yet, so there is no sign-off figure for timing with
+  extracted parasitics, DRC, LVS, power or IR drop; `signoff/pending` lists every check. The first
+  routed database (`route-d`) carries the clock tree of `cts-d`; the committed scripts build the
+  better tree of `cts-e`.
+- After global route and repair, `route-d` missed setup by 48 ps at SS and hold by 52 ps at FF on
+  picker entry paths, where setup and hold meet. An ECO stage on the routed database is not
+  written yet.
+- The chains of `route-d` end on register-port flops in three places, which makes `scan_out[0]`,
+  `[1]` and `[2]` crossings from `reg_clk` (sign-off `crossings`). The committed placement script
+  puts those flops first in their chains instead; it has not been routed yet.
+- Placed cells (60,929 before the clock tree) are above the planned 50,000 even at 24 entries,
+  the smallest size the specification accepts. The fast picker holds about half the cells. The
+  clock tree and hold repair add about 6,000 hold buffers, mostly on scan links between flops of
+  different leaf gates.
+- Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
+  notes) and 14 (the phase ring, seen only through scan shift on the netlist).
+- RTL freeze is not declared.
