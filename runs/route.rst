@@ -70,8 +70,12 @@ Sign-off checks on the globally routed database
 copy of the globally routed database (``-D flow=build/flow_dg``):
 
 - ``equiv`` passes: the placed netlist with its tree and repairs equals the
-  synthesized one, with scan held off. ``size``, ``placement``, ``macros``
-  and ``grid`` pass.
+  synthesized one, with scan held off. ``rtl`` passes against the RTL, with
+  107 of 33,656 compare points (the dispatch bank-room registers among them)
+  resting on 20,000 random cycles instead of a proof. ``gatesim`` passes every
+  bench run on the synthesized and the placed netlist from random and all-one
+  starts (24 of 25 items; the 25th was the stale row in ``signoff/pending``).
+  ``size``, ``placement``, ``macros`` and ``grid`` pass.
 - ``structure`` lists 15 unread inputs, ``reg_wdata[30:16]``, which no
   register uses. They are now listed under ``[[allow]]``.
 - ``crossings`` finds ``scan_out[0]``, ``[1]`` and ``[2]`` driven by

@@ -37,7 +37,7 @@ mutant figures come from the clean-clone CI run `ci-4` (commit `caa5326`), place
 | Static IR drop per rail at 1.25 times the greater power | at most 3% | 1.52% (VSS, full load 49.6 mW; shift 3.05 mW), on a clock-tree database without SPEF | `flow/power_ir.tcl` on `cts-a` |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 20 of 20 | `ci-4` |
 | Line and branch coverage | 90% | 100% and 100% | `ci-4` |
-| Equivalence, synthesized to placed netlist with its clock tree | proved | passes | `signoff run --only equiv` on the global route of `route-d` |
+| Equivalence and gate simulation of the placed netlist with its clock tree | pass | `equiv`, `rtl` and `gatesim` pass | `signoff run` on the global route of `route-d` |
 | Core clock, register clock, scan clock | 1.25, 5.0, 10.0 ns | constrained in every mode; early check passes | `signoff run --early` |
 | DRC, LVS, parasitic timing in every mode | | not run yet (no final GDS) | |
 
