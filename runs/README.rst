@@ -100,6 +100,17 @@ without taps. Utilization is the placer's design area over the core.
      - not run
      -
      -
+   * - ci-5
+     - ``b4ee8df``
+     - 24
+     - CI, clean clone, 14 minutes (pass)
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
    * - cts-a
      - ``caa5326``, stock trees
      - 24
@@ -141,7 +152,7 @@ without taps. Utilization is the placer's design area over the core.
      - -1875.4
      - -51.6
      - 0
-     - 26,530 after round 1
+     - 25,351 after round 2
      -
      -
 

@@ -60,6 +60,7 @@ The first two rounds of the router::
 
     [INFO DRT-0199]   Number of violations = 63117.     (round 0, 18 minutes, 27.8 GB)
     [INFO DRT-0199]   Number of violations = 26530.     (round 1)
+    [INFO DRT-0199]   Number of violations = 25351.     (round 2)
 
 Most of round 0's markers were end-of-line keep-outs on M2 (18,861).
 

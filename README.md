@@ -59,8 +59,8 @@ mutant figures come from the clean-clone CI run `ci-4` (commit `caa5326`), place
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on the design
 description, the bench, coverage and the mutants, beside the flow up to global placement, then the
-early constraint check on the placed database and the floorplan check. A clean clone takes about
-12 minutes.
+early constraint check on the placed database and the floorplan check. A clean clone took 12 and 14
+minutes (runs `ci-4`, `ci-5`).
 
 | Command | What it does |
 |---|---|
