@@ -14,7 +14,7 @@ check_placement -verbose
 check_supplies 1
 
 # CHECKS
-set violations [drt::detailed_route_num_drvs]
+# ASAP7's technology LEF carries no antenna rules, so this only confirms it
 check_antennas -report_file $out_dir/finish_antenna.txt
 
 # OUTPUTS

@@ -92,4 +92,7 @@ HOLD_MARGIN      := 10
 GRT_ADJUSTMENTS  := M2 0.4 M3 0.25 M4 0.15 M5 0.15 M6 0.1 M7 0.1
 
 # FINISH
-FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Fillers of every Vt, because the filler must match the implant of its row
+# segment's neighbours
+FILL_CELLS       := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+                    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

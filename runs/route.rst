@@ -56,13 +56,25 @@ where setup is tight too.
 Detailed route
 ==============
 
-The first two rounds of the router::
+The router took 1 hour 48 minutes on 10 threads, with a peak of 30.8 GB::
 
-    [INFO DRT-0199]   Number of violations = 63117.     (round 0, 18 minutes, 27.8 GB)
+    [INFO DRT-0199]   Number of violations = 63117.     (round 0, 18 minutes)
     [INFO DRT-0199]   Number of violations = 26530.     (round 1)
     [INFO DRT-0199]   Number of violations = 25351.     (round 2)
+    [INFO DRT-0199]   Number of violations = 3594.      (round 3)
+    [INFO DRT-0199]   Number of violations = 1034.      (round 4)
+    ...
+    [INFO DRT-0199]   Number of violations = 1.         (one M3 spacing marker, nine rounds)
+    [INFO DRT-0199]   Number of violations = 0.
+    detailed route: 0 violations
 
-Most of round 0's markers were end-of-line keep-outs on M2 (18,861).
+Most of round 0's markers were end-of-line keep-outs on M2 (18,861), and
+rounds 1 and 2 hardly moved. Lower placement density around the picker and
+the macro channels is the first thing to try for a shorter route.
+
+Fill first failed on rows of LVT and SLVT cells ("No fillers found for
+LVTN"), because only RVT fillers were listed. Fillers of all three Vts
+placed 285,315 instances.
 
 Sign-off checks on the globally routed database
 ===============================================
