@@ -147,14 +147,25 @@ without taps. Utilization is the placer's design area over the core.
    * - route-d
      - ``caa5326`` to the tree, ``675c06c`` after
      - 24
-     - global route; detailed route running
+     - detailed route, fill, GDS
      - -48.3
      - -1875.4
      - -51.6
      - 0
-     - 25,351 after round 2
+     - 0
      -
      -
+   * - route-f
+     - ``b4ee8df``, PLACE_DENSITY 0.55
+     - 24
+     - global route
+     - -38.1
+     - -811.8
+     - -7.2
+     - 0
+     - not run
+     - 63,312
+     - 56.3%
 
 Records:
 

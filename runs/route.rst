@@ -95,3 +95,14 @@ copy of the globally routed database (``-D flow=build/flow_dg``):
   register-port flops on ``reg_clk`` while ``scan_out`` is timed on ``clk`` in
   func, because the chains put those flops last. The placement script now
   puts them first.
+
+route-f: lower placement density
+================================
+
+The same flow at commit ``b4ee8df`` (register-port flops first in their
+chains) with ``PLACE_DENSITY`` 0.55 instead of 0.62, taken to global route
+only. Global route ended with no overflow both times, after 13 and 7
+extra rounds (route-d needed 11 and 17), with M2 at 64% and M3 at 56%. After repair, setup at SS
+was -38.1 ps (total -811.8 ps) and hold at FF -7.2 ps, against -48.3 ps and
+-51.6 ps in route-d. Shift needed 1,692 hold buffers and mbist 327. Its
+detailed route has not been run.

@@ -18,8 +18,9 @@ table copies under the north edge, the eight payload macros as four facing bank 
 
 RTL is **not frozen** and the block is **not signed off**. The first full pass is under way: the
 clock tree, mode repair, global and detailed routing, fill, GDS, hand-off views and `make signoff`
-are scripted, and the first routed database (run `route-d`) was still in detailed routing when
-these figures were written. Every open item is listed in `signoff/pending`. Bench, coverage and
+are scripted. The first routed database (run `route-d`) finished detailed routing with no
+violations and was filled and streamed to GDS; its sign-off run had not finished when these figures
+were written. Every open item is listed in `signoff/pending`. Bench, coverage and
 mutant figures come from the clean-clone CI run `ci-4` (commit `caa5326`), placement figures from
 `place-24b` (commit `d9c3b3a`), clock-tree and routing figures from the runs in `runs/cts.rst` and
 `runs/route.rst`.
@@ -30,8 +31,9 @@ mutant figures come from the clean-clone CI run `ci-4` (commit `caa5326`), place
 | Event to woken load at the issue port | at most 7 cycles | 6 | `ci-4`, bench `+test=wakeup` |
 | Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 60,929 at 24 entries before the clock tree (71,109 at 32) | `place-24b` (`place-32c`) |
 | Setup slack in `func` at SS after placement (ideal clocks, 5% OCV, 35 ps) | about -60 ps or better | 0.0 ps | `place-24b` |
-| Setup slack in `func` at SS after global route and repair (estimated wires) | met at sign-off | -48.3 ps (FF hold -51.6 ps) | `route-d` |
-| Global route overflow, M2 to M7 | none | 0 | `route-d` |
+| Setup slack in `func` at SS after global route and repair (estimated wires) | met at sign-off | -48.3 ps, FF hold -51.6 ps (`route-f` at density 0.55: -38.1 ps, -7.2 ps) | `route-d`, `route-f` |
+| Global route overflow, M2 to M7 | none | 0 | `route-d`, `route-f` |
+| Detailed route violations | none | 0 after 1 h 48 min on 10 threads | `route-d` |
 | SLVT share of cells | at most 32% | 0.13% after the clock tree | `cts-a`, `flow/check_slvt.tcl` |
 | Hold in shift at SS and FF | met, no exceptions | +14.3 / +5.2 ps after repair (estimated wires) | `cts-e` |
 | Static IR drop per rail at 1.25 times the greater power | at most 3% | 1.52% (VSS, full load 49.6 mW; shift 3.05 mW), on a clock-tree database without SPEF | `flow/power_ir.tcl` on `cts-a` |
@@ -89,8 +91,9 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   routed database (`route-d`) carries the clock tree of `cts-d`; the committed scripts build the
   better tree of `cts-e`.
 - After global route and repair, `route-d` missed setup by 48 ps at SS and hold by 52 ps at FF on
-  picker entry paths, where setup and hold meet. An ECO stage on the routed database is not
-  written yet.
+  picker entry paths, where setup and hold meet. At a placement density of 0.55 (`route-f`, not
+  yet detail routed) the misses fell to 38 ps and 7 ps. An ECO stage on the routed database is
+  not written yet.
 - The chains of `route-d` end on register-port flops in three places, which makes `scan_out[0]`,
   `[1]` and `[2]` crossings from `reg_clk` (sign-off `crossings`). The committed placement script
   puts those flops first in their chains instead; it has not been routed yet.
