@@ -51,7 +51,10 @@ BUMP_PITCH       := 50
 BUMP_PAD         := 16
 
 # PLACEMENT
-PLACE_DENSITY    := 0.62
+# At 0.62 the first route (route-d) took 1 h 48 min to clear 63,117 markers and
+# ended global route 48 ps short of setup; 0.55 gave -38 ps and 7 ps of hold
+# miss at FF instead of 52 (route-f).
+PLACE_DENSITY    := 0.55
 # The placer's congestion estimate stays near 1.2 in the hottest tiles however
 # far it inflates cells (thirty rounds moved it from 1.27 to 1.19 and took ten
 # minutes), so inflation stops at 1.25, which the first rounds reach. Global
