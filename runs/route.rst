@@ -106,3 +106,30 @@ extra rounds (route-d needed 11 and 17), with M2 at 64% and M3 at 56%. After rep
 was -38.1 ps (total -811.8 ps) and hold at FF -7.2 ps, against -48.3 ps and
 -51.6 ps in route-d. Shift needed 1,692 hold buffers and mbist 327. Its
 detailed route has not been run.
+
+Sign-off on the final database
+==============================
+
+``signoff run`` on the filled database, its GDS and SPEF (``-D flow=build/flow_d``), split into a
+timing part and a layout part that ran side by side. What had finished when this was written:
+
+- ``equiv``, ``lvs`` (metal and vias traced to every pin; the register files are black boxes),
+  ``power``, ``ir``, ``structure``, ``placement``, ``macros``, ``grid`` and ``corners`` pass. IR
+  drop at full load is 7.31 mV on VDD (1.16%) and 7.38 mV on VSS, against the limit of 2.4%.
+- ``crossings`` stays open on ``scan_out[0..2]`` (see above).
+- ``slack``::
+
+      setup/func/SS  -0.119 ns  u_fast_picker.valid_q[1]/QN to ...g_entry[12].u_entry_gate.u_icg_part7/ENA; 305 of 24306 endpoints miss
+      output_setup/func/SS  -0.070 ns  u_fast_picker.iss_load_q[181]/QN to iss_uop[115]; 16 of 299
+      hold/func/FF  -0.052 ns  ...g_entry[21].entry_q[66]/QN to ...g_entry[4].entry_q[71]/SI; 60 of 24301
+      hold/shift/FF  -0.024 ns  scan_en to ...g_age_column[16].u_age_gate.u_icg/SE; 31 of 2198
+
+  Extraction cost setup 71 ps against the global-route estimate, most of it on the leaf gate
+  enables of the picker.
+- ``electrical``: 555 pins over the 320 ps slew limit at SS (135 at FF), worst 526 ps.
+- The project's own checks on the final netlist: ``scan_shift`` passes (5,290 edges, 16 chains,
+  10,573 flops), ``reset_four_state`` passes, ``check_slvt`` passes (0.190%), and the workload runs
+  on the netlist with ``BENCH PASS``.
+
+Not finished when this was written: ``drc``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``parasitics``, ``routing`` and the own ``port_skew`` and ``power_ir`` runs.

@@ -19,8 +19,9 @@ table copies under the north edge, the eight payload macros as four facing bank 
 RTL is **not frozen** and the block is **not signed off**. The first full pass is under way: the
 clock tree, mode repair, global and detailed routing, fill, GDS, hand-off views and `make signoff`
 are scripted. The first routed database (run `route-d`) finished detailed routing with no
-violations and was filled and streamed to GDS; its sign-off run had not finished when these figures
-were written. Every open item is listed in `signoff/pending`. Bench, coverage and
+violations and was filled and streamed to GDS. The sign-off command was run on it in two parts;
+the figures below are what had finished when this was written (`runs/route.rst`), and DRC, the
+clock checks and the constraint checks on it were still running. Every open item is listed in `signoff/pending`. Bench, coverage and
 mutant figures come from the clean-clone CI run `ci-4` (commit `caa5326`), placement figures from
 `place-24b` (commit `d9c3b3a`), clock-tree and routing figures from the runs in `runs/cts.rst` and
 `runs/route.rst`.
@@ -31,17 +32,20 @@ mutant figures come from the clean-clone CI run `ci-4` (commit `caa5326`), place
 | Event to woken load at the issue port | at most 7 cycles | 6 | `ci-4`, bench `+test=wakeup` |
 | Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 60,929 at 24 entries before the clock tree (71,109 at 32) | `place-24b` (`place-32c`) |
 | Setup slack in `func` at SS after placement (ideal clocks, 5% OCV, 35 ps) | about -60 ps or better | 0.0 ps | `place-24b` |
-| Setup slack in `func` at SS after global route and repair (estimated wires) | met at sign-off | -48.3 ps, FF hold -51.6 ps (`route-f` at density 0.55: -38.1 ps, -7.2 ps) | `route-d`, `route-f` |
+| Setup slack in `func` at SS, extracted parasitics | met | -119 ps (305 endpoints, picker gate enables), outputs -70 ps | `route-d`, sign-off |
+| Hold slack at FF, extracted parasitics | met | func -52 ps (60 endpoints), shift -24 ps (31 endpoints) | `route-d`, sign-off |
+| Setup and hold after global route and repair (estimated wires) | | -48.3 ps and -51.6 ps (`route-f` at density 0.55: -38.1 ps and -7.2 ps) | `route-d`, `route-f` |
 | Global route overflow, M2 to M7 | none | 0 | `route-d`, `route-f` |
 | Detailed route violations | none | 0 after 1 h 48 min on 10 threads | `route-d` |
-| SLVT share of cells | at most 32% | 0.13% after the clock tree | `cts-a`, `flow/check_slvt.tcl` |
-| Hold in shift at SS and FF | met, no exceptions | +14.3 / +5.2 ps after repair (estimated wires) | `cts-e` |
-| Static IR drop per rail at 1.25 times the greater power | at most 3% | 1.52% (VSS, full load 49.6 mW; shift 3.05 mW), on a clock-tree database without SPEF | `flow/power_ir.tcl` on `cts-a` |
+| Slew limit (320 ps) | no pin over | 555 pins over at SS, worst 526 ps | `route-d`, sign-off |
+| SLVT share of cells | at most 32% | 0.19% | `route-d`, `flow/check_slvt.tcl` |
+| Static IR drop per rail at full load (the specification's 3% at 1.25 times) | at most 2.4% | 1.16% VDD, 1.17% VSS (sign-off); own script 1.52% at 1.25 times full load, shift 3.05 mW against 49.6 mW (`cts-a`, no SPEF) | `route-d`, sign-off |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 20 of 20 | `ci-4` |
 | Line and branch coverage | 90% | 100% and 100% | `ci-4` |
-| Equivalence and gate simulation of the placed netlist with its clock tree | pass | `equiv`, `rtl` and `gatesim` pass | `signoff run` on the global route of `route-d` |
+| Equivalence, gate simulation, LVS, power, structure, placement, grid | pass | `equiv`, `lvs`, `power`, `ir`, `structure`, `placement`, `macros`, `grid` pass on the final database; `rtl` and `gatesim` on its globally routed netlist | `route-d`, sign-off |
+| Scan shift through every chain, four-state reset (own scripts) | pass | pass on the final netlist (16 chains, 10,573 flops) | `route-d` |
 | Core clock, register clock, scan clock | 1.25, 5.0, 10.0 ns | constrained in every mode; early check passes | `signoff run --early` |
-| DRC, LVS, parasitic timing in every mode | | not run yet (no final GDS) | |
+| DRC | no marker | still running when this was written | `route-d` |
 
 ## Layout of the repository
 
