@@ -114,7 +114,9 @@ Sign-off on the final database
 timing part and a layout part that ran side by side. What had finished when this was written:
 
 - ``equiv``, ``lvs`` (metal and vias traced to every pin; the register files are black boxes),
-  ``power``, ``ir``, ``structure``, ``placement``, ``macros``, ``grid`` and ``corners`` pass. IR
+  ``drc`` (no judged marker; 106,502 markers in the 15 rules that stock blocks break, on 49 of
+  the 242 windows), ``power`` (46.4 mW, 22.0 mW of it the macros), ``ir``, ``structure``,
+  ``placement`` (72,034 placed cells, 59.4%), ``macros``, ``grid`` and ``corners`` pass. IR
   drop at full load is 7.31 mV on VDD (1.16%) and 7.38 mV on VSS, against the limit of 2.4%.
 - ``crossings`` stays open on ``scan_out[0..2]`` (see above).
 - ``slack``::
@@ -131,5 +133,9 @@ timing part and a layout part that ran side by side. What had finished when this
   10,573 flops), ``reset_four_state`` passes, ``check_slvt`` passes (0.190%), and the workload runs
   on the netlist with ``BENCH PASS``.
 
-Not finished when this was written: ``drc``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``parasitics``, ``routing`` and the own ``port_skew`` and ``power_ir`` runs.
+- The own ``port_skew`` fails: ``u_fast_picker.iss_load_q[77]`` lies 150.7 ps after the ``clk``
+  mean at SS (bar 62.5 ps), and the reset synchronizers, which hang on the root tree without a
+  gate, 137.6 ps before it.
+
+Not finished when this was written: ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
+``parasitics``, ``routing`` and the own ``power_ir`` run.
