@@ -29,7 +29,7 @@ endif
 FLOW_SDC ?= constraints/fennel_ldq_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-export DESIGN FAST_ENTRIES THREADS PLATFORM_DIR FLOW_DIR LIB_DIR LIB_VTS MACROS
+export DESIGN FAST_ENTRIES THREADS ROUTE_THREADS PLATFORM_DIR FLOW_DIR LIB_DIR LIB_VTS MACROS
 export SYNTH_PERIOD_PS SYNTH_CORNER SYNTH_LOGIC_VTS SYNTH_FLOP_VT SYNTH_DONT_USE SLVT_MAX_PCT
 export RTL_FILES RTL_INCLUDES
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
@@ -57,7 +57,7 @@ $(FLOW_DIR)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: lib synth floorplan pdn global_place place cts grt route finish gds handoff bumps check_floorplan images FORCE
+.PHONY: lib synth floorplan pdn global_place place cts grt route eco finish gds handoff bumps check_floorplan images FORCE
 
 # LIBRARIES
 lib: $(LIB_DIR)/SS.list
@@ -140,9 +140,38 @@ $(eval $(call stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_DIR)/cts_modes.odb $
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs
 	$(call run,grt,$(OPENROAD) -no_init -no_splash -exit flow/grt.tcl)
 
-$(eval $(call stamp,route,flow/route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb,$(THREADS)))
+$(eval $(call stamp,route,flow/route.tcl flow/common.tcl $(FLOW_DIR)/grt.odb,$(ROUTE_THREADS)))
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
-	$(call run,route,$(OPENROAD) -no_init -no_splash -exit flow/route.tcl)
+	$(call run,route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit flow/route.tcl)
+
+# POST-ROUTE ECO
+# Leaf gates moved to their flops, then repair on extracted wires, one mode
+# a session, each after an extraction of its input database, then a detailed
+# route of the nets that the sessions touched (flow/eco.tcl says what each
+# session does).
+eco: $(FLOW_DIR)/eco.odb
+
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_GATE_DISTANCE ECO_PORT_CLOCK_PINS
+
+define eco_session
+$(call run,extract_$(1),env EXTRACT_IN=$(2) EXTRACT_SPEF=$(FLOW_DIR)/eco_$(1).spef \
+	$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
+$(call run,eco_$(1),env ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(FLOW_DIR)/eco_$(1).odb \
+	ECO_SPEF=$(FLOW_DIR)/eco_$(1).spef $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+endef
+
+$(eval $(call stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
+	$(FLOW_DIR)/route.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
+	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_GATE_DISTANCE) $(SYNTH_DONT_USE) $(CLOCK_DELAY_CELL) \
+	$(ECO_PORT_CLOCK_PINS) $(FLOW_SDC)))
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
+	$(call run,eco_gates,env ECO_MODE=gates ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$(FLOW_DIR)/eco_gates.odb \
+		$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	$(call eco_session,func,$(FLOW_DIR)/eco_gates.odb)
+	$(call eco_session,shift,$(FLOW_DIR)/eco_func.odb)
+	$(call eco_session,mbist,$(FLOW_DIR)/eco_shift.odb)
+	$(call run,eco_route,env THREADS=$(ROUTE_THREADS) ECO_IN=$(FLOW_DIR)/eco_mbist.odb ECO_OUT=$@ \
+		$(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl)
 
 # FINISH AND GDS
 # Fill, the final database, DEF and netlists, then the GDS streamed by the
@@ -151,7 +180,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-$(eval $(call stamp,finish,flow/finish.tcl flow/common.tcl $(FLOW_DIR)/route.odb,$(THREADS) $(FILL_CELLS)))
+$(eval $(call stamp,finish,flow/finish.tcl flow/common.tcl $(FLOW_DIR)/eco.odb,$(THREADS) $(FILL_CELLS)))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.inputs
 	$(call run,finish,$(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
 
@@ -179,7 +208,7 @@ VIEW_DIR := build/handoff
 VIEW_MODES := func shift mbist
 VIEW_CORNERS := SS FF TT
 
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/extract.tcl
+$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/extract.tcl flow/parasitics.tcl
 	$(call run,extract,$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
 
 handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
@@ -227,24 +256,33 @@ SIGNOFF_CONFIG := signoff/fennel_ldq.toml
 SIGNOFF_JOBS ?= 6
 
 # FULL SIGN-OFF
-# Rebuilds everything to GDS and the hand-off views, runs the project's own
-# checks on the final database and netlist, then the sign-off command. Every
-# check runs even when an earlier one fails, and the target fails if any did.
+# Rebuilds everything to GDS and the hand-off views, then runs the project's
+# own checks on the final database and netlist beside the sign-off command.
+# Every check runs even when another fails, and the target fails if any did.
+# SIGNOFF_ARGS passes more options to the command, such as --record.
 OWN_CHECKS := check_floorplan check_slvt port_skew scan_shift reset_four_state \
 	shift_activity workload_activity power_ir
+SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff: handoff
+.PHONY: signoff own_checks signoff_run
+own_checks:
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check CHECK_DB=$(FLOW_DIR)/final.odb DB=$(FLOW_DIR)/final.odb \
 			SPEF=$(FLOW_DIR)/final.spef || failed="$$failed $$check"; \
 	done; \
-	echo "== signoff run"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || failed="$$failed signoff"; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "all checks passed"
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# The command's output goes to a log beside its folder, which it empties
+signoff_run:
+	@mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full \
+		> build/signoff/full.log 2>&1; status=$$?; tail -n 60 build/signoff/full.log; exit $$status
+
+signoff: handoff
+	$(MAKE) --no-print-directory -k -j2 own_checks signoff_run
 
 .PHONY: model bench entries ci ci-function ci-flow
 

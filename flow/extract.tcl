@@ -1,14 +1,17 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 set step extract
 
+# The final database by default, with its abstract. The ECO stage extracts
+# its own input databases through EXTRACT_IN and EXTRACT_SPEF.
 read_corner_libraries {SS}
-open_database $out_dir/final.odb
+set final [expr {![info exists ::env(EXTRACT_IN)]}]
+open_database [expr {$final ? "$out_dir/final.odb" : $::env(EXTRACT_IN)}]
 
 # PARASITICS
-# ASAP7 has one set of extraction rules, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/final.spef
+extract_spef [expr {$final ? "$out_dir/final.spef" : $::env(EXTRACT_SPEF)}]
 
 # ABSTRACT
-write_abstract_lef -bloat_occupied_layers $out_dir/final.lef
+if {$final} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/final.lef
+}

@@ -1,7 +1,11 @@
 # DESIGN
 DESIGN       := fennel_ldq
 FAST_ENTRIES ?= 24
-THREADS      ?= 8
+# Thread counts are pinned, since placement, repair and routing repeat
+# exactly only at a fixed count. Detailed routing gets more threads than the
+# other stages; its peak memory is about 31 GB at ten.
+THREADS      ?= 4
+ROUTE_THREADS ?= 10
 
 # LIBRARIES
 # Every Vt flavour is read, so the timer and the resizer see the whole kit.
@@ -89,6 +93,19 @@ RING_CLOCK_MARGIN := 40
 SETUP_MARGIN     := 0
 # Hold margin in ps at every corner for the step from estimated to extracted wires
 HOLD_MARGIN      := 10
+
+# POST-ROUTE ECO
+# Margins in ps for the ECO's repair on extracted wires. The nets that it
+# touches have no wires while it repairs, which reads setup slightly
+# optimistic and hold slightly pessimistic.
+ECO_SETUP_MARGIN := 15
+ECO_HOLD_MARGIN  := 5
+# Leaf clock gates further than this (um, Manhattan) from the centre of
+# their loads are moved there
+ECO_GATE_DISTANCE := 10
+# Clock pins of the port registers that hang above the leaf gates, delayed
+# to the mean clock arrival of the clk registers
+ECO_PORT_CLOCK_PINS := u_clocks.u_core_rst_sync.first/CLK u_clocks.u_reg_core_rst_sync.first/CLK
 
 # ROUTING
 # Global-route capacity taken off each layer, by layer

@@ -1,0 +1,221 @@
+source [file join [file dirname [info script]] common.tcl]
+set mode $::env(ECO_MODE)
+set step eco_$mode
+
+# POST-ROUTE ECO, ONE STEP A SESSION
+# The routed database is mended in sessions, each on the database of the one
+# before:
+#   gates  moves leaf clock gates that stand far from their flops (no timing)
+#   func   repairs slew, the port registers' clocks, setup and hold
+#   shift  repairs hold in shift, with the Liberty copies that have plain
+#          clock gates, as the mode repair stage does
+#   mbist  repairs hold in mbist
+# The timing sessions read the wires extracted from their input database
+# and take one mode each, because a mode's constraints cannot be unloaded.
+# Each session reroutes the nets it touched globally and strips their wires,
+# and the ECO route stage then routes them in detail.
+set timed [expr {$mode ne "gates"}]
+if {$timed} {
+    read_corner_libraries {SS FF} [expr {$mode eq "shift" ? "_test" : ""}]
+} else {
+    read_corner_libraries {SS}
+}
+open_database $::env(ECO_IN)
+set_layers
+set_repair_cells
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# CONSTRAINTS AND PARASITICS
+# The extraction stage ran just before on the input database. Nets that an
+# earlier session of this stage stripped have no wires yet and read as pin
+# loads alone, which leaves them slightly optimistic for setup and
+# pessimistic for hold until the next extraction.
+if {$timed} {
+    set ::clock_tree_built 1
+    read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : "constraints/fennel_ldq_$mode.sdc"}]
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
+    check_timing_setup
+    set summary $out_dir/${step}_summary.txt
+    file delete $summary
+    report_slack $summary "$mode on extracted wires, before the ECO"
+    elapsed "constraints and parasitics"
+}
+
+# SNAPSHOT
+# Every cell's master and place, and every net's pins, so that the nets whose
+# pins changed or moved can be found after the edits.
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] [net_pins $net]
+    }
+    return [list $cells $nets]
+}
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+# LEAF GATE PLACES
+# Placement splits a leaf gate with too many or too widely spread flops and
+# puts each copy at the centre of its part, but leaves the first part on the
+# original gate where it stood. Such a gate can stand over 100 um from its
+# flops, which then take their clock 100 ps or more late through a long
+# wire. Each gate further than ECO_GATE_DISTANCE from the centre of its loads
+# is moved there, and legalization finds the nearest free sites.
+if {$mode eq "gates"} {
+    set moved 0
+    set distances {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] - x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} continue
+        lassign [[$inst findITerm GCLK] getAvgXY] - gate_x gate_y
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+        set distance [um [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]]
+        if {$distance <= $::env(ECO_GATE_DISTANCE)} continue
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $centre_x - $gate_x}] [expr {$y + $centre_y - $gate_y}]
+        incr moved
+        lappend distances $distance
+    }
+    if {$moved > 0} {
+        puts [format "leaf gates: %d moved to the centre of their loads, from %.1f um away at most, %.1f on average" \
+            $moved [tcl::mathfunc::max {*}$distances] [expr {[tcl::mathop::+ {*}$distances] / $moved}]]
+    } else {
+        puts "leaf gates: none further than $::env(ECO_GATE_DISTANCE) um from its loads"
+    }
+}
+
+# FUNCTION MODE EDITS
+proc mean_arrival {pins} {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+if {$mode eq "func"} {
+    # Slew, capacitance and fanout first, on the extracted wires
+    repair_design
+    elapsed "repair_design"
+
+    # The reset synchronizers' first flops are the reset and register ports'
+    # registers on clk. They hang on the clk_root tree above the leaf gates,
+    # about one gate level early, so each gets delay buffers on its clock
+    # until it reaches the mean clock arrival of the clk registers at SS.
+    set clk_pins {}
+    foreach cell [all_registers -clock clk -edge_triggered -cells] {
+        if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+            lappend clk_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+        }
+    }
+    set target [mean_arrival $clk_pins]
+    foreach pin $::env(ECO_PORT_CLOCK_PINS) {
+        set load [get_pins $pin]
+        set name [string map {. _ / _} [regsub {/CLK$} $pin {}]]
+        set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] {um $value}]
+        set added 0
+        while {[get_property $load arrival_max_rise] < $target} {
+            insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $load \
+                -buffer_name ${name}_eco_delay_$added -net_name ${name}_eco_clock_$added -location $location
+            incr added
+            if {$added > 40} { fail "the clock of $pin does not reach $target ps" }
+        }
+        puts [format "%s: %d delay buffers, clock arrival %.1f ps, clk register mean %.1f ps" \
+            $pin $added [get_property $load arrival_max_rise] $target]
+    }
+
+    unset_dont_use *_ASAP7_75t_SL
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    set_dont_use *_ASAP7_75t_SL
+    elapsed "setup repair"
+}
+if {$timed} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    elapsed "hold repair"
+}
+
+# LEGALIZATION
+# Cells that the edits left alone are locked, so only new, resized and moved
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq $now} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+check_supplies 1
+
+# NETS TO ROUTE AGAIN
+# A net is stripped of its wires when its pins changed or one of its cells
+# was added, resized or moved.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        dict set touched $name 1
+    }
+}
+set stripped 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr stripped
+    }
+}
+set added_cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
+puts "eco $mode: $added_cells cells added, [dict size $touched] nets touched, $stripped stripped of their wires"
+global_route -end_incremental -congestion_report_file $out_dir/${step}_congestion.rpt
+elapsed "incremental global route"
+
+# The touched nets keep no parasitics until the next extraction, so these
+# figures are a guide only.
+if {$timed} {
+    report_slack $summary "$mode after the ECO (touched nets without parasitics)"
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/${step}_paths.txt
+    report_checks -path_delay min -group_path_count 20 -digits 1 > $out_dir/${step}_hold_paths.txt
+}
+write_db $::env(ECO_OUT)
