@@ -160,18 +160,21 @@ $(call run,eco_$(1),env ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(FLOW_DIR)/eco_$(1).o
 	ECO_SPEF=$(FLOW_DIR)/eco_$(1).spef $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 endef
 
-$(eval $(call stamp,eco,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
+$(eval $(call stamp,eco_sessions,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/route.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_GATE_DISTANCE) $(SYNTH_DONT_USE) $(CLOCK_DELAY_CELL) \
+	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_GATE_DISTANCE) $(SYNTH_DONT_USE) $(CLOCK_DELAY_CELL) \
 	$(ECO_PORT_CLOCK_PINS) $(FLOW_SDC)))
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
+$(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
 	$(call run,eco_gates,env ECO_MODE=gates ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$(FLOW_DIR)/eco_gates.odb \
 		$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 	$(call eco_session,func,$(FLOW_DIR)/eco_gates.odb)
 	$(call eco_session,shift,$(FLOW_DIR)/eco_func.odb)
 	$(call eco_session,mbist,$(FLOW_DIR)/eco_shift.odb)
-	$(call run,eco_route,env THREADS=$(ROUTE_THREADS) ECO_IN=$(FLOW_DIR)/eco_mbist.odb ECO_OUT=$@ \
-		$(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl)
+
+$(eval $(call stamp,eco,flow/eco_route.tcl flow/common.tcl $(FLOW_DIR)/eco_mbist.odb $(FLOW_DIR)/route.odb,$(ROUTE_THREADS)))
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
+	$(call run,eco_route,env THREADS=$(ROUTE_THREADS) ECO_IN=$(FLOW_DIR)/eco_mbist.odb ECO_BASE=$(FLOW_DIR)/route.odb \
+		ECO_OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl)
 
 # FINISH AND GDS
 # Fill, the final database, DEF and netlists, then the GDS streamed by the

@@ -76,9 +76,10 @@ minutes (runs `ci-4`, `ci-5`).
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/flow/` |
 | `make cts` | clock tree, timing repair in func, then hold and setup repair in shift and mbist |
 | `make grt`, `make route` | global route with repair, then detailed route |
+| `make eco` | the post-route ECO: leaf gates moved to their flops, repair on extracted wires in func, shift and mbist, and a detailed route of the touched nets |
 | `make finish`, `make gds` | fill, final database, DEF and netlists, then the GDS |
 | `make handoff` | GDS, LEF, netlist, SPEF, and a Liberty model and SDC for each mode and corner in `build/handoff/` |
-| `make signoff` | everything above, the project's own checks, then the sign-off command on the final database |
+| `make signoff` | everything above, then the project's own checks beside the sign-off command on the final database (`SIGNOFF_ARGS=--record` records the figures) |
 | `make scan_shift`, `make reset_four_state` | scan shift through every chain, and the four-state reset run, on `build/flow/final.v` |
 | `make power_ir`, `make port_skew`, `make check_slvt` | shift and full-load power with static IR drop, port-register skew, SLVT share |
 | `make bench` | the twelve bench runs through the sign-off command |
