@@ -241,10 +241,13 @@ check_floorplan: $(CHECK_DB) $(FLOW_DIR)/pdn.odb
 	CHECK_CHAINS=$(CHECK_CHAINS) $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl 2>&1 \
 	| grep -v '^\[INFO ODB' | tee $(LOG_DIR)/check_floorplan.log
 
-images: $(FLOW_DIR)/place.png
+images: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/write_images.py
 	$(PYTHON_EXE) flow/write_images.py $(FLOW_DIR)/place.def $(FLOW_DIR)/scan_chains.json $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/write_gds_image.py
+	$(PYTHON_EXE) flow/write_gds_image.py $< $@
 
 # PROJECT CHECKS
 # The netlist simulations (scan shift, four-state reset, activity for power)
@@ -259,16 +262,17 @@ SIGNOFF_CONFIG := signoff/fennel_ldq.toml
 SIGNOFF_JOBS ?= 6
 
 # FULL SIGN-OFF
-# Rebuilds everything to GDS and the hand-off views, then runs the project's
-# own checks on the final database and netlist beside the sign-off command.
-# Every check runs even when another fails, and the target fails if any did.
+# Rebuilds everything to GDS, then writes the hand-off views and runs the
+# project's own checks on the final database and netlist beside the sign-off
+# command. Every check runs even when another fails, and the target fails if
+# any did.
 # SIGNOFF_ARGS passes more options to the command, such as --record.
 OWN_CHECKS := check_floorplan check_slvt port_skew scan_shift reset_four_state \
 	shift_activity workload_activity power_ir
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own_checks signoff_run
-own_checks:
+own_checks: $(FLOW_DIR)/final.spef
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
@@ -279,13 +283,13 @@ own_checks:
 	echo "own checks passed"
 
 # The command's output goes to a log beside its folder, which it empties
-signoff_run:
+signoff_run: $(FLOW_DIR)/final.gds
 	@mkdir -p build/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full \
 		> build/signoff/full.log 2>&1; status=$$?; tail -n 60 build/signoff/full.log; exit $$status
 
-signoff: handoff
-	$(MAKE) --no-print-directory -k -j2 own_checks signoff_run
+signoff:
+	$(MAKE) --no-print-directory -k -j3 handoff own_checks signoff_run
 
 .PHONY: model bench entries ci ci-function ci-flow
 

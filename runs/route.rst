@@ -139,3 +139,39 @@ timing part and a layout part that ran side by side. What had finished when this
 
 Not finished when this was written: ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
 ``parasitics``, ``routing`` and the own ``power_ir`` run.
+
+route-g: the committed flow to a routed database, and the first ECO
+===================================================================
+
+The whole flow from synthesis at commit ``b06e4e9`` with 4 threads for every
+stage and 10 for detailed routing (``ROUTE_THREADS``), in ``build/flow``.
+Synthesis, floorplan, power grid, placement and the clock tree gave files
+equal to route-f's (the stamps matched), so route-f's global-route figures
+stand for it: no overflow (M2 64%, M3 56%), setup -38.1 ps at SS and hold
+-7.2 ps at FF after repair, 63,312 placed cells at 56.3%. The clock tree
+stage inserted 5,354 hold buffers in func, mode repair 1,692 in shift and
+327 in mbist, and global route 188 more.
+
+Detailed route ended with no violation after 1 h 26 min (85.6 min, peak
+30.8 GB on 10 threads): 54,713 violations after the first pass, 20,519,
+18,890, then 0.
+
+The ECO (``make eco``, scripts of ``8895165`` and ``23a9b05``), session by
+session, on wires extracted from each session's input database (figures
+from each session's summary; nets that a session touches have no wires
+until the ECO route, so the "after" figures are a guide only)::
+
+    gates  267 leaf gates moved to the centre of their flops, up to 155 um
+           and 39 um on average; 703 nets stripped
+    func   before: setup -91.5 ps SS (total -1.38 ns), hold -23.5 ps FF
+           repair_design 37 buffers; 9 delay buffers on each reset
+           synchronizer's clock (469.9 ps against the clk mean of 457.0);
+           47 cells resized; 227 hold buffers
+           after: setup +15.1 ps SS, hold +5.0 ps FF
+    shift  before: hold -76.8 ps SS, -44.0 ps FF; 74 hold buffers; after +5.0
+    mbist  before: setup +20.0 ps SS, hold +5.0 ps FF; nothing to do
+
+Before the gates were moved, route-d's database read setup -119 ps at SS
+(total -12.5 ns), as sign-off did on it. The first leaf gate of a split
+group stays where placement put the whole group's gate (flow/place.tcl
+moves only the copies to their parts), up to 168 um from its flops.
