@@ -69,12 +69,13 @@ verdict outline [expr {abs($aspect - 2.0) < 0.005}] \
 # UTILIZATION
 # The starting figure comes from the database before placement, with every
 # flop counted at the area of the scan flop that replaces it: cells, taps and
-# macros over the core.
+# macros over the core, fill left out.
 proc utilization {block scan} {
     set db [[$block getChip] getDb]
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} continue
         if {$scan && [regexp {^DFF([HL])QN(x\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive vt]} {
             set twin [$db findMaster SDF${edge}${drive}_ASAP7_75t_$vt]
             if {$twin ne "NULL"} { set master $twin }
@@ -195,7 +196,8 @@ foreach inst $macros {
     dict set strip_area $inst 0.0
 }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    # Fill closes every row of a finished database and is left out
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set cbox [$inst getBBox]
     set cx [expr {([$cbox xMin] + [$cbox xMax]) / 2}]
     set cy [expr {([$cbox yMin] + [$cbox yMax]) / 2}]
@@ -301,9 +303,12 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {!$supply && $wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[[$shape getTechLayer] getName] in $power_layers} {
-                lappend faults "signal net [$net getName] is routed on [[$shape getTechLayer] getName]"
+        set decoder [odb::dbWireDecoder]
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getName] in $power_layers} {
+                lappend faults "signal net [$net getName] is routed on [$layer getName]"
                 break
             }
         }
@@ -396,9 +401,13 @@ proc source_port {net} {
 }
 
 # A flop's group is the test enable on its clock gate, seen back through
-# the buffers that repair puts on the enable nets
+# the buffers that repair puts on the enable nets and, where a long gated
+# clock net got one, on the clock net
 proc group_of_flop {inst} {
     set gate [[[$inst findITerm CLK] getNet] getFirstOutput]
+    while {$gate ne "NULL" && [is_buffer [$gate getInst]]} {
+        set gate [[[[$gate getInst] findITerm A] getNet] getFirstOutput]
+    }
     if {$gate eq "NULL"} { return -1 }
     set enable [[$gate getInst] findITerm SE]
     if {$enable eq "NULL"} { return -1 }
