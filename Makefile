@@ -145,13 +145,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 	$(call run,route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit flow/route.tcl)
 
 # POST-ROUTE ECO
-# Leaf gates moved to their flops, then repair on extracted wires, one mode
-# a session, each after an extraction of its input database, then a detailed
-# route of the nets that the sessions touched (flow/eco.tcl says what each
-# session does).
+# Repair on extracted wires, one mode a session, each after an extraction of
+# its input database, then a detailed route of the nets that the sessions
+# touched (flow/eco.tcl says what each session does).
 eco: $(FLOW_DIR)/eco.odb
 
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_GATE_DISTANCE ECO_PORT_CLOCK_PINS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_CLOCK_PINS
 
 define eco_session
 $(call run,extract_$(1),env EXTRACT_IN=$(2) EXTRACT_SPEF=$(FLOW_DIR)/eco_$(1).spef \
@@ -162,12 +161,10 @@ endef
 
 $(eval $(call stamp,eco_sessions,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/route.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_GATE_DISTANCE) $(SYNTH_DONT_USE) $(CLOCK_DELAY_CELL) \
+	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SYNTH_DONT_USE) $(CLOCK_DELAY_CELL) \
 	$(ECO_PORT_CLOCK_PINS) $(FLOW_SDC)))
 $(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
-	$(call run,eco_gates,env ECO_MODE=gates ECO_IN=$(FLOW_DIR)/route.odb ECO_OUT=$(FLOW_DIR)/eco_gates.odb \
-		$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
-	$(call eco_session,func,$(FLOW_DIR)/eco_gates.odb)
+	$(call eco_session,func,$(FLOW_DIR)/route.odb)
 	$(call eco_session,shift,$(FLOW_DIR)/eco_func.odb)
 	$(call eco_session,mbist,$(FLOW_DIR)/eco_shift.odb)
 

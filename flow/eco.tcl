@@ -2,24 +2,18 @@ source [file join [file dirname [info script]] common.tcl]
 set mode $::env(ECO_MODE)
 set step eco_$mode
 
-# POST-ROUTE ECO, ONE STEP A SESSION
+# POST-ROUTE ECO, ONE MODE A SESSION
 # The routed database is mended in sessions, each on the database of the one
 # before:
-#   gates  moves leaf clock gates that stand far from their flops (no timing)
 #   func   repairs slew, the port registers' clocks, setup and hold
 #   shift  repairs hold in shift, with the Liberty copies that have plain
 #          clock gates, as the mode repair stage does
 #   mbist  repairs hold in mbist
-# The timing sessions read the wires extracted from their input database
+# The sessions read the wires extracted from their input database
 # and take one mode each, because a mode's constraints cannot be unloaded.
 # Each session reroutes the nets it touched globally and strips their wires,
 # and the ECO route stage then routes them in detail.
-set timed [expr {$mode ne "gates"}]
-if {$timed} {
-    read_corner_libraries {SS FF} [expr {$mode eq "shift" ? "_test" : ""}]
-} else {
-    read_corner_libraries {SS}
-}
+read_corner_libraries {SS FF} [expr {$mode eq "shift" ? "_test" : ""}]
 open_database $::env(ECO_IN)
 set_layers
 set_repair_cells
@@ -32,18 +26,16 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # earlier session of this stage stripped have no wires yet and read as pin
 # loads alone, which leaves them slightly optimistic for setup and
 # pessimistic for hold until the next extraction.
-if {$timed} {
-    set ::clock_tree_built 1
-    read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : "constraints/fennel_ldq_$mode.sdc"}]
-    foreach corner {SS FF} {
-        read_spef -corner $corner $::env(ECO_SPEF)
-    }
-    check_timing_setup
-    set summary $out_dir/${step}_summary.txt
-    file delete $summary
-    report_slack $summary "$mode on extracted wires, before the ECO"
-    elapsed "constraints and parasitics"
+set ::clock_tree_built 1
+read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : "constraints/fennel_ldq_$mode.sdc"}]
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
+check_timing_setup
+set summary $out_dir/${step}_summary.txt
+file delete $summary
+report_slack $summary "$mode on extracted wires, before the ECO"
+elapsed "constraints and parasitics"
 
 # SNAPSHOT
 # Every cell's master and place, and every net's pins, so that the nets whose
@@ -68,49 +60,6 @@ proc snapshot {} {
 }
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
-
-# LEAF GATE PLACES
-# Placement splits a leaf gate with too many or too widely spread flops and
-# puts each copy at the centre of its part, but leaves the first part on the
-# original gate where it stood. Such a gate can stand over 100 um from its
-# flops, which then take their clock 100 ps or more late through a long
-# wire. Each gate further than ECO_GATE_DISTANCE from the centre of its loads
-# is moved there, and legalization finds the nearest free sites.
-if {$mode eq "gates"} {
-    set moved 0
-    set distances {}
-    foreach inst [$block getInsts] {
-        if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL"} continue
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lassign [$iterm getAvgXY] - x y
-            incr sum_x $x
-            incr sum_y $y
-            incr count
-        }
-        if {$count == 0} continue
-        lassign [[$inst findITerm GCLK] getAvgXY] - gate_x gate_y
-        set centre_x [expr {$sum_x / $count}]
-        set centre_y [expr {$sum_y / $count}]
-        set distance [um [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]]
-        if {$distance <= $::env(ECO_GATE_DISTANCE)} continue
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $centre_x - $gate_x}] [expr {$y + $centre_y - $gate_y}]
-        incr moved
-        lappend distances $distance
-    }
-    if {$moved > 0} {
-        puts [format "leaf gates: %d moved to the centre of their loads, from %.1f um away at most, %.1f on average" \
-            $moved [tcl::mathfunc::max {*}$distances] [expr {[tcl::mathop::+ {*}$distances] / $moved}]]
-    } else {
-        puts "leaf gates: none further than $::env(ECO_GATE_DISTANCE) um from its loads"
-    }
-}
 
 # FUNCTION MODE EDITS
 proc mean_arrival {pins} {
@@ -153,14 +102,13 @@ if {$mode eq "func"} {
     set_dont_use *_ASAP7_75t_SL
     elapsed "setup repair"
 }
-if {$timed} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    elapsed "hold repair"
-}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+elapsed "hold repair"
+
 
 # LEGALIZATION
-# Cells that the edits left alone are locked, so only new, resized and moved
-# cells move.
+# Cells that the edits left alone are locked, so only new and resized cells
+# move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -213,9 +161,7 @@ elapsed "incremental global route"
 
 # The touched nets keep no parasitics until the next extraction, so these
 # figures are a guide only.
-if {$timed} {
-    report_slack $summary "$mode after the ECO (touched nets without parasitics)"
-    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/${step}_paths.txt
-    report_checks -path_delay min -group_path_count 20 -digits 1 > $out_dir/${step}_hold_paths.txt
-}
+report_slack $summary "$mode after the ECO (touched nets without parasitics)"
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/${step}_paths.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $out_dir/${step}_hold_paths.txt
 write_db $::env(ECO_OUT)

@@ -325,6 +325,21 @@ if {$step eq "global"} {
             copy_gate $gate $leaf_master _part$part_index [[pin $gate SE] getNet] $part
             incr split_count
         }
+        # The gate itself keeps the first part and moves to the centre of
+        # it, as each copy stands at the centre of its own part. Left where
+        # placement put it for the whole group, it stood up to 168 um from
+        # its flops (route-g).
+        if {[llength $parts] > 1} {
+            set sum_x 0
+            set sum_y 0
+            foreach inst [lindex $parts 0] {
+                lassign [center $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set count [llength [lindex $parts 0]]
+            $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        }
     }
     # The gates of each group, clones included, for the shift simulation
     set gate_names {}

@@ -100,9 +100,6 @@ HOLD_MARGIN      := 10
 # optimistic and hold slightly pessimistic.
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 5
-# Leaf clock gates further than this (um, Manhattan) from the centre of
-# their loads are moved there
-ECO_GATE_DISTANCE := 10
 # Clock pins of the port registers that hang above the leaf gates, delayed
 # to the mean clock arrival of the clk registers
 ECO_PORT_CLOCK_PINS := u_clocks.u_core_rst_sync.first/CLK u_clocks.u_reg_core_rst_sync.first/CLK
