@@ -166,13 +166,37 @@ without taps. Utilization is the placer's design area over the core.
      - not run
      - 63,312
      - 56.3%
+   * - route-g
+     - ``b06e4e9`` to detailed route, ECO of ``23a9b05``, sign-off at ``da3f90b``
+     - 24
+     - detailed route, ECO, fill, GDS, ``make signoff`` (extracted: setup -434 ps, hold -266 ps)
+     - -38.1
+     - -811.8
+     - -7.2
+     - 0
+     - 0
+     - 71,677
+     - 59.4%
+   * - ci-7, ci-8
+     - ``23a9b05``, ``c85de60``
+     - 24
+     - clean-clone CI, 12.6 and 13.1 minutes
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
 
 Records:
 
 - `FAST_ENTRIES and the reset bound <place-24.rst>`_ (place-32c, ci-1, place-24a, place-24b)
 - ``place-24b-endpoints.txt``: worst endpoints and the worst ``clk`` path of place-24b
 - `Clock tree: from stock trees to leaf gates <cts.rst>`_ (cts-a to cts-e)
-- `First global and detailed route <route.rst>`_ (route-d)
+- `First global and detailed route <route.rst>`_ (route-d, route-f, route-g and its ECO and
+  sign-off, eco-g2)
+- ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-g
 
 Notes
 =====

@@ -175,3 +175,75 @@ Before the gates were moved, route-d's database read setup -119 ps at SS
 (total -12.5 ns), as sign-off did on it. The first leaf gate of a split
 group stays where placement put the whole group's gate (flow/place.tcl
 moves only the copies to their parts), up to 168 um from its flops.
+
+Sign-off of route-g
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit ``da3f90b`` on the stages
+built above (each stage's stamp matched, so only finish, GDS, extraction,
+the views and the checks ran), with the ECO of ``23a9b05`` in it. The
+command's verdict was ``SIGNOFF FAIL``: 19 checks pass; ``crossings``,
+``routing``, ``parasitics``, ``sdc``, ``constrained``, ``exceptions`` and
+``record`` failed only because their pending rows had nothing left under
+them (the rows are removed); ``slack``, ``clocks`` and ``electrical`` stay
+open. Figures are in ``runs/signoff.csv``. Excerpts::
+
+    setup/func/SS     -0.434 ns  u_fast_picker.valid_q[1]/QN to ...g_entry[23].u_entry_gate.u_icg_part8/ENA; 729 of 24389 endpoints miss
+    output_setup/func/SS  -0.194 ns  u_fast_picker.iss_load_q[166]/QN to iss_uop[100]; 5 of 299
+    hold/func/FF      -0.266 ns  ...g_entry[16].entry_q[84]/QN to ...g_entry[4].entry_q[84]/SI; 294 of 24383
+    hold/shift/FF     -0.105 ns  u_clocks.phase[3]/QN to ...g_entry[8].u_entry_gate.u_icg/SE; 8 of 2292
+    clocks port_skew/func/SS/clk  0.283 ns (at most 0.0625)  u_fast_picker.iss_load_q[271]/CLK; 7 of 1061 port registers over
+    clocks slew/func/TT  65.1 ps (at most 60)  8 of 10583 clock pins over
+    electrical slew/func/SS  299 pins over; worst ...g_entry[23].u_entry_gate.u_icg/ENA 1.197 ns, .../CLK 1.059 ns (at most 0.32)
+    electrical capacitance/func/SS  7 pins over; worst 70.7 fF (at most 46.1)
+
+Passing: lock, design, bench, coverage, mutants, gatesim, rtl, equiv,
+size, structure, crossings (the chains now start with the register-port
+flops), placement, macros, grid, routing, lvs, drc, corners, parasitics,
+power (46.9 mW), ir, sdc, constrained, exceptions, goals.
+
+The ECO made timing worse, and the cause is its first session: the 267
+leaf gates it moved kept their clock inputs on the tree's leaf buffers,
+now up to 155 um away, and those wires carry clock slews over 1 ns (the
+worst slew pins above are all moved gates). The later sessions did not see
+it, because a moved gate's nets had no wires, and so no parasitics, until
+the ECO route. Before any ECO the same routed database read setup -167 ps
+at SS (total -13.8 ns) and hold -6.1 ps at FF on extracted wires (the func
+session of the run eco-g2 below). The gate move is taken out of the ECO,
+and placement now centres each split group's first gate on its flops
+before the tree is built (``c85de60``, not yet run).
+
+The project's own checks on the final database and netlist
+(``make signoff`` ran them beside the command):
+
+- ``check_slvt`` passes (132 SLVT cells of 71,677, 0.184%);
+- ``scan_shift`` passes (16 chains of 660 and 661, 10,573 flops);
+- ``reset_four_state`` passes; the workload runs on the netlist with
+  ``BENCH PASS``;
+- ``power_ir`` passes: shift 2.82 mW and full load 47.5 mW at SS (macros
+  at the specification's full-rate power), worst static drop at 1.25 times
+  full load 10.6 mV on VSS (1.68% of 0.63 V, limit 3%), 1.46% on VDD;
+  shift 0.16%;
+- ``port_skew`` fails: ``u_fast_picker.iss_load_q[271]`` lies 283.2 ps
+  after the ``clk`` mean at SS and ``bank_busy_q[0]`` 81.5 ps (bar
+  62.5 ps); the reset synchronizers, delayed by the ECO, now lie 13.5 and
+  15.5 ps from it (137.6 ps early in route-d);
+- ``check_floorplan`` stopped on the finished database (fill counted in the
+  macro pin strips, a wire method that odb lacks, a repair buffer on a
+  gated clock net); fixed in ``b82274e``, it then passed on the same
+  database.
+
+eco-g2: the ECO without the gate move, on route-g's routed database
+-------------------------------------------------------------------
+
+The sessions of ``flow/eco.tcl`` as committed in ``c85de60`` (func, shift,
+mbist; no gate move), run by hand on a copy of route-g's ``route.odb`` in
+``build/flow_g2`` with the same settings, outside make (the committed
+placement no longer gives that database). The func session read, on wires
+extracted from the routed database::
+
+    before  setup -167.1 ps SS (total -13.8 ns), hold -6.1 ps FF (total -26.6 ps)
+            repair_design 47 buffers; 9 delay buffers on each reset
+            synchronizer's clock (472.0 ps against the clk mean of 465.9);
+            212 cells resized (168 by Vt); 13 hold buffers
+    after   setup +15.0 ps SS, hold +5.1 ps FF (touched nets without wires)
