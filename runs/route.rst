@@ -247,3 +247,21 @@ extracted from the routed database::
             synchronizer's clock (472.0 ps against the clk mean of 465.9);
             212 cells resized (168 by Vt); 13 hold buffers
     after   setup +15.0 ps SS, hold +5.1 ps FF (touched nets without wires)
+
+Then the ECO route (the committed ``flow/eco_route.tcl``): 304 cells
+changed, 556 row neighbours, 2,036 nets to route, 0 violations after 51
+minutes, one attempt. Fill, extraction and the GDS as in the flow, then
+``signoff run -D flow=build/flow_g2 --only slack,clocks,electrical``
+(``SIGNOFF PARTIAL``)::
+
+    setup/func/SS   -0.015 ns  u_fast_picker.valid_q[2]/QN to ...g_entry[16].u_entry_gate.u_icg_part6/ENA; 24 of 24389 miss (mbist the same)
+    hold, func and mbist, every corner: pass
+    hold/shift/FF   -0.024 ns  rst_n to u_clocks.u_core_rst_sync.first/D; 2 of 2292 (the ECO's delay on that flop's clock)
+    clocks port_skew/func/SS/clk  0.089 ns (at most 0.0625)  u_fast_picker.iss_load_q[271]/CLK; 5 of 1061 over
+    clocks slew/func/TT  209 ps (at most 60)  u_fast_picker.g_entry[1].entry_q[72]/CLK; 274 of 10583 pins over
+    electrical slew/func/SS  47 pins over, worst 0.52 ns; capacitance 1 pin over (23.8 fF against 23.0)
+
+So without the gate move the ECO took this database from -167 ps setup
+and -6 ps hold to -15 ps and met hold in func. The clock slews at TT are
+the flops of split groups' first gates, up to 168 um from their gate,
+which the placement change of ``c85de60`` addresses before the tree.

@@ -106,7 +106,11 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   and sign-off read setup -434 ps and hold -266 ps. The ECO sessions could not see it, because a
   moved gate's nets have no wires until the ECO route. That session is taken out, and the
   placement step now centres each split group's first gate on its flops before the tree is built
-  (`c85de60`); the flow has not been rerun with it.
+  (`c85de60`); the flow has not been rerun with it. The same ECO without the gate move, run by
+  hand on `route-g`'s routed database (`eco-g2` in `runs/route.rst`, timing checks only), reached
+  setup -15 ps at SS (24 endpoints), met hold in func and mbist, and left shift hold -24 ps on the
+  reset synchronizer's input, port skew 89 ps and clock pin slew up to 209 ps at TT on the far
+  first gates' flops.
 - The ECO repairs in one mode a session. Hold buffers that shift adds are not seen by func's setup
   repair in that run; OpenSTA's modes (`read_sdc -mode`, `define_scene`) were tried and stopped on
   the SDC's own check of input delays across modes.
