@@ -38,8 +38,8 @@ proc setting {name} {
     return [dict get $::settings $name]
 }
 
-verdict "settings utilization" [expr {[setting CORE_UTILIZATION] == 50}] "CORE_UTILIZATION [setting CORE_UTILIZATION], target 50"
-verdict "settings aspect" [expr {[setting DIE_ASPECT] == 2}] "DIE_ASPECT [setting DIE_ASPECT], target 2"
+verdict "settings outline" [expr {abs([setting DIE_WIDTH] - 2.0 * [setting DIE_HEIGHT]) < 0.01}] \
+    "DIE_WIDTH [setting DIE_WIDTH], DIE_HEIGHT [setting DIE_HEIGHT], target 2:1"
 verdict "settings signal layers" [expr {[setting SIGNAL_LAYERS] eq "M1 M2 M3 M4 M5 M6 M7"}] \
     "SIGNAL_LAYERS [setting SIGNAL_LAYERS], target M1 to M7"
 verdict "settings power layers" [expr {[setting POWER_ONLY_LAYERS] eq "M8 M9"}] \
@@ -89,9 +89,9 @@ set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start_path
 set start_utilization [utilization [[$start_db getChip] getBlock] 1]
 set final_utilization [utilization $block 0]
-verdict "starting utilization" [expr {abs($start_utilization - [setting CORE_UTILIZATION]) <= 1.0}] \
-    [format "%.2f%% at the start of placement (target %s%% within 1 point), %.2f%% in this database" \
-        $start_utilization [setting CORE_UTILIZATION] $final_utilization]
+verdict "starting utilization" [expr {abs($start_utilization - 50.0) <= 1.0}] \
+    [format "%.2f%% at the start of placement (target 50%% within 1 point), %.2f%% in this database" \
+        $start_utilization $final_utilization]
 
 # MACROS
 set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]

@@ -42,20 +42,11 @@ foreach inst [$block getInsts] {
         set scan_area [expr {$scan_area + $twin_area - $area}]
     }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-
-# The die is aspect times as wide as it is high, and the core sits inside a
-# margin on every side: (aspect*h - 2m)(h - 2m) = core area.
-set aspect $::env(DIE_ASPECT)
+# The die is fixed at RTL freeze (the specification's 2:1 outline at 50%
+# starting utilization), and the core sits inside a margin on every side.
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-# Rows are 0.27 um and sites 0.054 um, so a height on the row grid keeps the
-# width on the site grid too.
-set height [snap $height 0.27]
-set width [expr {$aspect * $height}]
 set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 set core_width [expr {$width - 2 * $margin}]
 set core_height [expr {$height - 2 * $margin}]
@@ -65,8 +56,7 @@ foreach {label value} [list \
     "synthesized cell area (um2)" [format %.1f $cell_area] \
     "scan flop increment (um2)" [format %.1f $scan_area] \
     "macro area (um2)" [format %.1f $macro_area] \
-    "target utilization (%)" $::env(CORE_UTILIZATION) \
-    "required core area (um2)" [format %.1f $core_area] \
+    "die area (um2)" [format %.1f [expr {$width * $height}]] \
     "die width x height (um)" [format "%.3f x %.3f" $width $height] \
     "core width x height (um)" [format "%.3f x %.3f" $core_width $core_height] \
     "starting utilization (%)" [format %.2f [expr {100.0 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]] {

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling for the synthesized netlist: twice the planned 50,000 placed cells
+# Ceiling for the synthesized netlist: twice the planned 50,000 cells (54,963 synthesized at 24 entries)
 cells = 100000
 
 # CLOCKS
@@ -87,3 +87,10 @@ min = 2970
 [[goal]]
 figure = "bench_wakeup_cycles"
 max = 7
+
+# OUTLINE
+# Fixed at RTL freeze: 211.68 x 105.84 um, the 2:1 die at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 22403
+max = 22405
