@@ -360,13 +360,22 @@ module ldq_fast_picker
   end
 
   // ENTRY PAYLOAD
+  // An entry's gate opens whenever the entry is free and some writer
+  // requests, and the flops take write_load in every such cycle. The exact
+  // write select runs through the free-entry prefix count and reached the
+  // gate enable too late at the slow corner. A free entry that takes a load
+  // without being written stays invalid, and nothing reads an invalid entry.
+  logic [N-1:0]                 entry_open;
+
+  assign entry_open = free & {N{|writer_request}};
+
   for (genvar i = 0; i < N; i++) begin : g_entry
     logic      entry_clk;
     ldq_load_t entry_q;
 
     ldq_icg #(.GROUP(i % 4)) u_entry_gate (
       .clk         (clk),
-      .enable      (write[i]),
+      .enable      (entry_open[i]),
       .test_mode   (test_mode),
       .test_enable (group_te[i % 4]),
       .gclk        (entry_clk)
