@@ -32,12 +32,12 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 export DESIGN FAST_ENTRIES THREADS ROUTE_THREADS PLATFORM_DIR FLOW_DIR LIB_DIR LIB_VTS MACROS
 export SYNTH_PERIOD_PS SYNTH_CORNER SYNTH_LOGIC_VTS SYNTH_FLOP_VT SYNTH_DONT_USE SLVT_MAX_PCT
 export RTL_FILES RTL_INCLUDES
-export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+export DIE_WIDTH DIE_HEIGHT CORE_MARGIN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export NORTH_REGISTER_BAND PAYLOAD_BAND_CENTER BANK_CHANNEL MACRO_HALO
 export MACRO_PIN_CHANNEL MACRO_PIN_CHANNEL_DENSITY TAP_DISTANCE
 export SIGNAL_LAYERS POWER_ONLY_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUMP_PITCH BUMP_PAD
 export PLACE_DENSITY PLACE_ROUTABILITY_TARGET SCAN_CHAINS SCAN_GROUPS SCAN_EXCLUDE FLOW_SDC LEAF_GATE_FLOPS LEAF_GATE_SPAN LEAF_GATE_CELL
-export CTS_MAX_SLEW CTS_NETS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CLOCK_DELAY_CELL RING_CLOCK_MARGIN SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENTS FILL_CELLS
+export CTS_MAX_SLEW CTS_NETS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CLOCK_DELAY_CELL RING_CLOCK_MARGIN RESET_SYNC_CLOCK_PINS SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENTS FILL_CELLS
 export TMPDIR := /tmp
 export TERM ?= xterm
 
@@ -57,7 +57,7 @@ $(FLOW_DIR)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-.PHONY: lib synth floorplan pdn global_place place cts grt route eco finish gds handoff bumps check_floorplan images FORCE
+.PHONY: lib synth floorplan pdn global_place place cts grt route eco eco_final finish gds handoff bumps check_floorplan images FORCE
 
 # LIBRARIES
 lib: $(LIB_DIR)/SS.list
@@ -80,7 +80,7 @@ $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
 floorplan: $(FLOW_DIR)/floorplan.odb
 
 $(eval $(call stamp,floorplan,flow/floorplan.tcl $(FLOW_DIR)/synth.v,\
-	$(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) \
+	$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL) \
 	$(NORTH_REGISTER_BAND) $(PAYLOAD_BAND_CENTER) $(BANK_CHANNEL) $(MACRO_HALO) \
 	$(MACRO_PIN_CHANNEL) $(MACRO_PIN_CHANNEL_DENSITY) $(TAP_DISTANCE) $(LIB_VTS) $(MACROS)))
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
@@ -119,7 +119,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 cts: $(FLOW_DIR)/cts_modes.odb
 
 $(eval $(call stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(CTS_MAX_SLEW) $(CTS_NETS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(CLOCK_DELAY_CELL) $(RING_CLOCK_MARGIN) \
+	$(THREADS) $(CTS_MAX_SLEW) $(CTS_NETS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(CLOCK_DELAY_CELL) $(RING_CLOCK_MARGIN) $(RESET_SYNC_CLOCK_PINS) \
 	$(SETUP_MARGIN) $(HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	$(call run,cts,$(OPENROAD) -no_init -no_splash -exit flow/cts.tcl)
@@ -150,7 +150,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 # touched (flow/eco.tcl says what each session does).
 eco: $(FLOW_DIR)/eco.odb
 
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_PORT_CLOCK_PINS
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 define eco_session
 $(call run,extract_$(1),env EXTRACT_IN=$(2) EXTRACT_SPEF=$(FLOW_DIR)/eco_$(1).spef \
@@ -161,8 +161,8 @@ endef
 
 $(eval $(call stamp,eco_sessions,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/route.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SYNTH_DONT_USE) $(CLOCK_DELAY_CELL) \
-	$(ECO_PORT_CLOCK_PINS) $(FLOW_SDC)))
+	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SYNTH_DONT_USE) \
+	$(FLOW_SDC)))
 $(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
 	$(call eco_session,func,$(FLOW_DIR)/route.odb)
 	$(call eco_session,shift,$(FLOW_DIR)/eco_func.odb)
@@ -173,6 +173,51 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	$(call run,eco_route,env THREADS=$(ROUTE_THREADS) ECO_IN=$(FLOW_DIR)/eco_mbist.odb ECO_BASE=$(FLOW_DIR)/route.odb \
 		ECO_OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl)
 
+# CLOSING CHECK OF THE ECO
+# One mode's buffers can cost another mode slack, so every mode is read again
+# at both corners on wires extracted from the ECO-routed database. Each mode
+# with a negative slack then gets one more session, and the nets touched
+# one more detailed route. Sign-off gives the final figures.
+ECO_CHECK_MODES := func shift mbist
+eco_final: $(FLOW_DIR)/eco_final.odb
+
+define eco_check
+$(call run,eco_check_$(1),env ECO_MODE=$(1) ECO_IN=$(FLOW_DIR)/eco.odb ECO_SPEF=$(FLOW_DIR)/eco_check.spef \
+	ECO_STEP=eco_check_$(1) ECO_REPORT=$(FLOW_DIR)/eco_check_$(1).txt $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+endef
+
+$(eval $(call stamp,eco_final,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
+	$(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
+	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
+$(FLOW_DIR)/eco_final.odb: $(FLOW_DIR)/eco_final.inputs
+	$(call run,extract_check,env EXTRACT_IN=$(FLOW_DIR)/eco.odb EXTRACT_SPEF=$(FLOW_DIR)/eco_check.spef \
+		$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
+	$(call eco_check,func)
+	$(call eco_check,shift)
+	$(call eco_check,mbist)
+	@cat $(foreach mode,$(ECO_CHECK_MODES),$(FLOW_DIR)/eco_check_$(mode).txt)
+	@regressed=$$(awk '$$4 < 0 && !seen[$$1]++ {print $$1}' \
+		$(foreach mode,$(ECO_CHECK_MODES),$(FLOW_DIR)/eco_check_$(mode).txt)); \
+	echo "eco check: modes with negative slack: $${regressed:-none}"; \
+	if [ -z "$$regressed" ]; then cp $(FLOW_DIR)/eco.odb $@; exit 0; fi; \
+	input=$(FLOW_DIR)/eco.odb; spef=$(FLOW_DIR)/eco_check.spef; \
+	for mode in $$regressed; do \
+		if [ $$input != $(FLOW_DIR)/eco.odb ]; then \
+			spef=$(FLOW_DIR)/eco2_$$mode.spef; \
+			env EXTRACT_IN=$$input EXTRACT_SPEF=$$spef $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl \
+				> $(LOG_DIR)/extract2_$$mode.log 2>&1 || { tail -n 40 $(LOG_DIR)/extract2_$$mode.log; exit 1; }; \
+		fi; \
+		echo "eco2_$$mode: log in $(LOG_DIR)/eco2_$$mode.log"; \
+		env ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(FLOW_DIR)/eco2_$$mode.odb ECO_SPEF=$$spef ECO_STEP=eco2_$$mode \
+			$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOG_DIR)/eco2_$$mode.log 2>&1 \
+			|| { tail -n 40 $(LOG_DIR)/eco2_$$mode.log; exit 1; }; \
+		input=$(FLOW_DIR)/eco2_$$mode.odb; \
+	done; \
+	echo "eco2_route: log in $(LOG_DIR)/eco2_route.log"; \
+	env THREADS=$(ROUTE_THREADS) ECO_IN=$$input ECO_BASE=$(FLOW_DIR)/eco.odb ECO_OUT=$@ ECO_STEP=eco2_route \
+		$(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl > $(LOG_DIR)/eco2_route.log 2>&1 \
+		|| { tail -n 40 $(LOG_DIR)/eco2_route.log; exit 1; }
+
 # FINISH AND GDS
 # Fill, the final database, DEF and netlists, then the GDS streamed by the
 # platform's KLayout script. The register files have no layout, so their
@@ -180,7 +225,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 finish: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
-$(eval $(call stamp,finish,flow/finish.tcl flow/common.tcl $(FLOW_DIR)/eco.odb,$(THREADS) $(FILL_CELLS)))
+$(eval $(call stamp,finish,flow/finish.tcl flow/common.tcl $(FLOW_DIR)/eco_final.odb,$(THREADS) $(FILL_CELLS)))
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.inputs
 	$(call run,finish,$(OPENROAD) -no_init -no_splash -exit flow/finish.tcl)
 

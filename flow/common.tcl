@@ -158,3 +158,50 @@ proc report_slack {path label} {
     close $handle
     puts [exec tail -n [expr {2 * [llength [sta::scenes]] + 1}] $path]
 }
+
+# MODE SESSIONS
+# A session after the clock tree that reads one mode at both corners. Shift
+# reads the Liberty copies with plain clock gates.
+proc open_mode_session {mode path} {
+    read_corner_libraries {SS FF} [expr {$mode eq "shift" ? "_test" : ""}]
+    open_database $path
+    set_layers
+    set_repair_cells
+    set ::clock_tree_built 1
+    read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : "constraints/fennel_ldq_$mode.sdc"}]
+}
+
+# CLOCK DELAYS
+# Delay buffers go on the clock of the load pins until the measured pins'
+# latest or mean arrival reaches the target. The second buffer gives the
+# delay of one (the first also unloads the driver), and most of the rest of
+# the shortfall is then inserted at once before the last ones are added one
+# by one, because every estimate of the parasitics takes about twenty seconds.
+proc arrival {pins kind} {
+    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+    if {$kind eq "latest"} { return [tcl::mathfunc::max {*}$values] }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+proc delay_clock {name loads measured kind target} {
+    set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] {um $value}]
+    estimate_parasitics -placement
+    set added 0
+    set step 1
+    while {[set now [arrival $measured $kind]] < $target} {
+        for {set k 0} {$k < $step} {incr k} {
+            insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $loads \
+                -buffer_name ${name}_delay_$added -net_name ${name}_clock_$added -location $location
+            incr added
+        }
+        estimate_parasitics -placement
+        if {$added == 2} {
+            set each [expr {max([arrival $measured $kind] - $now, 1.0)}]
+            set step [expr {max(int(($target - [arrival $measured $kind]) / $each) - 1, 1)}]
+        } else {
+            set step 1
+        }
+        if {$added > 60} { fail "the $name clock does not reach its target of $target ps" }
+    }
+    puts [format "%s: %d delay buffers, %s clock arrival %.1f ps, target %.1f ps" \
+        $name $added $kind [arrival $measured $kind] $target]
+}

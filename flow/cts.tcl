@@ -25,6 +25,15 @@ foreach net {clk_root reg_clk_root} {
 # with the leaf clock gates and the phase ring as sinks. Each leaf gate
 # drives its own few flops or its macro pin directly, as placement made them.
 set_wire_rc -clock -layer M5
+
+# A leaf gate's net is a clock net that the tree does not build, and the
+# repairs below would buffer it like data (route-g got a long-wire buffer on
+# the issue registers' gate, 283 ps of port skew). The nets are kept as
+# placement made them.
+set leaf_nets [get_nets -of_objects [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == GCLK"]]
+set_dont_touch $leaf_nets
+puts "leaf gate nets kept from repair: [llength $leaf_nets]"
 set_max_transition -clock_path $::env(CTS_MAX_SLEW) [all_clocks]
 clock_tree_synthesis -clk_nets $::env(CTS_NETS) \
     -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -43,41 +52,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # CLOCK DELAYS
-# The leaf gates of clk_root sit deepest. Two other sinks are moved to their
-# depth by buffers on their clock, each until its edge reaches a target.
-proc arrival {pins kind} {
-    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
-    if {$kind eq "latest"} { return [tcl::mathfunc::max {*}$values] }
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-# The second buffer gives the delay of one (the first also unloads the
-# driver), and most of the rest of the shortfall is then inserted at once
-# before the last ones are added one by one, because every estimate of the
-# parasitics takes about twenty seconds.
-proc delay_clock {name loads measured kind target} {
-    set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] {um $value}]
-    estimate_parasitics -placement
-    set added 0
-    set step 1
-    while {[set now [arrival $measured $kind]] < $target} {
-        for {set k 0} {$k < $step} {incr k} {
-            insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $loads \
-                -buffer_name ${name}_delay_$added -net_name ${name}_clock_$added -location $location
-            incr added
-        }
-        estimate_parasitics -placement
-        if {$added == 2} {
-            set each [expr {max([arrival $measured $kind] - $now, 1.0)}]
-            set step [expr {max(int(($target - [arrival $measured $kind]) / $each) - 1, 1)}]
-        } else {
-            set step 1
-        }
-        if {$added > 60} { fail "the $name clock does not reach its target of $target ps" }
-    }
-    puts [format "%s: %d delay buffers, %s clock arrival %.1f ps, target %.1f ps" \
-        $name $added $kind [arrival $measured $kind] $target]
-}
-
+# The leaf gates of clk_root sit deepest. Other sinks are brought to their
+# depth by delay buffers on their clock (delay_clock in common.tcl).
 set core_gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
 set register_gates {}
 set other_gates {}
@@ -97,6 +73,22 @@ set core_gates $other_gates
 # port's budgets count from its own mean arrival, so the delay costs nothing.
 set register_root [get_pins -of_objects [get_nets reg_clk_root] -filter "direction == input"]
 delay_clock register $register_root $register_gates mean [arrival $core_gates mean]
+
+# The reset synchronizers' first flops are the registers of the reset ports.
+# They hang on the clk_root tree beside the leaf gates, a gate delay ahead of
+# the flops, so each is delayed to the mean clock arrival of the clk flops,
+# from which the port budgets count. Done here rather than after routing,
+# hold repair in every mode sees the delayed clock on placed wires.
+set clk_flops {}
+foreach cell [all_registers -clock clk -edge_triggered -cells] {
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+        lappend clk_flops [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    }
+}
+foreach pin $::env(RESET_SYNC_CLOCK_PINS) {
+    set name [string map {. _ / _} [regsub {/CLK$} $pin {}]]
+    delay_clock $name [get_pins $pin] [get_pins $pin] mean [arrival $clk_flops mean]
+}
 
 # In shift the leaf gates latch their group test enable when scan_clk rises
 # at their clock pins, while the phase ring sits on the short scan_clk tree

@@ -1,11 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 set mode $::env(ECO_MODE)
-set step eco_$mode
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "eco_$mode"}]
 
 # POST-ROUTE ECO, ONE MODE A SESSION
 # The routed database is mended in sessions, each on the database of the one
 # before:
-#   func   repairs slew, the port registers' clocks, setup and hold
+#   func   repairs slew, setup and hold
 #   shift  repairs hold in shift, with the Liberty copies that have plain
 #          clock gates, as the mode repair stage does
 #   mbist  repairs hold in mbist
@@ -13,10 +13,7 @@ set step eco_$mode
 # and take one mode each, because a mode's constraints cannot be unloaded.
 # Each session reroutes the nets it touched globally and strips their wires,
 # and the ECO route stage then routes them in detail.
-read_corner_libraries {SS FF} [expr {$mode eq "shift" ? "_test" : ""}]
-open_database $::env(ECO_IN)
-set_layers
-set_repair_cells
+open_mode_session $mode $::env(ECO_IN)
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -26,8 +23,6 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # earlier session of this stage stripped have no wires yet and read as pin
 # loads alone, which leaves them slightly optimistic for setup and
 # pessimistic for hold until the next extraction.
-set ::clock_tree_built 1
-read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : "constraints/fennel_ldq_$mode.sdc"}]
 foreach corner {SS FF} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -36,6 +31,22 @@ set summary $out_dir/${step}_summary.txt
 file delete $summary
 report_slack $summary "$mode on extracted wires, before the ECO"
 elapsed "constraints and parasitics"
+
+# The closing check of the stage only reports: the worst slack of each kind
+# at each corner, one line each.
+if {[info exists ::env(ECO_REPORT)]} {
+    set handle [open $::env(ECO_REPORT) w]
+    foreach scene [sta::scenes] {
+        foreach {kind min_max} {setup max hold min} {
+            puts $handle [format "%s %s %s %.1f" $mode $scene $kind \
+                [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
+        }
+    }
+    close $handle
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/${step}_paths.txt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > $out_dir/${step}_hold_paths.txt
+    exit
+}
 
 # SNAPSHOT
 # Every cell's master and place, and every net's pins, so that the nets whose
@@ -62,40 +73,10 @@ lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
 # FUNCTION MODE EDITS
-proc mean_arrival {pins} {
-    set values [lmap pin $pins {get_property $pin arrival_max_rise}]
-    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
 if {$mode eq "func"} {
     # Slew, capacitance and fanout first, on the extracted wires
     repair_design
     elapsed "repair_design"
-
-    # The reset synchronizers' first flops are the reset and register ports'
-    # registers on clk. They hang on the clk_root tree above the leaf gates,
-    # about one gate level early, so each gets delay buffers on its clock
-    # until it reaches the mean clock arrival of the clk registers at SS.
-    set clk_pins {}
-    foreach cell [all_registers -clock clk -edge_triggered -cells] {
-        if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
-            lappend clk_pins [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-        }
-    }
-    set target [mean_arrival $clk_pins]
-    foreach pin $::env(ECO_PORT_CLOCK_PINS) {
-        set load [get_pins $pin]
-        set name [string map {. _ / _} [regsub {/CLK$} $pin {}]]
-        set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] {um $value}]
-        set added 0
-        while {[get_property $load arrival_max_rise] < $target} {
-            insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins $load \
-                -buffer_name ${name}_eco_delay_$added -net_name ${name}_eco_clock_$added -location $location
-            incr added
-            if {$added > 40} { fail "the clock of $pin does not reach $target ps" }
-        }
-        puts [format "%s: %d delay buffers, clock arrival %.1f ps, clk register mean %.1f ps" \
-            $pin $added [get_property $load arrival_max_rise] $target]
-    }
 
     unset_dont_use *_ASAP7_75t_SL
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)

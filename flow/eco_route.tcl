@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-set step eco_route
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "eco_route"}]
 
 # DETAILED ROUTE OF THE ECO
 # The ECO sessions stripped the wires of every net they touched and left
@@ -85,7 +85,7 @@ set attempts 0
 while {1} {
     incr attempts
     if {![catch {
-        detailed_route -output_drc $out_dir/eco_route_drc.rpt -output_maze $out_dir/eco_route_maze.log \
+        detailed_route -output_drc $out_dir/${step}_drc.rpt -output_maze $out_dir/${step}_maze.log \
             -droute_end_iter 64 -verbose 1
     } message]} break
     if {$attempts >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {

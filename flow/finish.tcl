@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 set step finish
 
 read_corner_libraries {SS}
-open_database $out_dir/eco.odb
+open_database $out_dir/eco_final.odb
 set_layers
 
 # FILL

@@ -6,12 +6,7 @@ set step repair_$mode
 # constraints of one mode cannot be unloaded before reading the next. Hold
 # comes first, and setup repair then takes back any path that the new hold
 # buffers made too slow.
-read_corner_libraries {SS FF} [expr {$mode eq "shift" ? "_test" : ""}]
-open_database $::env(REPAIR_IN)
-set_layers
-set_repair_cells
-set ::clock_tree_built 1
-read_constraints constraints/fennel_ldq_$mode.sdc
+open_mode_session $mode $::env(REPAIR_IN)
 estimate_parasitics -placement
 check_timing_setup
 

@@ -351,11 +351,30 @@ if {$step eq "global"} {
     puts "leaf gates: $split_count copies added, at most $::env(LEAF_GATE_FLOPS) flops and $::env(LEAF_GATE_SPAN) um a gate"
 
     # CHAINS
-    # Each group's strip is cut into four bands from north to south, one chain
-    # a band, and a chain snakes through its band in rows of 2.16 um. SDFH has
-    # only QN, so every flop inverts the shifted data.
+    # A chain takes the flops of one leaf gate after another, so that a shift
+    # link crosses between gates, and sees the skew between them, only where
+    # the chain moves on to the next gate. The gates of a group follow a snake
+    # through its strip in rows of 10.8 um from north to south, and the chains
+    # take them in that order, each up to its length, which cuts the strip
+    # into four bands. Inside a gate the flops snake in rows of 2.16 um. SDFH
+    # has only QN, so every flop inverts the shifted data.
     set scan_enable [[$block findBTerm scan_en] getNet]
     set row_pitch [expr {round(2.16 * $dbu)}]
+    set gate_row_pitch [expr {round(10.8 * $dbu)}]
+
+    proc snake {items pitch} {
+        set order {}
+        foreach item $items {
+            lassign $item x y payload
+            set row [expr {int($y / $pitch)}]
+            lappend order [list $row [expr {$row % 2 ? -$x : $x}] $payload]
+        }
+        set order [lsort -integer -decreasing -index 0 [lsort -real -index 1 $order]]
+        return [lmap item $order {lindex $item 2}]
+    }
+    proc leaf_gate {inst} {
+        return [[[[pin $inst CLK] getNet] getFirstOutput] getInst]
+    }
     set report [open $out_dir/scan_chains.txt w]
     puts $report [format "%-6s %-6s %-7s %-11s %-50s %s" chain group length inversions first last]
     set json_chains {}
@@ -377,8 +396,27 @@ if {$step eq "global"} {
         }
     }
 
+    set gate_links 0
     for {set g 0} {$g < $groups} {incr g} {
-        set group_units [lsort -real -decreasing -index 1 $members($g)]
+        set gate_units [dict create]
+        foreach unit $members($g) {
+            dict lappend gate_units [leaf_gate [lindex $unit 2 0]] $unit
+        }
+        set gate_points {}
+        dict for {gate list} $gate_units {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach unit $list {
+                set sum_x [expr {$sum_x + [lindex $unit 0]}]
+                set sum_y [expr {$sum_y + [lindex $unit 1]}]
+            }
+            lappend gate_points [list [expr {$sum_x / [llength $list]}] [expr {$sum_y / [llength $list]}] $gate]
+        }
+        set group_units {}
+        foreach gate [snake $gate_points $gate_row_pitch] {
+            set points [lmap unit [dict get $gate_units $gate] {list [lindex $unit 0] [lindex $unit 1] $unit}]
+            lappend group_units {*}[snake $points $row_pitch]
+        }
         set start 0
         for {set k 0} {$k < $per_group} {incr k} {
             set chain [expr {$g * $per_group + $k}]
@@ -405,14 +443,7 @@ if {$step eq "global"} {
                     incr start
                 }
             }
-            set order {}
-            foreach unit $band {
-                set row [expr {int([lindex $unit 1] / $row_pitch)}]
-                set x [expr {$row % 2 ? -[lindex $unit 0] : [lindex $unit 0]}]
-                lappend order [list $row $x [lindex $unit 2]]
-            }
-            set order [lsort -integer -decreasing -index 0 [lsort -real -index 1 $order]]
-            set flops [concat {*}[lmap unit $order {lindex $unit 2}]]
+            set flops [concat {*}[lmap unit $band {lindex $unit 2}]]
 
             # The register port's flops run on reg_clk_root. They go first in
             # their chain, so that a chain steps between the two trees once
@@ -435,7 +466,11 @@ if {$step eq "global"} {
                 set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
                 [$block findBTerm "scan_in\[$chain\]"] connect $previous
             }
+            set previous_gate ""
             foreach inst $flops {
+                set gate [leaf_gate $inst]
+                if {$previous_gate ne "" && $gate ne $previous_gate} { incr gate_links }
+                set previous_gate $gate
                 [pin $inst SI] connect $previous
                 [pin $inst SE] connect $scan_enable
                 set previous [[pin $inst QN] getNet]
@@ -478,7 +513,7 @@ if {$step eq "global"} {
     puts $json " \"groups\": \[[join $group_json ",\n  "]\],"
     puts $json " \"chains\": \[[join $json_chains ",\n  "]\]}"
     close $json
-    puts "scan chains: $chains chains in $groups groups"
+    puts "scan chains: $chains chains in $groups groups, $gate_links shift links between flops of different leaf gates"
     elapsed "scan groups and chains"
 
     # PORT BUFFERS

@@ -28,8 +28,10 @@ SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* \
                    DFFASRHQNx1* DHLx* DLLx*
 
 # FLOORPLAN
-CORE_UTILIZATION := 50
-DIE_ASPECT       := 2
+# The outline was fixed at RTL freeze, from the frozen netlist at 50%
+# starting utilization in a 2:1 die
+DIE_WIDTH        := 211.68
+DIE_HEIGHT       := 105.84
 CORE_MARGIN      := 1.08
 PIN_LAYER_HORIZONTAL := M4
 PIN_LAYER_VERTICAL   := M5
@@ -90,6 +92,9 @@ CTS_GATE_CLUSTER_DIAMETER := 30
 # past the latest leaf gate by this margin
 CLOCK_DELAY_CELL := BUFx2_ASAP7_75t_L
 RING_CLOCK_MARGIN := 40
+# Clock pins of the reset synchronizers' first flops, which are delayed to
+# the mean clock arrival of the clk flops
+RESET_SYNC_CLOCK_PINS := u_clocks.u_core_rst_sync.first/CLK u_clocks.u_reg_core_rst_sync.first/CLK
 SETUP_MARGIN     := 0
 # Hold margin in ps at every corner for the step from estimated to extracted wires
 HOLD_MARGIN      := 10
@@ -100,9 +105,6 @@ HOLD_MARGIN      := 10
 # optimistic and hold slightly pessimistic.
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 5
-# Clock pins of the port registers that hang above the leaf gates, delayed
-# to the mean clock arrival of the clk registers
-ECO_PORT_CLOCK_PINS := u_clocks.u_core_rst_sync.first/CLK u_clocks.u_reg_core_rst_sync.first/CLK
 
 # ROUTING
 # Global-route capacity taken off each layer, by layer
