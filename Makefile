@@ -288,8 +288,8 @@ images: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/write_images.py
 	$(PYTHON_EXE) flow/write_images.py $(FLOW_DIR)/place.def $(FLOW_DIR)/scan_chains.json $@
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.gds flow/write_gds_image.py
-	$(PYTHON_EXE) flow/write_gds_image.py $< $@
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/write_floorplan_image.py
+	$(PYTHON_EXE) flow/write_floorplan_image.py $< $@ $(GDS_LEFS)
 
 # PROJECT CHECKS
 # The netlist simulations (scan shift, four-state reset, activity for power)
