@@ -10,7 +10,7 @@ FAST_ENTRIES ?= 24
 
 netlist_sim_env = PYTHON_EXE=$(PYTHON_EXE) NETLIST_SIM_THREADS=$(NETLIST_SIM_THREADS) FAST_ENTRIES=$(FAST_ENTRIES)
 
-.PHONY: scan_shift shift_activity workload_activity reset_four_state
+.PHONY: scan_shift shift_activity workload_activity reset_four_state mbist_netlist
 
 scan_shift: $(NETLIST) $(CHAINS)
 	$(netlist_sim_env) bash tests/scan_shift/run.sh check $(NETLIST) $(CHAINS) $(NETLIST_SIM_DIR)
@@ -23,3 +23,6 @@ workload_activity: $(NETLIST)
 
 reset_four_state: $(NETLIST) $(CHAINS)
 	$(netlist_sim_env) bash tests/reset/run.sh $(NETLIST) $(CHAINS) $(NETLIST_SIM_DIR)
+
+mbist_netlist: $(NETLIST)
+	$(netlist_sim_env) bash tests/mbist/run.sh $(NETLIST) $(NETLIST_SIM_DIR)
