@@ -64,6 +64,17 @@ Units
 Shared types and widths live in the package ``ldq_pkg``. ``FAST_ENTRIES`` is
 the only parameter (32, legal 24 to 40).
 
+Size
+----
+
+The plan put the block at about 50,000 placed cells with 32 entries. The
+netlist came out larger. At 32 entries placement held 71,109 cells before
+the clock tree (place-32c). At 24 entries, the smallest size that the
+specification accepts and so the nearest to the plan, the frozen RTL
+synthesizes to 54,963 cells and placement holds about 63,000 before the tree
+(63,312 in route-g). The block is built at 24 entries. Nothing is added or
+left out to move the count.
+
 
 Dispatch pipeline
 =================
@@ -162,6 +173,18 @@ the issue registers in the same cycle, and their entries are free for writes
 from the next cycle. The picked loads go to pipes 0, 1 and 2 in increasing
 bank order. This pick, the 97-bit payload mux and the issue register write
 make up the hardest path of the block (see Timing budgets).
+
+Each entry's payload flops sit behind a leaf clock gate of their own. The
+gate opens in every cycle in which the entry is free and any writer
+requests, and the flops then take the entry's write data. The exact write
+select, which ranks the free entries below each entry and matches the rank
+against the writers' positions, drives only the D side, where it has the
+whole cycle. A free entry that is clocked without being written holds a
+payload that is never read, because it stays invalid. With the exact select
+on the gate enable, which must settle before the ungated clock reaches the
+gate, setup at SS missed by 434 ps in route-g. The wider enable clocks
+every free entry in each cycle with a request, and the workload run gives
+its cost in clock power.
 
 A flush is applied to the entries in parallel with the select and does not
 gate it. Putting the flush compare into the select path would lengthen the
@@ -582,8 +605,12 @@ Scan
 Full scan runs in 16 balanced chains in four groups. The flow assigns the
 leaf clock gates to groups by location, so that each group covers one
 quarter of the die and holds the same number of flops, and stitches chains
-4\ *g* to 4\ *g* + 3 inside group *g*, ordered by placement. The phase ring
-and the reset synchronizers are the only flops outside the chains.
+4\ *g* to 4\ *g* + 3 inside group *g*. A chain takes the flops of one leaf
+gate after another, the gates in order along a snake through the group's
+strip, so that a shift link sees the skew between two gates only where the
+chain moves on to the next gate. Links inside a gate see none, and need no
+hold buffer. The phase ring and the reset synchronizers are the only flops
+outside the chains.
 
 The tester's 100 MHz scan clock clocks each group in turn, one group per
 edge. Each group therefore shifts at 25 MHz, and the four groups are a
@@ -703,7 +730,8 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle with the long edges north and south, at 50%
-starting utilization, and is fixed at RTL freeze from the synthesized area.
+starting utilization. It was fixed at RTL freeze at 211.68 x 105.84 um
+(22,404 um² of die), and the flow now takes it from its settings.
 
 Our first estimate is 8,300 um² of cells after repair. The macros take
 4 x 8.36 x 33.6 + 8 x 6.08 x 16.8 = 1,124 + 817 = 1,941 um². At 50%
@@ -748,15 +776,15 @@ Every macro has a 1 um placement halo.
    * - north
      - dispatch, ``disp_ready``, flush
      - 368
-     - M5, 70.7 um of edge at one pin every four tracks
+     - M5, spread over the edge, 0.548 um apart
    * - south
      - issue, results, events, ``l1d_bank_busy``
      - 319
-     - M5, 61.2 um of edge
+     - M5, spread over the edge, 0.632 um apart
    * - west
      - clocks, resets, register port, test
      - 116
-     - M4, 22.3 um of edge
+     - M4, spread over the edge, 0.826 um apart
    * - east
      - none
      - 0
@@ -774,7 +802,7 @@ M8 and M9. Bumps sit on a 50 um array over the block, with VDD and VSS in a
 checkerboard. A straight strap under a VDD bump also passes under VSS bumps,
 so M8 and M9 carry narrow VDD and VSS straps interleaved at a pitch of a few
 microns, and each bump lands on the straps of its own net under its pad. On
-a 202.5 x 101.25 um die the array gives eight bumps, four of each net.
+the 211.68 x 105.84 um die the array gives eight bumps, four of each net.
 
 IR drop is analysed with each bump as a set of feed points on its own net's
 straps under its pad, never with the whole top layer as a source. The
@@ -788,8 +816,10 @@ Clock gating of idle picker entries and slow-queue banks is the main lever
 on the full-load figure.
 
 In a hierarchy the IR-drop limit is shared out between the levels, because
-their drops add. This block is one flat level with its own bumps, so its grid
-takes the whole budget from the bumps down to the cells.
+their drops add. The chip's grid, bumps and package add their own drop to
+the block's, so we hold the block to 2% per rail at 1.25 times the greater
+power and leave 1% to the chip. The sign-off limit stays the
+specification's 3% (2.4% at the measured power).
 
 
 Timing budgets
