@@ -214,7 +214,9 @@ The project's own checks were each run once on a bad input:
 
 - ``flow/check_floorplan.tcl`` exits 1 on a settings copy with ``MAX_ROUTING_LAYER := M8``
   ("FAIL settings routing range") and on a chain report with one length raised by one
-  ("FAIL chain structure: chain 2 in the report differs from the database").
+  ("FAIL chain structure: chain 2 in the report differs from the database"). Its routing-layer
+  rule fails on a copy of eco-g2's final database in which one signal net's wire was replaced by
+  a segment on M8 ("FAIL routing layers: signal net _00000_ is routed on M8").
 - The place stage exits 1 on an SDC line that names a missing pin ("names 2 objects that do not
   exist"), on a payload macro moved onto its neighbour ("overlaps", "runs under"), and on an SDC
   with only a clock (13,417 unconstrained items). ci-1 above is a real instance of the
@@ -226,6 +228,9 @@ The project's own checks were each run once on a bad input:
   14 one flop short ("chain 14 scan_out is 0, expected 1 from position 660"), with a group-1 flop
   clocked by a group-2 gate ("changed at an edge that clocked group 2 only"), and with the nets
   ``group_te[1]`` and ``group_te[2]`` swapped ("group test enables are 0100 in ring state 1").
+- ``tests/mbist`` (``make mbist_netlist``) fails when a fault sits in all four table copies
+  while the run expects a clean result ("MBIST_STATUS reads 0001000f, expected 00010000"), and
+  on a wrong expected fail bit ("reads 00010004, expected 00010008").
 - ``tests/reset`` (``make reset_four_state``) fails on a netlist copy whose ``disp_ready`` flop
   lost its reset ("RESET FAULT at 3750 ps: disp_ready is x").
 - ``flow/check_slvt.tcl`` fails with its limit set to 0.1% on the clock-tree database of cts-a
