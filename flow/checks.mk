@@ -21,8 +21,9 @@ WORKLOAD_VCD_SCOPE ?= workload_activity/bench/dut
 SPEF ?=
 VCD_MIN_ANNOTATED_PCT ?= 95
 # The specification allows 3% of the supply per rail at 1.25 times the greater
-# of shift and full-load power.
-IR_DROP_PCT ?= 3
+# of shift and full-load power. The block holds itself to 2% and leaves the
+# rest to the chip's grid, bumps and package.
+IR_DROP_PCT ?= 2
 IR_POWER_SCALE ?= 1.25
 CLOCK_TREE_BUILT ?= 1
 
@@ -44,7 +45,7 @@ power_ir:
 		VCD_MIN_ANNOTATED_PCT=$(VCD_MIN_ANNOTATED_PCT) IR_DROP_PCT=$(IR_DROP_PCT) \
 		IR_POWER_SCALE=$(IR_POWER_SCALE) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
 		POWER_LIMITS=signoff/fennel_ldq.limits.toml BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
-		$(OPENROAD) -no_init -no_splash -exit flow/power_ir.tcl 2>&1 | tee $(CHECKS_DIR)/power_ir/power_ir.log
+		PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -no_splash -exit flow/power_ir.tcl 2>&1 | tee $(CHECKS_DIR)/power_ir/power_ir.log
 
 port_skew:
 	@mkdir -p $(CHECKS_DIR)/port_skew

@@ -100,6 +100,34 @@ proc vcd_signals {path scope} {
 # Watts as milliwatts for the reports
 proc mw {watts} { return [format %.3f [expr {1e3 * $watts}]] }
 
+# Closest instance to a point in um, fill and taps left out, as
+# {name master distance_um}. Instances that touch the point are told apart
+# by the distance to their centre.
+proc nearest_instance {block x y} {
+    set dbu [$block getDbUnitsPerMicron]
+    set point_x [expr {round($x * $dbu)}]
+    set point_y [expr {round($y * $dbu)}]
+    set best ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}} continue
+        set box [$inst getBBox]
+        set dx [expr {max([$box xMin] - $point_x, 0, $point_x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $point_y, 0, $point_y - [$box yMax])}]
+        set edge [expr {hypot($dx, $dy)}]
+        set center [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $point_x, ([$box yMin] + [$box yMax]) / 2.0 - $point_y)}]
+        if {$best eq "" || $edge < $best_edge || ($edge == $best_edge && $center < $best_center)} {
+            set best [list [string map {\\ {}} [$inst getName]] [$master getName]]
+            set best_edge $edge
+            set best_center $center
+        }
+    }
+    if {$best eq ""} {
+        error "no instance in the block"
+    }
+    return [concat $best [expr {$best_edge / $dbu}]]
+}
+
 # INPUTS
 # Every input is checked before the first session starts. Stand-in activity
 # is for development only and is named as such in every report.
@@ -112,6 +140,11 @@ foreach {name settings} $scenarios {
         require_file [setting [dict get $settings vcd]] "[dict get $settings vcd] file"
         setting [dict get $settings scope]
     }
+}
+set python [setting PYTHON_EXE]
+set map_script [require_file $repository/flow/write_ir_map.py "map script"]
+if {[catch {exec $python -c "import numpy, klayout.db, klayout.lay" 2>@1} message]} {
+    error "PYTHON_EXE $python cannot draw the drop maps: $message"
 }
 file mkdir $out_dir
 
@@ -170,6 +203,8 @@ if {$scenario ne ""} {
         set activity [dict get $settings standin_activity]
         set_power_activity -input -activity $activity
         set activity_note "STAND-IN, no VCD read: set_power_activity -input -activity $activity, propagated by OpenSTA"
+        set activity_source "stand-in input activity $activity"
+        set annotated ""
     } else {
         set vcd [setting [dict get $settings vcd]]
         set scope [setting [dict get $settings scope]]
@@ -213,6 +248,8 @@ if {$scenario ne ""} {
         if {$covered < $minimum} {
             error "$activity_note, below the $minimum% that the check needs"
         }
+        set activity_source "$vcd (scope $scope)"
+        set annotated [format %.1f $covered]
     }
 
     # POWER
@@ -231,6 +268,11 @@ if {$scenario ne ""} {
     }
     set macros 0.0
     set macro_count 0
+    set macro_masters {}
+    set die [$block getDieArea]
+    set outline [list [format "die %.4f %.4f %.4f %.4f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+        {expr {$value / double($dbu)}}]]]
+    set neighbours {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
         if {![[$inst getMaster] isBlock]} continue
@@ -238,12 +280,42 @@ if {$scenario ne ""} {
             error "[setting POWER_LIMITS] gives no macro power for $master"
         }
         incr macro_count
+        dict incr macro_masters $master
         if {[dict get $settings macros]} {
             set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
             set macros [expr {$macros + [dict get $macro_power $master]}]
         }
+        set box [$inst getBBox]
+        lappend outline [format "macro %s %s %.4f %.4f %.4f %.4f" [string map {\\ {}} [$inst getName]] $master \
+            {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]]
+
+        # Cells on the macro's signal pins
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach other [$net getITerms] {
+                if {![[[$other getInst] getMaster] isBlock]} {
+                    dict set neighbours [[$other getInst] getName] 1
+                }
+            }
+        }
     }
     set total [expr {$cells + $macros}]
+    write_file $out_dir/${scenario}_outline.txt [join $outline \n]
+
+    # The macros' Liberty is typical only, so the cells that drive or load
+    # macro pins draw power that rests on it.
+    set neighbour_power 0.0
+    foreach name [dict keys $neighbours] {
+        set power [sta::instance_power [sta::find_instance $name] [sta::cmd_scene]]
+        if {[llength $power] < 4 || abs([lindex $power 3] - [lindex $power 0] - [lindex $power 1] - [lindex $power 2]) > 1e-3 * abs([lindex $power 3]) + 1e-12} {
+            error "unexpected instance power for $name: $power"
+        }
+        set neighbour_power [expr {$neighbour_power + [lindex $power 3]}]
+    }
+    set macro_figures [join [lmap {master count} $macro_masters {
+        format "%d x %s at %s mW" $count $master [expr {1e3 * [dict get $macro_power $master]}]
+    }] ", "]
 
     # BUMPS
     # The same points as the flow's bump script
@@ -275,37 +347,83 @@ if {$scenario ne ""} {
         # VSS is analysed as a rise above 0 V.
         set level [expr {$net eq "VDD" ? $supply : 0}]
         write_file $out_dir/${scenario}_$net.vsrc [join [lmap point $points($net) {format "%.3f,%.3f,0.1,%s" {*}$point $level}] \n]
+        set voltage_file $out_dir/${scenario}_$net.voltage.csv
         tee -variable grid_text "analyze_power_grid -net $net -vsrc $out_dir/${scenario}_$net.vsrc \
-            -voltage_file $out_dir/${scenario}_$net.voltage.csv"
+            -voltage_file $voltage_file"
         if {![regexp {Total power\s*:\s*(\S+) W} $grid_text -> grid_power]
-            || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $grid_text -> drop]} {
+            || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $grid_text -> solver_drop]} {
             error "no total power or worst drop in the $net grid report"
         }
 
         # Worst instance pin from the voltage file, for its location
-        set worst_pin ""
-        set worst_voltage ""
-        set handle [open $out_dir/${scenario}_$net.voltage.csv]
-        gets $handle
+        set handle [open [require_file $voltage_file "$net voltage file"]]
+        set header [gets $handle]
+        if {$header ne "Instance,Terminal,Layer,X location,Y location,Voltage"} {
+            close $handle
+            error "unread header in $voltage_file: $header"
+        }
+        set pins 0
+        set worst ""
         while {[gets $handle line] >= 0} {
-            lassign [split $line ,] inst terminal layer x y voltage
-            if {$worst_voltage eq "" || ($net eq "VDD" ? $voltage < $worst_voltage : $voltage > $worst_voltage)} {
-                set worst_voltage $voltage
-                set worst_pin [format "%s/%s at (%.1f, %.1f)" [string map {\\ {}} $inst] $terminal $x $y]
+            if {![regexp {^([^,]+),([^,]+),([^,]+),(-?[0-9.]+),(-?[0-9.]+),(-?[0-9.]+(?:[eE][-+]?[0-9]+)?)$} \
+                    $line -> inst terminal layer x y voltage]} {
+                close $handle
+                error "unread line in $voltage_file: $line"
+            }
+            incr pins
+            set pin_drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
+            if {$worst eq "" || $pin_drop > [dict get $worst drop]} {
+                set worst [dict create drop $pin_drop pin [string map {\\ {}} $inst]/$terminal layer $layer x $x y $y]
             }
         }
         close $handle
-        if {$worst_pin eq ""} {
-            error "no instance pin in the $net voltage file"
+        if {$worst eq ""} {
+            error "no instance pin in $voltage_file"
         }
-        dict set grid $net [list power $grid_power drop $drop points [llength $points($net)] \
-            bumps $bumps($net) worst_pin $worst_pin]
+
+        # Current is drawn at the pins alone, so the worst node of the grid is
+        # a pin node. The file's figure has more digits than the grid report's.
+        # A larger gap would put the location on another node.
+        set drop [dict get $worst drop]
+        if {abs($drop - $solver_drop) > max(1e-5, 0.01 * $solver_drop)} {
+            error [format "the worst pin of $voltage_file drops %.3f mV, the grid report %.3f mV" \
+                [expr {1e3 * $drop}] [expr {1e3 * $solver_drop}]]
+        }
+        set nearest [nearest_instance $block [dict get $worst x] [dict get $worst y]]
+
+        # DROP MAP
+        set map $out_dir/${scenario}_${net}_drop.png
+        file delete $map
+        set title [format "%s at %.2f milliwatts" $scenario [expr {1e3 * $grid_power}]]
+        if {[catch {exec $python $map_script $voltage_file $out_dir/${scenario}_outline.txt $net $supply \
+                [setting IR_POWER_SCALE] $title $map 2>@1} map_text]} {
+            error "the $net drop map failed: $map_text"
+        }
+        if {![regexp -line {^worst_mv (\S+) x (\S+) y (\S+) layer \S+ pin \S+ pins (\d+) bins (\d+)} \
+                $map_text -> map_drop map_x map_y map_pins map_bins]} {
+            error "unread output of the $net drop map: $map_text"
+        }
+        if {abs($map_drop - 1e3 * [dict get $worst drop]) > 1e-3 || $map_pins != $pins
+                || abs($map_x - [dict get $worst x]) > 1e-3 || abs($map_y - [dict get $worst y]) > 1e-3} {
+            error [format "the %s drop map shows %.4f mV at (%s, %s) from %d pins, the check %.4f mV at (%s, %s) from %d" \
+                $net $map_drop $map_x $map_y $map_pins [expr {1e3 * [dict get $worst drop]}] \
+                [dict get $worst x] [dict get $worst y] $pins]
+        }
+        if {![file isfile $map] || [file size $map] == 0} {
+            error "no drop map in $map"
+        }
+
+        dict set grid $net [list power $grid_power drop $drop points [llength $points($net)] bumps $bumps($net) \
+            pin [dict get $worst pin] layer [dict get $worst layer] x [dict get $worst x] y [dict get $worst y] \
+            nearest $nearest pins $pins map $map]
     }
 
     write_file $out_dir/${scenario}_summary.tcl [list scenario $scenario sdc [dict get $settings sdc] \
         activity $activity_note parasitics $parasitics libraries $library_list internal $internal switching $switching \
         leakage $leakage cells $cells macros $macros macro_count $macro_count total $total \
-        supply $supply grid $grid clock_tree [info exists ::clock_tree_built]]
+        supply $supply grid $grid clock_tree [info exists ::clock_tree_built] activity_source $activity_source \
+        annotated $annotated macro_figures $macro_figures macros_selected [dict get $settings macros] \
+        neighbours [dict size $neighbours] neighbour_power $neighbour_power]
     set handle [open $out_dir/${scenario}_power.txt a]
     puts $handle "\nactivity: $activity_note"
     puts $handle "parasitics: $parasitics"
@@ -318,6 +436,7 @@ if {$scenario ne ""} {
 
 # SCENARIO SESSIONS
 set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+file delete $out_dir/power_ir.txt $out_dir/power_ir_summary.csv
 foreach name [dict keys $scenarios] {
     file delete $out_dir/${name}_summary.tcl
     set ::env(POWER_SCENARIO) $name
@@ -343,16 +462,26 @@ set supply [dict get $summary($greater) supply]
 foreach name [dict keys $scenarios] {
     dict for {net values} [dict get $summary($name) grid] {
         set power [dict get $values power]
+        set result($name,$net) pass
         if {abs($power - [dict get $summary($name) total]) > 0.01 * [dict get $summary($name) total]} {
             lappend faults "$name $net grid was loaded with [mw $power] mW, not the [mw [dict get $summary($name) total]] mW measured"
+            set result($name,$net) fail
         }
         set scaled($name,$net) [expr {$scale * [dict get $values drop]}]
         set percent($name,$net) [expr {100.0 * $scaled($name,$net) / $supply}]
         if {$percent($name,$net) > $limit} {
             lappend faults [format "%s %s drop at %s x power is %.2f%% of the supply, above %s%%" \
                 $name $net $scale $percent($name,$net) $limit]
+            set result($name,$net) fail
         }
+        require_file [dict get $values map] "$name $net drop map"
     }
+}
+
+# Stand-in activity only tries the script out, so it never passes.
+if {$standin} {
+    lappend faults "stand-in activity was used, so the design's power was not measured"
+    foreach key [array names result] { set result($key) fail }
 }
 
 # REPORT
@@ -381,18 +510,83 @@ lappend lines "Static IR drop, fed at the bump points (BUMP_PITCH [setting BUMP_
 lappend lines "Macros draw their power through set_pdnsim_inst_power, cells the timer's power."
 lappend lines "The drop at $scale x power is $scale x the drop analysed at the measured power (linear grid)."
 lappend lines "Greater power: $greater. Limit: $limit% of the supply per rail at $scale x power."
-lappend lines [format "%-10s %-4s %5s %6s %10s %10s %12s %9s  %s" scenario net bumps points "power mW" "drop mV" "x$scale mV" "% supply" "worst instance pin (um)"]
+lappend lines [format "%-10s %-4s %5s %6s %10s %10s %12s %9s  %s" scenario net bumps points "power mW" "drop mV" "x$scale mV" "% supply" "worst pin (x, y um)"]
 foreach name [dict keys $scenarios] {
     dict for {net values} [dict get $summary($name) grid] {
-        lappend lines [format "%-10s %-4s %5d %6d %10s %10.2f %12.2f %8.2f%%  %s" $name $net \
+        lappend lines [format "%-10s %-4s %5d %6d %10s %10.2f %12.2f %8.2f%%  %s at (%.1f, %.1f)" $name $net \
             [dict get $values bumps] [dict get $values points] [mw [dict get $values power]] \
             [expr {1e3 * [dict get $values drop]}] [expr {1e3 * $scaled($name,$net)}] \
-            $percent($name,$net) [dict get $values worst_pin]]
+            $percent($name,$net) [dict get $values pin] [dict get $values x] [dict get $values y]]
     }
 }
-# Stand-in activity only tries the script out, so it never passes.
-if {$standin} {
-    lappend faults "stand-in activity was used, so the design's power was not measured"
+
+# Figures on the macros' typical-only Liberty
+set estimate_notes {}
+foreach name [dict keys $scenarios] {
+    set values $summary($name)
+    set estimate($name) [expr {[dict get $values macros] > 0 || [dict get $values neighbour_power] > 0}]
+    set reasons {}
+    if {[dict get $values macros] > 0} {
+        lappend reasons "[mw [dict get $values macros]] mW of macro power"
+    }
+    if {[dict get $values neighbour_power] > 0} {
+        lappend reasons "[mw [dict get $values neighbour_power]] mW in the [dict get $values neighbours] cells on macro pins"
+    }
+    if {$estimate($name)} {
+        lappend estimate_notes "$name: [join $reasons { and }]"
+    }
+}
+
+lappend lines ""
+lappend lines "WORST DROP PER RAIL"
+if {[llength $estimate_notes] > 0} {
+    lappend lines "The macros' Liberty is typical only, so every figure marked ESTIMATE rests on that model,\
+        through the macro power on the grid or the loads and slews of the cells on macro pins\
+        ([join $estimate_notes {, }])."
+}
+foreach name [dict keys $scenarios] {
+    set values $summary($name)
+    if {[dict get $values macros_selected]} {
+        set macro_text "[mw [dict get $values macros]] mW macros ([dict get $values macro_figures], the specification's full-rate power)"
+    } else {
+        set macro_text "no macro power (all [dict get $values macro_count] macros deselected)"
+    }
+    set annotated [expr {[dict get $values annotated] eq "" ? "stand-in, none annotated" : "[dict get $values annotated]% of pins annotated"}]
+    dict for {net rail} [dict get $values grid] {
+        lassign [dict get $rail nearest] nearest_name nearest_master nearest_distance
+        lappend lines "$name $net[expr {$estimate($name) ? " (ESTIMATE)" : ""}]"
+        lappend lines [format "  drop: %.3f mV (%.2f%% of %.2f V) at the analysed power, %.3f mV (%.2f%%) at %s x power, %s" \
+            [expr {1e3 * [dict get $rail drop]}] [expr {100.0 * [dict get $rail drop] / [dict get $values supply]}] \
+            [dict get $values supply] [expr {1e3 * $scaled($name,$net)}] $percent($name,$net) $scale $result($name,$net)]
+        lappend lines [format "  location: x %.3f um, y %.3f um, layer %s, pin %s" \
+            [dict get $rail x] [dict get $rail y] [dict get $rail layer] [dict get $rail pin]]
+        lappend lines [format "  nearest instance: %s (%s), %.2f um away" $nearest_name $nearest_master $nearest_distance]
+        lappend lines "  power: [mw [dict get $values total]] mW = [mw [dict get $values cells]] mW cells (timer) + $macro_text,\
+            grid loaded with [mw [dict get $rail power]] mW"
+        lappend lines "  activity: [dict get $values activity_source], $annotated"
+        lappend lines "  map: [dict get $rail map]"
+    }
+}
+
+# SUMMARY TABLE
+package require csv
+set rows [list [list scenario rail estimate result supply_v power_mw cells_mw macros_mw drop_mv drop_pct scale \
+    scaled_drop_mv scaled_drop_pct limit_pct x_um y_um layer worst_pin nearest_instance nearest_master nearest_um \
+    activity annotated_pct macro_figures macro_pin_cells macro_pin_cells_mw map]]
+foreach name [dict keys $scenarios] {
+    set values $summary($name)
+    dict for {net rail} [dict get $values grid] {
+        lassign [dict get $rail nearest] nearest_name nearest_master nearest_distance
+        lappend rows [list $name $net [expr {$estimate($name) ? "yes" : "no"}] $result($name,$net) [dict get $values supply] \
+            [mw [dict get $values total]] [mw [dict get $values cells]] [mw [dict get $values macros]] \
+            [format %.3f [expr {1e3 * [dict get $rail drop]}]] \
+            [format %.3f [expr {100.0 * [dict get $rail drop] / [dict get $values supply]}]] $scale \
+            [format %.3f [expr {1e3 * $scaled($name,$net)}]] [format %.3f $percent($name,$net)] $limit \
+            [dict get $rail x] [dict get $rail y] [dict get $rail layer] [dict get $rail pin] \
+            $nearest_name $nearest_master [format %.3f $nearest_distance] [dict get $values activity_source] \
+            [dict get $values annotated] [expr {[dict get $values macros_selected] ? [dict get $values macro_figures] : "deselected"}] \
+            [dict get $values neighbours] [mw [dict get $values neighbour_power]] [dict get $rail map]]
+    }
 }
 if {[llength $faults] == 0} {
     lappend lines "POWER_IR PASS"
@@ -400,7 +594,9 @@ if {[llength $faults] == 0} {
     foreach fault $faults { lappend lines "FAIL: $fault" }
     lappend lines "POWER_IR FAIL"
 }
-set report [join $lines \n]
-puts $report
-write_file $out_dir/power_ir.txt $report
+# Printed a line at a time, because the console repeats a few characters
+# where a single long puts crosses 4 KB.
+foreach line $lines { puts $line }
+write_file $out_dir/power_ir.txt [join $lines \n]
+write_file $out_dir/power_ir_summary.csv [join [lmap row $rows {csv::join $row}] \n]
 exit [expr {[llength $faults] > 0}]
