@@ -246,29 +246,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 		-rd out_file=$(abspath $@) -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py)
 
-# HAND-OFF VIEWS
-# GDS, abstract, netlist, parasitics, and a timing model and constraints for
-# each mode, each corner's model written in a session of its own.
-VIEW_DIR := build/handoff
-VIEW_MODES := func shift mbist
-VIEW_CORNERS := SS FF TT
-
-$(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb flow/extract.tcl flow/parasitics.tcl
-	$(call run,extract,$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
-
-handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.spef
-	@mkdir -p $(VIEW_DIR)
-	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-		echo "views $$mode $$corner"; \
-		VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) \
-		$(OPENROAD) -no_init -no_splash -exit flow/views.tcl > $(LOG_DIR)/views_$${mode}_$${corner}.log 2>&1 \
-		|| { tail -n 20 $(LOG_DIR)/views_$${mode}_$${corner}.log; exit 1; }; \
-	done; done
-	cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(DESIGN).gds
-	cp $(FLOW_DIR)/final.lef $(VIEW_DIR)/$(DESIGN).lef
-	cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(DESIGN).v
-	cp $(FLOW_DIR)/final.spef $(VIEW_DIR)/$(DESIGN).spef
-	@ls $(VIEW_DIR)
+include flow/views.mk
 
 # CHECKS AND PICTURES
 # The floorplan check holds a placed database and the settings to the
@@ -309,7 +287,7 @@ SIGNOFF_JOBS ?= 6
 # command. Every check runs even when another fails, and the target fails if
 # any did.
 # SIGNOFF_ARGS passes more options to the command, such as --record.
-OWN_CHECKS := check_floorplan check_slvt port_skew scan_shift reset_four_state \
+OWN_CHECKS := check_floorplan check_slvt port_skew scan_shift reset_four_state mbist_netlist \
 	shift_activity workload_activity power_ir
 SIGNOFF_ARGS ?=
 

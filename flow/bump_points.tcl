@@ -1,8 +1,8 @@
 # Bumps sit on a checkerboard of the pitch, half a pitch in from the die
 # corner, with VDD where the column and row numbers add up to an even number.
 # Each bump feeds every M9 strap of its own net under its pad, at three
-# heights. Returns {net {{x y} ...} ...} in um and, in bump_count, the bumps
-# of each net.
+# heights. Returns {net {{x y} ...} ...} in um and, in bump_count and
+# bump_pads, the bumps of each net and their pad centers.
 proc bump_points {block pitch pad} {
     set dbu [$block getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -20,6 +20,7 @@ proc bump_points {block pitch pad} {
         }
         dict set points $net {}
         set ::bump_count($net) 0
+        set ::bump_pads($net) {}
     }
     set width [expr {[$die xMax] / double($dbu)}]
     set height [expr {[$die yMax] / double($dbu)}]
@@ -45,6 +46,7 @@ proc bump_points {block pitch pad} {
                 error "bump at $x $y has no $net strap under its pad"
             }
             incr ::bump_count($net)
+            lappend ::bump_pads($net) [list $x $y]
         }
     }
     return $points
