@@ -26,6 +26,8 @@ VCD_MIN_ANNOTATED_PCT ?= 95
 IR_DROP_PCT ?= 2
 IR_POWER_SCALE ?= 1.25
 CLOCK_TREE_BUILT ?= 1
+# Parts whose power each report lists, as name and instance pattern pairs
+POWER_PARTS ?= picker_entries u_fast_picker.g_entry*
 
 # PORT SKEW
 # Registers on port paths stay within this share of the clock period of the
@@ -43,7 +45,7 @@ power_ir:
 	env $(CHECK_ENV) SPEF=$(SPEF) SHIFT_VCD=$(SHIFT_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD) \
 		SHIFT_VCD_SCOPE=$(SHIFT_VCD_SCOPE) WORKLOAD_VCD_SCOPE=$(WORKLOAD_VCD_SCOPE) \
 		VCD_MIN_ANNOTATED_PCT=$(VCD_MIN_ANNOTATED_PCT) IR_DROP_PCT=$(IR_DROP_PCT) \
-		IR_POWER_SCALE=$(IR_POWER_SCALE) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+		IR_POWER_SCALE=$(IR_POWER_SCALE) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) POWER_PARTS="$(POWER_PARTS)" \
 		POWER_LIMITS=signoff/fennel_ldq.limits.toml BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
 		PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -no_init -no_splash -exit flow/power_ir.tcl 2>&1 | tee $(CHECKS_DIR)/power_ir/power_ir.log
 

@@ -430,6 +430,22 @@ if {$scenario ne ""} {
     puts $handle "standard cells: [mw $cells] mW"
     puts $handle "macros: [mw $macros] mW ($macro_count instances[expr {[dict get $settings macros] ? ", specification's power at full rate" : ", deselected"}])"
     puts $handle "total: [mw $total] mW"
+
+    # Named parts, by instance name pattern
+    foreach {part pattern} [setting POWER_PARTS] {
+        set part_power 0.0
+        set part_cells 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+            set power [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]]
+            set part_power [expr {$part_power + [lindex $power 3]}]
+            incr part_cells
+        }
+        if {$part_cells == 0} {
+            error "power part $part ($pattern) matches no cell"
+        }
+        puts $handle "part $part ($pattern): $part_cells cells, [mw $part_power] mW"
+    }
     close $handle
     exit 0
 }
