@@ -229,12 +229,18 @@ proc spread_pins {pins layer_name edge} {
     set index 0
     foreach pin $pins {
         set along [expr {$clearance + ($index + 0.5) * $step}]
+        # West pins run from the top down, and the track snap must apply to
+        # the coordinate itself: snapped from the top they sat half a track
+        # off the M4 grid (DRT-0421), and an ECO route left one of them open.
+        if {$edge eq "west"} {
+            set along [expr {$::height - $along}]
+        }
         set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
         set inside [expr {$length / 2}]
         switch $edge {
             north { set location [list $along [expr {$::height - $inside}]]; set size [list $width $length] }
             south { set location [list $along $inside]; set size [list $width $length] }
-            west { set location [list $inside [expr {$::height - $along}]]; set size [list $length $width] }
+            west { set location [list $inside $along]; set size [list $length $width] }
         }
         place_pin -pin_name [lindex $pin 3] -layer $layer_name -location $location \
             -pin_size $size -placed_status
