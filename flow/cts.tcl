@@ -18,6 +18,29 @@ foreach net {clk_root reg_clk_root} {
     $driver swapMaster $stronger
 }
 
+# The placer pulls a root mux to the centre of its loads, far from its clock
+# pin and the gates in front of it. In route-h the clk_root mux stood at the
+# die centre, and its test-mode input read 331 ps of slew at SS. Each mux
+# and the gates that drive it therefore move beside the mux's clock pin,
+# and the tree starts there.
+foreach {net port} {clk_root clk reg_clk_root reg_clk} {
+    set mux [[[$block findNet $net] getFirstOutput] getInst]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {[$box xMax] + round(3.0 * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set gates [list $mux]
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [[$iterm getNet] getBTermCount] == 0} { lappend gates [$driver getInst] }
+    }
+    foreach gate $gates {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+    puts "root mux of $net and [expr {[llength $gates] - 1}] input gates moved beside $port"
+}
+
 # CLOCK TREE
 # Clock nets are estimated on M5, which the clock routing layers favour, at
 # about a third of the platform's default clock resistance. The tree is built

@@ -74,8 +74,10 @@ global_route -start_incremental
 
 # FUNCTION MODE EDITS
 if {$mode eq "func"} {
-    # Slew, capacitance and fanout first, on the extracted wires
-    repair_design
+    # Slew, capacitance and fanout first, on the extracted wires, with a
+    # margin because sign-off read route-h's worst data pin 2 ps over the
+    # 320 ps limit after this repair had passed it
+    repair_design -slew_margin 5
     elapsed "repair_design"
 
     unset_dont_use *_ASAP7_75t_SL
