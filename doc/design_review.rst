@@ -9,7 +9,10 @@ design's own hazards. A second pass over the fixed plan checked the slow
 queue, the trainer, the resets and scan. Each fault below has a failing case
 that can be shown. Rows 1 to 11 come from the first pass and S1 to S5 from
 the second. Rows C1 to C3 were found later by the protocol models and R1 by
-the reference model. Testbench runs are named by their ``+test=`` argument.
+the reference model. Rows P1 to P3 come from the review of the picker's entry
+gate enable, a change after RTL freeze, by one reviewer given only the
+requirements and the changed part of the specification. Testbench runs are
+named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +205,34 @@ the reference model. Testbench runs are named by their ``+test=`` argument.
      - The pipe served first rotates by one every cycle. All fields were
        learned and issue reached 2999 to 3000 per 1,000 cycles.
      - ``+test=workload``, ``FIGURE issue_per_kcycle`` from a cleared table
+   * - P1
+     - The exact write select moves from the gate enable to the flops' D
+       side but keeps its depth, the free-entry prefix count, and adds the
+       97-bit fan-out and the write-data mux. The D side gains only the
+       gate's own delay, so the miss can move with the select.
+     - medium
+     - None in the RTL. The D side already took the ranked write data before
+       the change, and now binds: on route-h's routed database, before the
+       ECO, the worst ``func`` path at SS is ``valid_q[5]`` to
+       ``g_entry[12].entry_q[53]/D`` at -63.7 ps. The enable paths start in
+       dispatch and read -41.9 ps, most of it in the buffer chain of an
+       enable net that reaches up to 19 gate copies. Both are left to the
+       ECO's setup repair, and sign-off read +17.7 ps.
+     - route-h sign-off, ``slack``
+   * - P2
+     - The enable has no test term, so an entry that is not free would hold
+       its flops in shift and break its chain.
+     - none
+     - Not a fault. The leaf gate wrapper forces the functional enable low
+       in test mode and takes the group's test enable (Clocks), so the entry
+       gates shift with their groups like every other gate.
+     - scan shift simulation of every chain on the final netlist
+   * - P3
+     - Under the sustained workload few entries are valid, so about nine
+       times as many payload flops are clocked each cycle as the writes
+       need.
+     - low
+     - Accepted for timing. In the workload run the picker entries drew
+       1.722 mW in route-h against 1.525 mW with the exact enable in
+       eco-g2, 0.20 mW more, under 0.5% of the block's power.
+     - ``power_ir`` full-load report, route-h against eco-g2

@@ -10,10 +10,10 @@ at the boundary and every output comes straight from a flop. The block
 therefore meets its neighbours only through the port budgets and the clock
 arrival at its port registers.
 
-The block is not signed off. The latest figures come from run route-g
-(sign-off at commit ``da3f90b``) and from eco-g2, an ECO trial on its
-routed database, and the next full run will replace them. Port behaviour,
-latencies and register fields are given in the interface specification.
+The block is not signed off. The figures come from run route-h (sign-off
+at commit ``246e1c9``) unless they name another run. Timing is closed there
+in every mode. One open net and four pins over the slew limit remain (see
+Open items).
 
 
 Outline and pins
@@ -77,9 +77,9 @@ pins must stay under the specification's 60 ps slew at TT.
 
 Port budgets count from the mean clock arrival at the block's own
 registers of that clock, not from the clock pin, and the constraints name
-the flop nearest that mean as the reference. The ECO's func pass read
-the ``clk`` mean at 457.0 ps in route-g and 465.9 ps in eco-g2, and the
-models, written with propagated clocks, include it. The specification
+the flop nearest that mean as the reference. Sign-off read the ``clk``
+mean at 395.2 ps at SS in route-h, and the models, written with propagated
+clocks, include it. The specification
 holds every port register within 5% of the period of the mean (62.5 ps on
 ``clk``).
 
@@ -186,7 +186,7 @@ to east and cut into four strips of equal count, one per group, and a chain
 takes the flops of one leaf gate after another within its strip. The phase
 ring and the reset synchronizers are the only flops outside the chains.
 
-In route-g the chains held 10,573 flops. Lengths differ by one at most, and
+In route-h the chains held 10,573 flops. Lengths differ by one at most, and
 the last chain of groups 1 to 3 (chains 7, 11 and 15) is the shorter one,
 660 flops against 661.
 
@@ -211,7 +211,7 @@ for chain *c* must be on ``scan_in[c]`` at its group's edge, and
 
 Each group shifts at 25 MHz, and only a quarter of the flops switch at any
 edge. A load or unload of chains of length *L* ends at edge *n* + 4\ *L*,
-which at route-g's 661 is 2,644 ``scan_clk`` cycles (26.44 us) per pattern.
+which at route-h's 661 is 2,644 ``scan_clk`` cycles (26.44 us) per pattern.
 With ``scan_en`` at 0 every group is clocked on the same edge, and capture
 takes one edge for the whole block.
 
@@ -302,24 +302,25 @@ y (um)  x = 25 um   x = 75 um   x = 125 um   x = 175 um
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 greater of full-load and shift power, which is 18.9 mV at the 0.63 V slow
-corner. Full load sets it (47.5 mW against 2.82 mW in shift, route-g). The
-block's drop is analysed from feed points on each pad's straps at three
-heights, and covers the path from the bump down to the cells. The drop of
-the chip's grid and package ahead of the bumps adds to it on the same rail,
-and the chip can spend only what the block leaves.
+corner. Full load sets it (46.35 mW against 2.73 mW in shift). The block's
+drop is analysed from feed points on each pad's straps at three heights,
+and covers the path from the bump down to the cells. The drop of the chip's
+grid and package ahead of the bumps adds to it on the same rail. We hold the
+block to 2% and leave 1% to the chip.
 
 =====  =======================  ==========================  =======================
 Rail   Full load (sign-off)     1.25 times full load        Left for the chip
 =====  =======================  ==========================  =======================
-VDD    1.19%                    1.46%                       1.54%
-VSS    1.38%                    1.68% (10.6 mV)             1.32% (8.3 mV)
+VDD    1.21%                    1.47% (9.26 mV)             1.53%
+VSS    1.22%                    1.46% (9.17 mV)             1.54%
 =====  =======================  ==========================  =======================
 
-The measured figures are route-g's, and the last column is 3% less the
-block's drop at 1.25 times full load. Sign-off holds the drop at the
-measured power to 2.4%, the same 3% scaled back by 1.25. The drop in shift
-was 0.16%, and sign-off put full-load power at 46.9 mW at SS, 22 mW of it
-the specification's fixed macro power (both route-g).
+The figures are route-h's and rest partly on the macros' typical-only
+model, so they are estimates. The last column is 3% less the block's drop
+at 1.25 times full load, of which the chip is given 1%. Sign-off holds the
+drop at the measured power to 2.4%, the same 3% scaled back by 1.25. The
+drop in shift was 0.10%, and sign-off put full-load power at 45.8 mW at SS,
+22 mW of it the specification's fixed macro power.
 
 
 Hand-off views
@@ -365,47 +366,23 @@ count from the clock port. The mean clock arrival at that corner is added to
 each input delay and taken off each output delay, and the file's header
 gives the arrivals. Exceptions inside the block and derates are left out.
 
-No run has written the views in this form yet. route-g's set had supply
-pins on M9 only with M1 to M9 obstructed, and one SDC per mode that kept
-the ``BUFx4_ASAP7_75t_R`` driver on all 504 inputs and counted from the
-reference flop.
+route-h's views were read back as integration would read them, with the
+abstract over the kit's LEFs and each model with its SDC under a one-instance
+top level. At SS in func, ``disp_valid[0]`` reaches its setup check in the
+model with 137.1 ps of slack. The models carry no OCV derate.
 
 
 Open items
 ==========
 
-* Setup is not met. Sign-off read -434 ps at SS in func and mbist (729
-  endpoints, the picker's leaf gate enables) and -194 ps on outputs
-  (``iss_uop``, 5 of 299) in route-g, mostly because the ECO moved 267 leaf
-  gates up to 155 um without buffering their clock wires. That step is
-  taken out, and the same ECO without it reached -15 ps on 24 endpoints
-  (eco-g2). The picker's entry gates now open on any free entry with a
-  request (the specification, Fast picker), and no recorded run has taken
-  that change through the flow yet.
-* Hold is not met. Sign-off read -266 ps at FF in func (294 endpoints, scan
-  links in the picker) and -105 ps in shift (8 endpoints, phase ring to gate
-  test enables), in route-g. In eco-g2 func and mbist hold was met, and
-  shift missed by 24 ps at the core reset synchronizer's input.
-* Port-register skew is over the specification's 62.5 ps.
-  ``u_fast_picker.iss_load_q[271]`` lies 283 ps after the ``clk`` mean,
-  behind a repair buffer on its gated clock net, with 7 of 1,061 port
-  registers over and ``bank_busy_q[0]`` at 81.5 ps (route-g). eco-g2 read
-  89 ps with 5 over. Until it is closed the late issue registers launch
-  their outputs later than the ``iss_*`` budget assumes.
-* Clock pin slew was 65 ps at TT on 8 of 10,583 pins against 60 ps
-  (route-g), and up to 209 ps on 274 pins in eco-g2, on the flops of split
-  groups' first gates.
-* Electrical limits are exceeded. 299 pins were over the 320 ps slew limit
-  at SS, worst 1.2 ns on moved gates, and 7 over capacitance, worst 70.7 fF
-  against 46.1 fF (route-g). eco-g2 left 47 pins over slew, worst 0.52 ns,
-  and 1 over capacitance.
-* The ECO repairs one mode at a time, and func's setup repair does not see
-  the hold buffers that shift adds in the same run.
-* ``make signoff`` has not run from an empty build in one go. route-g's
-  sign-off reused the stages up to detailed route.
-* The block holds more cells than planned, 63,312 placed before the clock
-  tree and 71,677 routed against about 50,000 (route-g).
-* Two mutants survive, 28 of 30 caught (route-g sign-off).
-* The floorplan check's routing-layer rule passed on route-g's database and
-  has not been seen to fail on a bad input.
-* No run has written the hand-off views in the form described above.
+* ``scan_clk`` is open at its port pin in route-h, so routing, LVS and
+  parasitics fail on that net. Every west pin lay half a track off the M4
+  grid. The floorplan script is fixed and the flow has not been rerun.
+* Four pins were over the 320 ps slew limit at SS, worst 330.6 ps at the
+  ``clk`` root mux's test-mode input. TT and FF pass.
+* ``make signoff`` has not run from an empty build in one go.
+* The block holds more cells than planned, 63,022 placed before the clock
+  tree and 66,673 at sign-off against about 50,000.
+* Two mutants survive, 28 of 30 caught.
+* The views of route-h carry its off-grid west pins. The next run moves
+  them by 24 nm onto the M4 tracks.

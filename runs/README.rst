@@ -189,6 +189,29 @@ without taps. Utilization is the placer's design area over the core.
      -
      -
 
+   * - route-h
+     - ``39067b4`` to ``246e1c9``
+     - 24
+     - sign-off (``make signoff``), ECO with a second round
+     - +17.7
+     - 0.0
+     - +7.6
+     - 0
+     - 0
+     - 66,673
+     - 57.7%
+   * - ci-10
+     - ``246e1c9``
+     - 24
+     - clean-clone CI, 12.9 minutes
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
+
 Records:
 
 - `FAST_ENTRIES and the reset bound <place-24.rst>`_ (place-32c, ci-1, place-24a, place-24b)
@@ -196,7 +219,10 @@ Records:
 - `Clock tree: from stock trees to leaf gates <cts.rst>`_ (cts-a to cts-e)
 - `First global and detailed route <route.rst>`_ (route-d, route-f, route-g and its ECO and
   sign-off, eco-g2)
-- ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-g
+- `Closure by class: route-h against route-g <route-h.rst>`_ (route-h, its ECO and sign-off)
+- `Static IR drop, route-h <ir-h.rst>`_ (shift and full-load reports with drop maps)
+- `Hand-off views, route-h <views-h.rst>`_ (the views read as integration would)
+- ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-h
 
 Notes
 =====
