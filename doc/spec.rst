@@ -72,8 +72,10 @@ netlist came out larger. At 32 entries placement held 71,109 cells before
 the clock tree (place-32c). At 24 entries, the smallest size that the
 specification accepts and so the nearest to the plan, the frozen RTL
 synthesizes to 54,963 cells and placement holds about 63,000 before the tree
-(63,312 in route-g). The block is built at 24 entries. Nothing is added or
-left out to move the count.
+(63,312 in route-g). After the picker's gate enable change, route-h
+synthesized 54,762 cells, placed 63,022 before the tree and held 66,673 at
+sign-off, taps, fill and macros aside. The block is built at 24 entries.
+Nothing is added or left out to move the count.
 
 
 Dispatch pipeline
