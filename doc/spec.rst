@@ -548,7 +548,15 @@ which would make ``scan_out`` (timed on ``clk`` in func) a crossing.
 
 Each root mux is synthesized to two small gates, and the flow sizes the
 last one up before the tree is built, because it drives the root buffer of a
-whole tree.
+whole tree. It also moves each mux and the gates in front of it beside the
+mux's clock pin, where the tree then starts. Left to placement, the clk_root
+mux stood at the die centre in route-h, and its test-mode input missed the
+slew limit.
+
+The reset synchronizers' first flops are the registers of the reset ports.
+They hang on the root tree beside the leaf gates, a gate delay ahead of the
+flops, so the tree stage delays each of them with buffers to the mean clock
+arrival of the clk flops, from which the port budgets count.
 
 
 Resets
