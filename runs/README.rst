@@ -200,10 +200,10 @@ without taps. Utilization is the placer's design area over the core.
      - 0
      - 66,673
      - 57.7%
-   * - ci-10
-     - ``246e1c9``
+   * - ci-10, ci-11
+     - ``246e1c9``, ``62d4b1a``
      - 24
-     - clean-clone CI, 12.9 minutes
+     - clean-clone CI, 12.9 and 15.1 minutes
      -
      -
      - not run

@@ -35,7 +35,7 @@ was `SIGNOFF FAIL` on one open net and four slew pins:
 `signoff/pending`; the run is recorded in `runs/route-h.rst`. RTL freeze was declared at
 `0061843`; one change followed, with its sign-off reason (`b44945e`, the picker's entry gate
 enable, see `doc/design_review.rst` rows P1 to P3). The outline is fixed at **211.68 x 105.84
-um**. The clean-clone CI run `ci-10` (`246e1c9`) passed in 12.9 minutes.
+um**. The clean-clone CI runs `ci-10` (`246e1c9`) and `ci-11` (`62d4b1a`) passed in 12.9 and 15.1 minutes.
 
 Every figure below is from `route-h` (sign-off at `246e1c9`, own scripts on its final database
 and netlist) unless the row says otherwise.
@@ -82,7 +82,7 @@ and netlist) unless the row says otherwise.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on the design
 description, the bench, coverage and the mutants, beside the flow up to global placement, then the
 early constraint check on the placed database and the floorplan check. A clean clone took 12 and 14
-minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), and 12.9 minutes (`ci-10`).
+minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minutes (`ci-10`) and 15.1 minutes (`ci-11`).
 
 | Command | What it does |
 |---|---|
