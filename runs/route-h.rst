@@ -218,3 +218,15 @@ workload run the wider enable costs 0.20 mW:
      - free and any request
      - 1.722 mW (3,255 cells)
      - 24.35 mW
+
+Release run
+===========
+
+``signoff run signoff/fennel_ldq.toml --release`` on route-h's final database, after the pending
+rows of ``slack`` and ``clocks`` were removed::
+
+    SIGNOFF FAIL fennel_ldq (not signed off): 25 passed; failed: routing, lvs, parasitics,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The four failures are the open net and the four slew pins above; the release bars accept no
+pending row. No release is tagged.

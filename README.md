@@ -121,8 +121,9 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   last four own checks were run by hand on the final database, the shift simulation with chains
   traced from that database.
 - The hand-off views have been written from `route-h`'s final database and read back by
-  `make check_views` (`runs/views-h.rst`); no release run (`signoff run --release`) has been made,
-  and no release is tagged.
+  `make check_views` (`runs/views-h.rst`). `signoff run --release` on that database gave
+  `SIGNOFF FAIL` (25 passed; routing, lvs, parasitics and electrical failed, `runs/route-h.rst`),
+  so no release is tagged.
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
   optimistic there: `route-h` estimated +16.7 ps after the ECO and read -17.6 ps after the ECO
   route, which the closing check's second round mended.
