@@ -5,14 +5,14 @@ fennel-ldq design review
 The plan was reviewed before design work against the requirements alone, by
 working concrete cases through it: area and pins against the floorplan,
 budgets across boundaries and corners, the clock and power plans, and the
-design's own hazards. A second pass over the fixed plan checked the slow
-queue, the trainer, the resets and scan. Each fault below has a failing case
-that can be shown. Rows 1 to 11 come from the first pass and S1 to S5 from
-the second. Rows C1 to C3 were found later by the protocol models and R1 by
-the reference model. Rows P1 to P3 come from the review of the picker's entry
-gate enable, a change after RTL freeze, by one reviewer given only the
-requirements and the changed part of the specification. Testbench runs are
-named by their ``+test=`` argument.
+hazards of the design itself. A second pass over the fixed plan checked the
+slow queue, the trainer, the resets and scan. Each fault below has a failing
+case that can be shown. Rows 1 to 11 come from the first pass and S1 to S5
+from the second. Rows C1 to C3 were found later by the protocol models and R1
+by the reference model. Rows P1 to P3 come from a review of the entry gate
+enable of the picker, a change made after RTL freeze, against the requirements
+and the changed part of the specification only. Testbench runs are named by
+their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +38,8 @@ named by their ``+test=`` argument.
      - Three misses in one cycle while D3 holds four uncertain loads ask for
        seven slow-queue writes through four bank ports.
      - high
-     - Tracker moves win the bank port and D3 waits for its uncertain loads'
-       ports (see S2 for the complete fix).
+     - Tracker moves win the bank port and D3 waits for the ports of its
+       uncertain loads (see S2 for the complete fix).
      - ``+test=miss_storm`` with uncertain dispatch
    * - 3
      - At 24 picker entries, reserving entries from the steering decision to
@@ -64,7 +64,7 @@ named by their ``+test=`` argument.
    * - 5
      - A load moved after a bank conflict is keyed on a bank that no fill
        holds, or on a bank whose free event came before its result. No event
-       ever matches and the load waits for the timeout.
+       matches and the load waits for the timeout.
      - medium
      - A bank key is ready at once when its bank is not busy at the write,
        and events are matched against keys from the result cycle on.
@@ -106,9 +106,9 @@ named by their ``+test=`` argument.
      - scan shift simulation of every chain on the final netlist,
        ``signoff run --only slack`` for hold in shift at SS and FF
    * - 10
-     - The platform's Liberty charges about 4.4 mW a macro in clock-pin
-       energy and leakage, and sign-off adds the fixed macro power on top,
-       75 mW where the requirements give 22 mW.
+     - The platform Liberty charges about 4.4 mW a macro in clock-pin energy
+       and leakage, and sign-off adds the fixed macro power on top, 75 mW
+       where the requirements give 22 mW.
      - medium
      - The flow and sign-off read run-time Liberty copies without power
        groups. Macro clocks are gated off in test mode.
@@ -117,8 +117,8 @@ named by their ``+test=`` argument.
      - A straight M8 or M9 strap under a VDD bump passes under a VSS bump
        50 um further on, so straps cannot run under checkerboard bumps.
      - medium
-     - M8 and M9 carry narrow VDD and VSS straps interleaved at a few
-       microns, and each bump lands on its own net's straps under its pad.
+     - M8 and M9 carry narrow VDD and VSS straps interleaved at a few microns,
+       and each bump lands on the straps of its net under its pad.
      - IR drop run with bump feed points on both rails
        (``signoff run --only ir``)
    * - S1
@@ -127,14 +127,14 @@ named by their ``+test=`` argument.
        full, so the load is lost or the tracker stalls, and a stalled tracker
        deadlocks against results that arrive at a fixed time.
      - high
-     - Every load is stored in the bank of its predicted bank, and a count
-       per bank covers it from D3 placement until it retires or is killed.
-       D3 places a load only while its bank's count stays at or below 32, so
-       every load has an entry reserved and a move never fails.
+     - Every load is stored in its predicted bank, and a count per bank covers
+       it from D3 placement until it retires or is killed. D3 places a load
+       only while the count of its bank stays at or below 32. Each load
+       therefore has an entry reserved, and a move cannot fail.
      - ``+test=miss_storm`` with every load on one bank, ``+test=timeout``
    * - S2
-     - Moves into the slow queue can need more write ports than exist when
-       the moved loads and D3's uncertain loads land on the same bank.
+     - Moves into the slow queue can need more write ports than exist when the
+       moved loads and the uncertain loads in D3 land on the same bank.
      - high
      - Storage bank equals predicted bank, so the moves of one cycle go to
        different banks. D3 places loads one at a time over several cycles,
@@ -206,18 +206,18 @@ named by their ``+test=`` argument.
        learned and issue reached 2999 to 3000 per 1,000 cycles.
      - ``+test=workload``, ``FIGURE issue_per_kcycle`` from a cleared table
    * - P1
-     - The exact write select moves from the gate enable to the flops' D
-       side but keeps its depth, the free-entry prefix count, and adds the
-       97-bit fan-out and the write-data mux. The D side gains only the
-       gate's own delay, so the miss can move with the select.
+     - The exact write select moves from the gate enable to the D side of the
+       flops but keeps its depth (the free-entry prefix count) and adds the
+       97-bit fan-out and the write-data mux. The D side gains only the delay
+       of the gate itself, so the miss can move with the select.
      - medium
      - None in the RTL. The D side already took the ranked write data before
-       the change, and now binds: on route-h's routed database, before the
-       ECO, the worst ``func`` path at SS is ``valid_q[5]`` to
-       ``g_entry[12].entry_q[53]/D`` at -63.7 ps. The enable paths start in
-       dispatch and read -41.9 ps, most of it in the buffer chain of an
-       enable net that reaches up to 19 gate copies. Both are left to the
-       ECO's setup repair, and sign-off read +17.7 ps.
+       the change, and it now limits timing. On the routed database of
+       route-h, before the ECO, the worst ``func`` path at SS is
+       ``valid_q[5]`` to ``g_entry[12].entry_q[53]/D`` at -63.7 ps. The enable
+       paths start in dispatch and read -41.9 ps, most of it in the buffer
+       chain of an enable net that reaches up to 19 gate copies. Both are left
+       to the setup repair of the ECO, and sign-off read +17.7 ps.
      - route-h sign-off, ``slack``
    * - P2
      - The enable has no test term, so an entry that is not free would hold

@@ -64,24 +64,23 @@ Clock         Period             Modes                                      Rela
 
 The chip needs no relation between the clocks. The constraints declare no
 clock groups. Instead, every path between ``clk`` and ``reg_clk`` passes a
-two-flop synchronizer or starts at a register held stable under one
-(request, command, acknowledge and read data of the register port), and is
-bounded to 1.25 ns with no hold check. Outside shift the phase ring is the only logic on
+two-flop synchronizer or starts at a register held stable under one (request,
+command, acknowledge and read data of the register port), and is bounded to
+1.25 ns with no hold check. Outside shift the phase ring is the only logic on
 ``scan_clk``, and case analysis on ``test_mode`` removes its paths.
-``scan_clk`` may therefore run or stop in func and mbist. In shift both
-root muxes select ``scan_clk``, and the ``clk`` and ``reg_clk`` pins end at
-the muxes without a clock declared on them.
+``scan_clk`` may therefore run or stop in func and mbist. In shift both root
+muxes select ``scan_clk``, and the ``clk`` and ``reg_clk`` pins end at the
+muxes without a clock declared on them.
 
 Every clock carries 35 ps of setup and 8 ps of hold uncertainty, and clock
 pins must stay under the specification's 60 ps slew at TT.
 
-Port budgets count from the mean clock arrival at the block's own
-registers of that clock, not from the clock pin, and the constraints name
-the flop nearest that mean as the reference. Sign-off read the ``clk``
-mean at 395.2 ps at SS in route-h, and the models, written with propagated
-clocks, include it. The specification
-holds every port register within 5% of the period of the mean (62.5 ps on
-``clk``).
+Port budgets count from the mean clock arrival at the registers of that clock
+inside the block, not from the clock pin, and the constraints name the flop
+nearest that mean as the reference. Sign-off read the ``clk`` mean at 395.2 ps
+at SS in route-h, and the models, written with propagated clocks, include it.
+The specification requires every port register to lie within 5% of the period
+of the mean (62.5 ps on ``clk``).
 
 
 Resets
@@ -146,10 +145,10 @@ Port budgets
 ============
 
 The block spends a port budget only on the wire and buffers between the pin
-and its port register. The table gives what it assumes of its neighbours,
-as the maximum external input or output delay against the mean clock
-arrival. Every minimum is 0, and the block carries the hold margin of its
-inputs itself. Inputs are constrained with a ``BUFx4_ASAP7_75t_R`` driver
+and its port register. The table gives what the block assumes of its
+neighbours, as the maximum external input or output delay against the mean
+clock arrival. Every minimum is 0, and the block carries the hold margin of
+its inputs itself. Inputs are constrained with a ``BUFx4_ASAP7_75t_R`` driver
 and outputs with a 10 fF load.
 
 ===========  ==================================================  ============  =======  ========  ======  =====
@@ -202,18 +201,18 @@ Group  Chains    Strip                               Shift edges after a clear a
 A four-state phase ring on ``scan_clk`` selects the group that shifts. Its
 state is unknown until ``scan_phase_clear`` has been 1 at one edge, and it
 keeps turning during capture, so the tester pulses ``scan_phase_clear`` for
-one cycle before each load. After a clear at edge *n*, with ``scan_en`` at
-1, group *g* shifts at edges *n* + 1 + *g* + 4\ *j*. Bit *j* of the load
-for chain *c* must be on ``scan_in[c]`` at its group's edge, and
+one cycle before each load. After a clear at edge *n*, with ``scan_en`` at 1,
+group *g* shifts at edges *n* + 1 + *g* + 4\ *j*. Bit *j* of the load for
+chain *c* must be on ``scan_in[c]`` at the edge of its group, and
 ``scan_out[c]`` changes only just after those edges. ``scan_en``,
 ``scan_phase_clear`` and ``scan_in`` are driven just after a rising edge of
 ``scan_clk`` and sampled at the next.
 
 Each group shifts at 25 MHz, and only a quarter of the flops switch at any
 edge. A load or unload of chains of length *L* ends at edge *n* + 4\ *L*,
-which at route-h's 661 is 2,644 ``scan_clk`` cycles (26.44 us) per pattern.
-With ``scan_en`` at 0 every group is clocked on the same edge, and capture
-takes one edge for the whole block.
+which for the 661 flops of route-h is 2,644 ``scan_clk`` cycles (26.44 us) per
+pattern. With ``scan_en`` at 0 every group is clocked on the same edge, and
+capture takes one edge for the whole block.
 
 
 Register port
@@ -289,9 +288,9 @@ Each pitch holds one VDD and one VSS strap. The bumps sit on a 50 um
 checkerboard of 16 um pads, starting half a pitch in from the block's lower
 left corner, with VDD where the column and row numbers add up to an even
 number. On the fixed outline this gives eight bumps, four of each net, and
-each pad lands on the three M9 straps of its own net under it. The chip's
-bump array must put a pad of the right net at each of these positions, in
-the block's own coordinates, for every copy of the block.
+each pad lands on the three M9 straps of its net under it. The bump array of
+the chip must put a pad of the right net at each of these positions, in block
+coordinates, for every copy of the block.
 
 ======  ==========  ==========  ===========  ===========
 y (um)  x = 25 um   x = 75 um   x = 125 um   x = 175 um
@@ -302,11 +301,11 @@ y (um)  x = 25 um   x = 75 um   x = 125 um   x = 175 um
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 greater of full-load and shift power, which is 18.9 mV at the 0.63 V slow
-corner. Full load sets it (46.35 mW against 2.73 mW in shift). The block's
-drop is analysed from feed points on each pad's straps at three heights,
-and covers the path from the bump down to the cells. The drop of the chip's
-grid and package ahead of the bumps adds to it on the same rail. We hold the
-block to 2% and leave 1% to the chip.
+corner. Full load sets it (46.35 mW against 2.73 mW in shift). The drop of the
+block is analysed from feed points on the straps of each pad at three heights,
+and covers the path from the bump down to the cells. The drop in the grid and
+package of the chip ahead of the bumps adds to it on the same rail. We hold
+the block to 2% and leave 1% to the chip.
 
 =====  =======================  ==========================  =======================
 Rail   Full load (sign-off)     1.25 times full load        Left for the chip
@@ -315,12 +314,12 @@ VDD    1.21%                    1.47% (9.26 mV)             1.53%
 VSS    1.22%                    1.46% (9.17 mV)             1.54%
 =====  =======================  ==========================  =======================
 
-The figures are route-h's and rest partly on the macros' typical-only
-model, so they are estimates. The last column is 3% less the block's drop
+The figures come from route-h and rest partly on the typical-only macro model,
+and they are therefore estimates. The last column is 3% less the block's drop
 at 1.25 times full load, of which the chip is given 1%. Sign-off holds the
-drop at the measured power to 2.4%, the same 3% scaled back by 1.25. The
-drop in shift was 0.10%, and sign-off put full-load power at 45.8 mW at SS,
-22 mW of it the specification's fixed macro power.
+drop at the measured power to 2.4%, the same 3% scaled back by 1.25. The drop
+in shift was 0.10%, and sign-off put full-load power at 45.8 mW at SS, 22 mW
+of it the specification's fixed macro power.
 
 
 Hand-off views
@@ -352,24 +351,24 @@ mbist  memory test from the register port         ``mbist_mode`` at 1, ``test_mo
 shift  scan shift and capture on ``scan_clk``     ``test_mode`` at 1, ``mbist_mode`` at 0, ``scan_en`` left free
 =====  =========================================  ===================================================================
 
-Each model is written from the mode's constraints without their driving
-cell, because the timer would otherwise count the constraint's driver on
+Each model is written from the constraints of its mode without their driving
+cell, because the timer would otherwise count the driver of the constraints on
 the clock port into every arc. The chip drives the ports with its own cells.
-The shift models are written from Liberty copies in which the clock gates
-are plain cells, because the timer otherwise stops the shift clocks at gates
-whose functional enable is held at 0. The gate enables keep their checks.
+The shift models are written from Liberty copies in which the clock gates are
+plain cells, because the timer otherwise stops the shift clocks at gates whose
+functional enable is held at 0. The gate enables keep their checks.
 
 The SDC beside each model holds the clocks, uncertainties, case analysis,
 output loads and the port budgets of the table under Port budgets. A parent
 cannot see the reference flop inside the block, so every delay is moved to
 count from the clock port. The mean clock arrival at that corner is added to
-each input delay and taken off each output delay, and the file's header
+each input delay and taken off each output delay, and the header of the file
 gives the arrivals. Exceptions inside the block and derates are left out.
 
-route-h's views were read back as integration would read them, with the
-abstract over the kit's LEFs and each model with its SDC under a one-instance
-top level. At SS in func, ``disp_valid[0]`` reaches its setup check in the
-model with 137.1 ps of slack. The models carry no OCV derate.
+The views of route-h were read back as chip integration would read them, with
+the abstract over the kit LEFs and each model with its SDC under a
+one-instance top level. At SS in func, ``disp_valid[0]`` reaches its setup
+check in the model with 137.1 ps of slack. The models carry no OCV derate.
 
 
 Open items
@@ -377,9 +376,9 @@ Open items
 
 * ``scan_clk`` is open at its port pin in route-h, so routing, LVS and
   parasitics fail on that net. Every west pin lay half a track off the M4
-  grid. The floorplan script is fixed and the flow has not been rerun.
-* Four pins were over the 320 ps slew limit at SS, worst 330.6 ps at the
-  ``clk`` root mux's test-mode input. TT and FF pass.
+  grid. The floorplan script has been fixed, but the flow has not been rerun.
+* Four pins were over the 320 ps slew limit at SS, the worst at 330.6 ps on
+  the test-mode input of the ``clk`` root mux. TT and FF pass.
 * ``make signoff`` has not run from an empty build in one go.
 * The block holds more cells than planned, 63,022 placed before the clock
   tree and 66,673 at sign-off against about 50,000.

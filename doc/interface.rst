@@ -2,13 +2,13 @@
 fennel-ldq interface
 =====================
 
-fennel-ldq takes up to four loads a cycle from rename, holds them, and
-issues up to three a cycle to the three load pipes, one load per pipe. The
-L1D answers each issued load four cycles later with a hit, a miss or a bank
+fennel-ldq takes up to four loads a cycle from rename, holds them, and issues
+up to three a cycle to the three load pipes, one load per pipe. The L1D
+answers each issued load four cycles later with a hit, a miss or a bank
 conflict. A hit retires the load. A miss or a conflict sends the load back
-into the block, where it waits for a fill or bank-free event from the L1D
-and is then issued again. A flush kills a thread's loads from a ROB index
-on. A request/acknowledge register port carries thresholds, counters and
+into the block, where it waits for a fill or bank-free event from the L1D and
+is then issued again. A flush kills the loads of one thread from a given ROB
+index on. A request/acknowledge register port carries thresholds, counters and
 memory BIST control.
 
 This note gives everything that can be seen at the ports and registers.
@@ -382,28 +382,28 @@ ROB index *r* is at or after flush index *f* of the same thread when::
 
     (r[7] == f[7]) ? (r[6:0] >= f[6:0]) : (r[6:0] < f[6:0])
 
-The loads of one thread in flight must span fewer than 128 ROB entries, so
-this comparison is exact. Load-queue indices are per thread. A thread's
-load-queue index is unique among its loads in flight, where a load is in
-flight from its acceptance until the cycle of its hit result, or until the
-flush that kills it.
+The loads of one thread in flight must span fewer than 128 ROB entries for
+this comparison to be exact. Load-queue indices are per thread. Within a
+thread, a load-queue index is unique among the loads in flight, where a load
+is in flight from its acceptance until the cycle of its hit result, or until
+the flush that kills it.
 
 
 Dispatch
 ========
 
 A group transfers at the end of any cycle in which ``disp_ready`` is 1 and at
-least one ``disp_valid`` bit is 1. Any subset of slots may be valid. Slot 0
-is the oldest in program order, and every load of a group belongs to the
-thread on ``disp_thread``. The block places no rule on the order of threads
-between groups.
+least one ``disp_valid`` bit is 1. Any subset of slots may be valid. Slot 0 is
+the oldest in program order, and all loads of a group belong to the thread on
+``disp_thread``. The block places no rule on the order of threads between
+groups.
 
 ``disp_ready`` comes from a flop and does not depend on ``disp_valid`` in the
 same cycle. While it is 0 the core may change or withdraw the group freely,
-because nothing is taken. ``disp_ready`` is 0 during core reset and during
-the table clear that follows it, always in mbist mode, and whenever the
-block cannot take another group. The block never drops an accepted load and
-never issues a load that it did not accept.
+because nothing is taken. ``disp_ready`` is 0 during core reset and during the
+table clear that follows it, always in mbist mode, and whenever the block
+cannot take another group. The block does not drop an accepted load, and it
+does not issue a load that it did not accept.
 
 
 Issue and results
@@ -468,7 +468,7 @@ An uncertain load placed in the slow queue from dispatch is woken only by
 events in the cycle of its write or later, and is ready at once if its bank
 is not busy at the write.
 
-The L1D side must keep two rules, and the testbench models them:
+The L1D side must obey two rules, which the testbench models:
 
 * the fill event named by a miss result is sent in the same cycle as that
   result or later
@@ -501,26 +501,25 @@ its result, under the same conditions.
 Timeout
 =======
 
-A load in the slow queue whose event never comes is made ready by a
-timeout. A global tick occurs every ``TIMEOUT.period`` cycles. Each waiting
-entry counts ticks and is made ready at its third tick, so it becomes ready
-between 2T and 3T cycles after it was written, where T is the period. For
-the testbench, a load that missed and gets no matching event reaches the
-issue port between 2T and 3T + 9 cycles after its result, without
-contention. A period of 0 stops the ticks, and loads then wait for their
-events alone. Every entry made ready by a tick is counted in
-``CNT_TIMEOUT``.
+A load in the slow queue whose event never comes is made ready by a timeout. A
+global tick occurs every ``TIMEOUT.period`` cycles. Each waiting entry counts
+ticks and is made ready at its third tick. It therefore becomes ready between
+2T and 3T cycles after it was written, where T is the period. For the
+testbench, a load that missed and gets no matching event reaches the issue
+port between 2T and 3T + 9 cycles after its result, without contention. A
+period of 0 stops the ticks, and loads then wait for their events alone. Every
+entry made ready by a tick is counted in ``CNT_TIMEOUT``.
 
 
 Flush
 =====
 
-A flush in cycle *F* covers every load of ``flush_thread`` whose ROB index
-is at or after ``flush_rob_id`` and that was accepted at the dispatch port
-in cycle *F* or earlier, unless its hit result came before cycle *F*. A group
-accepted in cycle *F* + 1 or later is never covered, so the core may reuse
-the flushed ROB indices from that cycle on. A flush never touches the other
-thread.
+A flush in cycle *F* covers every load of ``flush_thread`` whose ROB index is
+at or after ``flush_rob_id`` and that was accepted at the dispatch port in
+cycle *F* or earlier, unless its hit result came before cycle *F*. A group
+accepted in cycle *F* + 1 or later is not covered, and the core may therefore
+reuse the flushed ROB indices from that cycle on. A flush does not affect the
+other thread.
 
 The block kills every covered load in cycle *F* + 1, wherever it is, and its
 space is free from the next cycle. Covered loads can still appear at the
@@ -556,12 +555,12 @@ row is ``{thread, pc_hash[8:3]}`` and the field within the row is
      - bank
      - predicted L1D bank, driven on ``iss_bank``
 
-A load is confident when its hit count is at least ``THRESH.hit`` and its
-bank count is at least ``THRESH.bank``. ``CTRL.force_fast`` makes every load
-confident and ``CTRL.force_slow`` makes every load uncertain, and
-``force_slow`` wins when both are set. A confident load goes to the fast
-picker. An uncertain load goes to the slow queue keyed on its predicted bank,
-ready at once if that bank is not busy, and is requeued from there.
+A load is confident when its hit count is at least ``THRESH.hit`` and its bank
+count is at least ``THRESH.bank``. ``CTRL.force_fast`` makes all loads
+confident and ``CTRL.force_slow`` makes all loads uncertain. When both are
+set, ``force_slow`` wins. A confident load goes to the fast picker. An
+uncertain load goes to the slow queue keyed on its predicted bank, ready at
+once if that bank is not busy, and is requeued from there.
 
 Every result of a tracked load that no flush covers trains the table. The
 new field is computed from the field that the load read at dispatch and
@@ -719,11 +718,11 @@ a write.
 Resets
 ======
 
-Each reset is active low and passes through two flops of its own clock,
-so both its assertion and its release act on the logic synchronously. The
-clocks must run while a reset is held. A reset must be held low for at least
-4 cycles of its clock. Outputs reach their reset values within 3 cycles of
-their clock after the reset pin falls.
+Each reset is active low and passes through two flops of the destination
+clock. Both its assertion and its release therefore act on the logic
+synchronously. The clocks must run while a reset is held. A reset must be held
+low for at least 4 cycles of its clock. Outputs reach their reset values
+within 3 cycles of their clock after the reset pin falls.
 
 .. list-table::
    :header-rows: 1
@@ -820,11 +819,10 @@ edge *n* + 1 + *g* + 4\ *j*, and ``scan_out[c]`` changes only just after the
 edges of group *g*. Each group therefore shifts at 25 MHz, and the groups are
 a quarter of the 40 ns group period apart. A load or unload of chains of
 length *L* ends at edge *n* + 4\ *L*, which is 4\ *L* ``scan_clk`` cycles
-after the clear. The tester
-pulses ``scan_phase_clear`` for one cycle before each load, since the ring
-keeps turning during capture. Because the groups shift on separate clocks,
-the tester sets the group's phase at the boundary, and nothing else about the
-internal clocks needs to be known.
+after the clear. The tester pulses ``scan_phase_clear`` for one cycle before
+each load, since the ring keeps turning during capture. Because the groups
+shift on separate clocks, the tester sets the group phase at the boundary, and
+nothing else about the internal clocks needs to be known.
 
 ``scan_en``, ``scan_phase_clear`` and ``scan_in`` are driven just after a
 rising edge of ``scan_clk`` and sampled at the next one.
@@ -839,9 +837,9 @@ all-1 words and the full write mask:
     up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
 
 An element with a read and a write does both on one address in one cycle,
-the macro returning the old word. The macros are tested in three sessions,
-one after the other, and the selected macros of one session run in
-parallel. Sessions with no selected macro are skipped.
+since the macro returns the old word. The macros are tested in three sessions,
+one after the other, and the selected macros of one session run in parallel.
+Sessions with no selected macro are skipped.
 
 .. list-table::
    :header-rows: 1
@@ -906,8 +904,8 @@ testbench must accept any choice.
    * - training write and dispatch read of one table row, same cycle
      - The read returns the row as it was before the write.
    * - two training writes to one field
-     - Applied in queue order. Each writes a value computed from its own
-       load's field, so the later one overwrites the earlier one.
+     - Applied in queue order. Each writes a value computed from the field of
+       its load, and the later one overwrites the earlier one.
    * - training requests of one cycle and queue space
      - They enter in pipe order from a starting pipe that moves on by one
        every cycle (0, 1, 2, 0). Those that do not fit are dropped.
@@ -939,8 +937,8 @@ testbench must accept any choice.
      - A group accepted in cycle *F* is covered, one accepted in *F* + 1 is
        not.
    * - two flushes of one thread in consecutive cycles
-     - Each applies on its own. A load covered by both is killed and
-       counted once.
+     - Each applies separately. A load covered by both is killed and counted
+       once.
    * - two uncertain loads of one group on one bank
      - Each bank takes one write a cycle, so they are placed in different
        cycles. The order is free.

@@ -14,12 +14,12 @@ for, the load is requeued into the fast picker. A tracker follows every
 issued load until its result, moves mispredicted loads to the slow queue and
 trains the table.
 
-The block is built in ASAP7 at 800 MHz as one flat level, ``fennel_ldq``,
-with about 50,000 placed cells and twelve macros. It is placed 64 times on
-the processor. Everything seen at the ports and registers, with every
-latency and ordering rule that verification needs, is in the interface
-specification. This document covers the structure behind it and the
-physical plan.
+The block is built in ASAP7 at 800 MHz as one flat level, ``fennel_ldq``, with
+about 50,000 placed cells and twelve macros. It is placed 64 times on the
+processor. Everything seen at the ports and registers, with every latency and
+ordering rule that verification needs, is given in the interface
+specification. This document covers the structure behind it and the physical
+plan.
 
 
 Units
@@ -68,11 +68,11 @@ Size
 ----
 
 The plan put the block at about 50,000 placed cells with 32 entries. The
-netlist came out larger. At 32 entries placement held 71,109 cells before
-the clock tree (place-32c). At 24 entries, the smallest size that the
-specification accepts and so the nearest to the plan, the frozen RTL
+netlist came out larger. At 32 entries placement held 71,109 cells before the
+clock tree (place-32c). The smallest size that the specification accepts is 24
+entries, which is also the nearest to the plan. At that size the frozen RTL
 synthesizes to 54,963 cells and placement holds about 63,000 before the tree
-(63,312 in route-g). After the picker's gate enable change, route-h
+(63,312 in route-g). After the change to the picker gate enable, route-h
 synthesized 54,762 cells, placed 63,022 before the tree and held 66,673 at
 sign-off, taps, fill and macros aside. The block is built at 24 entries.
 Nothing is added or left out to move the count.
@@ -90,7 +90,7 @@ Dispatch pipeline
    * - D0
      - group at the port, captured at the end of the cycle
    * - D1
-     - input register addresses each slot's own table copy at row
+     - input register addresses the table copy of each slot at row
        ``{thread, pc_hash[8:3]}``
    * - D2
      - table word out, field ``pc_hash[2:0]`` selected, compared with
@@ -99,24 +99,24 @@ Dispatch pipeline
      - each load placed in a picker entry or a slow-queue entry
 
 ``disp_ready`` is a flop. It promises that a group offered in the next cycle
-is taken, so a one-group skid register catches a group that arrives while D1
-cannot move. ``disp_ready`` is computed as "the skid register will be empty"
-and is also held low during core reset, during the table clear and in mbist
-mode. The only logic between the dispatch inputs and a flop is this valid
-qualification.
+is taken. A one-group skid register therefore catches a group that arrives
+while D1 cannot move. ``disp_ready`` is computed as "the skid register will be
+empty" and is also held low during core reset, during the table clear and in
+mbist mode. The only logic between the dispatch inputs and a flop is this
+valid qualification.
 
-D2 and D1 hold behind D3. The macro gives its word only in the cycle after
-a read, so D2 keeps the four selected fields in a holding register while it
+D2 and D1 hold behind D3. Because the macro gives its word only in the cycle
+after a read, D2 keeps the four selected fields in a holding register while it
 holds, and the table copies are not read again until D2 moves.
 
 D3 placement
 ------------
 
-D3 places each load of its group on its own, as soon as the load's
-resources exist, and keeps a mask of the slots already placed. In each cycle
-it tries the unplaced slots lowest first, and a slot that cannot be placed
-does not hold up the slots after it. The group leaves D3 when every valid
-slot is placed. A load placed in one cycle is never taken back.
+D3 places each load of its group separately, as soon as the resources of that
+load exist, and keeps a mask of the slots already placed. In each cycle it
+tries the unplaced slots lowest first, and a slot that cannot be placed does
+not hold up the slots after it. The group leaves D3 when all valid slots are
+placed. A load placed in one cycle is not taken back.
 
 * A confident load needs a free picker entry. Free means not valid at the
   start of the cycle, after the requeue writes of the cycle and the lower
@@ -125,33 +125,33 @@ slot is placed. A load placed in one cycle is never taken back.
   tracker move to that bank in the same cycle wins the port, and so does a
   lower slot of the group. The load is keyed BANK on its predicted bank and
   written ready when the registered ``l1d_bank_busy`` shows that bank free.
-* Every load also needs room in its bank's in-flight count (below).
+* Each load also needs room in the in-flight count of its bank (below).
 
-A flush applied in the cycle marks the covered slots as placed without
-writing them, so a killed load never blocks its group.
+A flush applied in the cycle marks the covered slots as placed without writing
+them. A killed load therefore does not block its group.
 
 In-flight count per bank
 ------------------------
 
 Every load has a storage bank, which is its predicted bank. The slow queue
-stores a load only in the bank of its predicted bank, whether it comes from
-dispatch or from a tracker move. A count per bank covers every load from its
-D3 placement until a hit result retires it or a flush kills it, wherever the
-load is in between (picker, issue register, tracker, move register, slow
-queue, requeue stages). D3 places a load only if its bank's count stays at or
-below 32 after all placements of the cycle.
+stores a load only in its predicted bank, whether it comes from dispatch or
+from a tracker move. A count per bank covers every load from its D3 placement
+until a hit result retires it or a flush kills it, wherever the load is in
+between (picker, issue register, tracker, move register, slow queue, requeue
+stages). D3 places a load only if the count of its bank stays at or below 32
+after all placements of the cycle.
 
-A bank therefore never has more loads in flight than it has slow-queue
-entries. Every load always has an entry of its bank reserved, so a tracker
-move can never find its bank full and never has to wait. Moves of one cycle
-go to different banks, because the picker issues at most one load per bank
-in a cycle, so the four bank write ports always suffice for the moves.
+A bank therefore cannot have more loads in flight than it has slow-queue
+entries. Each load always has an entry of its bank reserved, and a tracker
+move cannot find its bank full or have to wait. Because the picker issues at
+most one load per bank in a cycle, the moves of one cycle go to different
+banks, and the four bank write ports always suffice for them.
 
 The increment must be exact in the cycle of placement. The decrements may
 arrive one cycle late, since a late decrement only makes the count
-conservative. The count is 6 bits per bank. Under the sustained workload
-with 40 picker entries, at most about 40 plus 18 tracked loads share four
-banks, so the count does not limit the issue rate.
+conservative. The count is 6 bits per bank. Under the sustained workload with
+40 picker entries, at most about 40 plus 18 tracked loads share four banks.
+The count therefore does not limit the issue rate.
 
 
 Fast picker
@@ -163,9 +163,9 @@ predicted bank is bits 1:0 of the field. Age is kept in a matrix by
 insertion order. Loads written in one cycle are aged requeue first, in bank
 order, then dispatch slots in slot order.
 
-Insertion order is not program order. D3 places each load as soon as its
-resources exist, so a younger confident load can enter the picker ahead of
-an older one that waits for its bank count. Issue order is therefore
+Insertion order is not program order. Because D3 places each load as soon as
+its resources exist, a younger confident load can enter the picker ahead of an
+older one that waits for its bank count. Issue order therefore follows
 insertion order only.
 
 An entry is eligible while valid and while its predicted bank is not busy in
@@ -176,22 +176,21 @@ from the next cycle. The picked loads go to pipes 0, 1 and 2 in increasing
 bank order. This pick, the 97-bit payload mux and the issue register write
 make up the hardest path of the block (see Timing budgets).
 
-Each entry's payload flops sit behind a leaf clock gate of their own. The
-gate opens in every cycle in which the entry is free and any writer
-requests, and the flops then take the entry's write data. The exact write
-select, which ranks the free entries below each entry and matches the rank
-against the writers' positions, drives only the D side, where it has the
-whole cycle. A free entry that is clocked without being written holds a
-payload that is never read, because it stays invalid. With the exact select
-on the gate enable, which must settle before the ungated clock reaches the
-gate, setup at SS missed by 434 ps in route-g. The wider enable clocks
-every free entry in each cycle with a request, and the workload run gives
-its cost in clock power.
+The payload flops of each entry sit behind a separate leaf clock gate. The
+gate opens in each cycle in which the entry is free and any writer requests,
+and the flops then take the write data of the entry. The exact write select,
+which ranks the free entries below each entry and matches the rank against the
+writers' positions, drives only the D side, where it has the whole cycle. A
+free entry that is clocked without being written holds a payload that is not
+read, because it stays invalid. With the exact select on the gate enable,
+which must settle before the ungated clock reaches the gate, setup at SS
+missed by 434 ps in route-g. The wider enable clocks every free entry in each
+cycle with a request, and the workload run gives its cost in clock power.
 
 A flush is applied to the entries in parallel with the select and does not
-gate it. Putting the flush compare into the select path would lengthen the
-hardest path, so a load picked in the flush's apply cycle still goes out,
-untracked (see Flush reach).
+gate it, because the flush compare would lengthen the hardest path if it were
+put into the select path. A load picked in the apply cycle of the flush
+therefore still goes out, untracked (see Flush reach).
 
 
 Tracker and results
@@ -260,20 +259,20 @@ Each bank takes one write a cycle, into its lowest free entry. Tracker moves
 win over D3 inserts. The entry is freed when the requeue selects it, and the
 load stays counted in its bank until it retires.
 
-Events are registered at the port and compared in the next cycle with every
-key and with every key on its way in, which is the result stage (key built
-from the result register) and the move register. A fill event matches FILL
-keys of its thread and fill buffer. A bank-free event matches BANK keys of
-its bank. The compare of two events against 128 keys and six keys in flight
-fans each event bit out to about 140 comparators spread over the four bank
-channels, and is the second hardest path.
+Events are registered at the port and compared in the next cycle with all
+stored keys and with the keys on their way in, which are those in the result
+stage (key built from the result register) and in the move register. A fill
+event matches FILL keys of its thread and fill buffer. A bank-free event
+matches BANK keys of its bank. The compare of two events against 128 keys and
+six keys in flight fans each event bit out to about 140 comparators spread
+over the four bank channels, and is the second hardest path.
 
 An event matched while its key is in the result stage or the move register
 sets a ready bit that travels with the key into the slow queue. D3 writes are
 not compared with the event of the same cycle. The interface allows a
-bank-free event only in a cycle in which the bank's busy level is low at the
-port, so a key that D3 writes in the cycle after the event already sees the
-registered busy low and is written ready.
+bank-free event only in a cycle in which the busy level of the bank is low at
+the port. A key that D3 writes in the cycle after the event therefore already
+sees the registered busy low and is written ready.
 
 A global tick counter runs on ``TIMEOUT``. On each tick every waiting entry
 counts up its 2-bit age and becomes ready when the age reaches 3.
@@ -281,13 +280,13 @@ counts up its 2-bit age and becomes ready when the age reaches 3.
 Requeue
 -------
 
-The requeue select reads the ready bits, takes the lowest-indexed ready
-entry of each bank, and picks up to two of those banks by a rotating
-priority. The pointer moves one past the last bank served. The key of a
-selected entry is cleared in the select cycle, and its read address goes to
-the macro pair. Writes go only to entries that were free at the start of the
-cycle, so a selected entry is never written in the same cycle and the read
-does not depend on the macro returning the old word.
+The requeue select reads the ready bits, takes the lowest-indexed ready entry
+of each bank, and picks up to two of those banks by a rotating priority. The
+pointer moves one past the last bank served. The key of a selected entry is
+cleared in the select cycle, and its read address goes to the macro pair.
+Because writes go only to entries that were free at the start of the cycle, a
+selected entry is not written in the same cycle, and the read does not depend
+on the macro returning the old word.
 
 In the next cycle the words come out, are joined with thread and ROB index
 from the keys, and enter the requeue register, which holds two pairs. The
@@ -295,14 +294,14 @@ register writes into the picker ahead of D3, as many loads as there are free
 entries, oldest pair first and in bank order within a pair. A partly written
 pair stays in the register.
 
-The macro word is out for one cycle only, so the pair in the select stage
-must enter the requeue register in the next cycle whatever the picker takes.
+Because the macro word is out for one cycle only, the pair in the select stage
+must enter the requeue register in the next cycle, whatever the picker takes.
 A pair may therefore be selected only if the requeue register, after this
 cycle's writes into the picker, together with the pair in the select stage,
 leaves room for one more pair. This keeps two requeues a cycle in steady
 state. Counting the register as it stands at the start of the cycle is also
 safe but gives two pairs in three cycles. Note that the rule puts the
-picker's acceptance of requeued loads on the select path.
+acceptance of requeued loads by the picker on the select path.
 
 Wakeup pipeline
 ---------------
@@ -328,8 +327,8 @@ Wakeup pipeline
    * - E + 6
      - load valid at the issue port
 
-This is six cycles against the specification's bound of seven. The spare
-cycle is held for whichever stage timing needs it for.
+This is six cycles against the specification's bound of seven. The spare cycle
+is held in reserve for whichever stage needs it to meet timing.
 
 
 Trainer
@@ -346,23 +345,23 @@ pipes in turn from a starting pipe that moves on by one every cycle (0, 1,
 2, 0), and the requests that do not fit are dropped and counted in
 ``CNT_TRAIN_DROP``.
 
-The starting pipe rotates because the picker sends its loads to the pipes
-in increasing bank order, so pipe 0 nearly always carries the lowest bank.
-Under the sustained workload three requests arrive a cycle and about one is
-written. With a fixed pipe order the lowest bank wins almost every slot and
+The starting pipe rotates because the picker sends its loads to the pipes in
+increasing bank order, and pipe 0 therefore nearly always carries the lowest
+bank. Under the sustained workload three requests arrive a cycle and about one
+is written. With a fixed pipe order the lowest bank wins almost every slot and
 fields that predict a high bank are rarely trained. In the reference model
 with fixed order, only 109 of 128 fields (24 entries) and 98 of 128 (40
-entries) had become confident after 60,000 cycles, uncertain loads kept
-going through the slow queue at about 0.5 a cycle, and issue stayed at 2989
-to 2998 per 1,000 cycles. With the starting pipe rotated every cycle, all
-128 fields were confident within 20,000 cycles and issue reached 2999.1,
-3000.0 and 3000.0 per 1,000 cycles at 24, 32 and 40 entries.
+entries) had become confident after 60,000 cycles, uncertain loads kept going
+through the slow queue at about 0.5 a cycle, and issue stayed at 2989 to 2998
+per 1,000 cycles. With the starting pipe rotated every cycle, all 128 fields
+were confident within 20,000 cycles and issue reached 2999.1, 3000.0 and
+3000.0 per 1,000 cycles at 24, 32 and 40 entries.
 
-Training uses the field that the load read at dispatch rather than the row
-as it stands. This saves a read port on the table. The cost is that two
-loads of one PC hash in flight together train from the same old value, and
-the later write wins. The load's field travels unchanged, so the
-storage bank of a moved load stays its predicted bank.
+Training uses the field that the load read at dispatch rather than the row as
+it stands. This saves a read port on the table. The cost is that two loads of
+one PC hash in flight together train from the same old value, and the later
+write wins. Because the field of the load travels unchanged, the storage bank
+of a moved load stays its predicted bank.
 
 After a core reset the trainer clears the four copies, one row a cycle with
 the full mask, and releases ``disp_ready`` when the last row is written. In
@@ -373,13 +372,13 @@ Registers
 =========
 
 The register port front end runs in ``reg_clk``. The registers and counters
-sit in ``clk``, beside the events they count. The request crosses into
-``clk`` through a two-flop synchronizer and the acknowledge crosses back
-through another. Address, write data and read data do not pass through
-synchronizers. The four-phase protocol holds address and data stable from
-before the request until after the acknowledge, and the core holds its read
-data register stable until the request falls, so they are sampled only while
-stable.
+sit in ``clk``, beside the events they count. The request crosses into ``clk``
+through a two-flop synchronizer and the acknowledge crosses back through
+another. Address, write data and read data do not pass through synchronizers.
+The four-phase protocol holds address and data stable from before the request
+until after the acknowledge, and the core holds its read data register stable
+until the request falls. These signals are therefore sampled only while they
+are stable.
 
 The core side of the handshake is reset by ``reg_rst_n`` synchronized into
 ``clk``, and not by ``rst_n``. A core reset therefore cannot cut an
@@ -409,11 +408,11 @@ Memories
      - slow-queue payloads, macros 2\ *b* and 2\ *b* + 1 for bank *b*
 
 Both are 1R1W, with a clock pin per port, and both run on the core clock
-behind their own clock gates. Their pins are on the left edge on M4 and they
-block M1 to M4. The platform's behavioural model has the wrong ports, so we
-use our own models with the platform's pin names. A read of a word that is
-written in the same cycle returns the old word, and the read data is
-unknown in a cycle after ``ren_in`` was low.
+behind separate clock gates. Their pins are on the left edge on M4 and they
+block M1 to M4. The behavioural model in the platform has the wrong ports, and
+we therefore use models of our own with the platform pin names. A read of a
+word that is written in the same cycle returns the old word, and the read data
+is unknown in a cycle after ``ren_in`` was low.
 
 A table row is 64 bits, eight 8-bit fields, field *f* at bits
 ``[8f+7:8f]``. Each field holds the hit count in bits 7:5, the bank count in
@@ -447,16 +446,15 @@ A payload word is 92 bits, split over the two macros of its bank.
 Word bits 45:0 go to macro 2\ *b* and bits 91:46 to macro 2\ *b* + 1. Thread
 and ROB index are not stored in the word, because the key holds them.
 
-The platform's Liberty for both macros is typical only. Every timing and
-power figure that rests on it is an estimate, and we derate the macro
-timing arcs by 10% at the slow and fast corners. The same Liberty charges
-each macro about 4.4 mW at 800 MHz in clock-pin energy and leakage, while
-sign-off adds the specification's fixed macro power to each instance
-(1.5 mW for each ``fakeregfile_32x46`` and 2.5 mW for each
-``fakeregfile_128x64``, 22 mW in all). The flow therefore builds a run-time
-copy of each macro Liberty without its power groups, outside the
-repository, and the sign-off configuration names those copies, so macro
-power is counted once.
+The platform Liberty for both macros is typical only. All timing and power
+figures that rest on it are estimates, and we derate the macro timing arcs by
+10% at the slow and fast corners. The same Liberty charges each macro about
+4.4 mW at 800 MHz in clock-pin energy and leakage, while sign-off adds the
+specification's fixed macro power to each instance (1.5 mW for each
+``fakeregfile_32x46`` and 2.5 mW for each ``fakeregfile_128x64``, 22 mW in
+all). The flow therefore builds a run-time copy of each macro Liberty without
+its power groups, outside the repository, and the sign-off configuration names
+those copies, so macro power is counted once.
 
 
 Clocks
@@ -486,24 +484,24 @@ Clocks
 Each clock root has a mux (``ldq_clock_mux``) that selects ``scan_clk`` in
 test mode, so ``clk_root`` and ``reg_clk_root`` carry ``scan_clk`` in shift.
 Every flop except the phase ring and the reset synchronizers sits behind a
-leaf clock gate (``ldq_icg``). The wrapper forces its functional enable low
-in test mode and passes its group's test enable to the kit cell
-``ICGx1_ASAP7_75t_R``, which the flow resizes. Each gate has a ``GROUP`` parameter that selects one
-of four test enables. The RTL sets a first value and the flow reassigns
-gates to groups by location.
+leaf clock gate (``ldq_icg``). The wrapper forces its functional enable low in
+test mode and passes the test enable of its group to the kit cell
+``ICGx1_ASAP7_75t_R``, which the flow resizes. Each gate has a ``GROUP``
+parameter that selects one of four test enables. The RTL sets a first value
+and the flow reassigns gates to groups by location.
 
 The phase ring is four flops on ``scan_clk``, one-hot, advancing on every
 rising edge and set to state 0 by ``scan_phase_clear``. The group test enables
 are ``test_mode & (~scan_en | ring[g])``, formed beside the gates, so case
 analysis on ``test_mode`` removes the ring's paths from func and mbist.
-``scan_clk`` is declared in every mode, asynchronous to the others, so the
-ring is never an unclocked register. The macro clock gates take a test enable
-of 0, so the macros are never clocked in shift.
+``scan_clk`` is declared in all modes, asynchronous to the others, and the
+ring is therefore never an unclocked register. The macro clock gates take a
+test enable of 0, which keeps the macros unclocked in shift.
 
 We chose the gated ring over delay lines for the stagger because the group
-offsets are whole ``scan_clk`` periods at every corner. With ``scan_en``
-low, every group captures on the same edge, so capture paths between groups
-are timed like any other path on one clock.
+offsets are whole ``scan_clk`` periods at all corners. With ``scan_en`` low,
+all groups capture on the same edge, so capture paths between groups are timed
+like any other path on one clock.
 
 Clock trees
 -----------
@@ -511,22 +509,22 @@ Clock trees
 Trees are built only on the three root nets (``clk_root``, ``reg_clk_root``
 and ``scan_clk``). Their sinks are the leaf clock gates, the reset
 synchronizers and the phase ring. Below the root trees there are no clock
-buffers, and each leaf gate drives its own flops, or its one macro clock
-pin, directly:
+buffers, and each leaf gate drives its flops, or its single macro clock pin,
+directly:
 
 - After global placement the flow splits every gate whose flops number more
   than 16, or spread over more than 20 um of half perimeter, by halving its
-  flops across the longer side of their box. Each part gets its own copy of
-  the gate at the centre of its flops. The copies share the enable and test
-  enable nets, so the function and the group are unchanged.
+  flops across the longer side of their box. Each part gets a copy of the gate
+  at the centre of its flops. The copies share the enable and test enable
+  nets, so the function and the group are unchanged.
 - The gates are sized up to ``ICGx3_ASAP7_75t_L`` for that load.
 - Every flop then sits one gate delay behind a root tree sink, so neighbouring
   flops, which the chains join, differ only by the root tree's skew and the
-  spread of the gate delays. The gate enables lose only the gate's own delay
-  to the clock tree.
+  spread of the gate delays. The gate enables lose only the delay of the gate
+  itself to the clock tree.
 
-The macros' clock pins hang on their own gates in the wrappers, so they sit
-on the register tree at the same depth as the flops.
+The macro clock pins hang on separate gates in the wrappers, and they
+therefore sit on the register tree at the same depth as the flops.
 
 The phase ring is clocked straight from ``scan_clk``, much earlier than the
 leaf gates, which see ``scan_clk`` through the root mux and the ``clk_root``
@@ -537,14 +535,14 @@ gate's, and the group enables are then checked like any other hold path.
 
 The register port's flops run on ``reg_clk_root``, whose tree has six gates
 against some 2,200 on ``clk_root``. In shift both carry ``scan_clk``, and the
-paths from the register port into the core are capture paths on one clock.
-The flow therefore delays the ``reg_clk_root`` tree at its root until its
-gates sit at the mean depth of the ``clk_root`` gates. In func the two
-clocks are asynchronous and the register port's budgets count from its own
-mean arrival, so the delay costs nothing there. The chain order also puts
-the register port's flops at the start of their chain, so that a chain
-steps between the trees once and never ends on a ``reg_clk_root`` flop,
-which would make ``scan_out`` (timed on ``clk`` in func) a crossing.
+paths from the register port into the core are capture paths on one clock. The
+flow therefore delays the ``reg_clk_root`` tree at its root until its gates
+sit at the mean depth of the ``clk_root`` gates. In func the two clocks are
+asynchronous and the budgets of the register port count from the mean arrival
+of its clock, so the delay costs nothing there. The chain order also puts the
+register port's flops at the start of their chain, so that a chain steps
+between the trees once and never ends on a ``reg_clk_root`` flop, which would
+make ``scan_out`` (timed on ``clk`` in func) a crossing.
 
 Each root mux is synthesized to two small gates, and the flow sizes the
 last one up before the tree is built, because it drives the root buffer of a
@@ -562,11 +560,11 @@ arrival of the clk flops, from which the port budgets count.
 Resets
 ======
 
-Each domain has its own synchronizer (``ldq_sync``), two plain flops on the
-destination clock, so a reset both asserts and releases synchronously. Every
-other flop has a synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. In test mode the synchronized resets are bypassed by the
-``rst_n`` pin, which keeps reset controllable from the tester.
+Each domain has a separate synchronizer (``ldq_sync``) of two plain flops on
+the destination clock, and a reset therefore both asserts and releases
+synchronously. Every other flop has a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. In test mode the synchronized resets are
+bypassed by the ``rst_n`` pin, which keeps reset controllable from the tester.
 
 .. list-table::
    :header-rows: 1
@@ -622,8 +620,8 @@ chain moves on to the next gate. Links inside a gate see none, and need no
 hold buffer. The phase ring and the reset synchronizers are the only flops
 outside the chains.
 
-The tester's 100 MHz scan clock clocks each group in turn, one group per
-edge. Each group therefore shifts at 25 MHz, and the four groups are a
+The 100 MHz scan clock from the tester clocks each group in turn, one group
+per edge. Each group therefore shifts at 25 MHz, and the four groups are a
 quarter of the 40 ns group period (one 10 ns ``scan_clk`` period) apart. At
 any edge only one group, a quarter of the flops, switches.
 
@@ -658,9 +656,9 @@ unstaggered shift of the same chains would take. The unload of one pattern
 overlaps the load of the next.
 
 Hold in shift is met across group boundaries without exceptions. The four
-group clocks leave the same root through their own gates, and clock tree
-synthesis balances them as one clock, so a functional path from one group
-into another sees only the skew between the branches at capture.
+group clocks leave the same root through separate gates, and clock tree
+synthesis balances them as one clock, so a functional path from one group into
+another sees only the skew between the branches at capture.
 
 Why the groups are staggered
 ----------------------------
@@ -726,14 +724,14 @@ function they are not all busy together. We split them into three sessions:
      - 6 mW
      - 192
 
-No session draws more than 10 mW of macro power, against 22 mW for all
-twelve, and the whole run takes 1,152 cycles plus a few cycles between
-sessions. Li Rui's dissertation (Abstract) gives the reason that BIST draws
-more power than function, low correlation between patterns and concurrent
-testing of many blocks, and schedules its test sessions so that none
-exceeds the power constraint. Nicolici and Al-Hashimi, section "Power
-conscious exploration" (test scheduling), shows the same trade between test
-time and the power of each session.
+No session draws more than 10 mW of macro power, against 22 mW for all twelve,
+and the whole run takes 1,152 cycles plus a few cycles between sessions. The
+dissertation by Li Rui (Abstract) attributes the higher power of BIST over
+function to low correlation between patterns and to concurrent testing of many
+blocks, and it schedules its test sessions so that none exceeds the power
+constraint. Nicolici and Al-Hashimi, section "Power conscious exploration"
+(test scheduling), shows the same trade between test time and the power of
+each session.
 
 
 Floorplan
@@ -748,7 +746,9 @@ Our first estimate is 8,300 um² of cells after repair. The macros take
 utilization of cells and macros together the core needs
 (8,300 + 1,941) / 0.5 = 20,482 um², which at 2:1 is 202.4 x 101.2 um. Rounded
 to whole rows (0.27 um) and sites (0.054 um) this is 202.5 x 101.25 um, 375
-rows of 3,750 sites.
+rows of 3,750 sites. The synthesized netlist came out larger than this
+estimate. Until freeze the floorplan derived the die from the netlist's area
+at 50%, which gave the fixed 211.68 x 105.84 um.
 
 .. list-table::
    :header-rows: 1
@@ -800,7 +800,7 @@ Every macro has a 1 um placement halo.
      - 0
      -
 
-Signals route on M1 to M7. M8 and M9 carry power only.
+Cells use M1, and signals route on M2 to M7. M8 and M9 carry power only.
 
 
 Power grid and bumps
@@ -814,21 +814,21 @@ so M8 and M9 carry narrow VDD and VSS straps interleaved at a pitch of a few
 microns, and each bump lands on the straps of its own net under its pad. On
 the 211.68 x 105.84 um die the array gives eight bumps, four of each net.
 
-IR drop is analysed with each bump as a set of feed points on its own net's
-straps under its pad, never with the whole top layer as a source. The
+IR drop is analysed with each bump as a set of feed points on the straps of
+its net under its pad, and not with the whole top layer as a source. The
 specification allows 3% per rail at 1.25 times the greater of full-load and
 shift power. Drop scales with current, so we hold it to 3% / 1.25 = 2.4% at
 the measured power, which is 15.1 mV at the 0.63 V slow corner. Full-load
-power comes from the testbench's sustained workload with all three issue
-ports busy, plus the fixed macro power. Shift power comes from our own shift
-simulation of the final netlist with random fill and all macros deselected.
-Clock gating of idle picker entries and slow-queue banks is the main lever
-on the full-load figure.
+power comes from the testbench's sustained workload with all three issue ports
+busy, plus the fixed macro power. Shift power comes from our shift simulation
+of the final netlist with random fill and all macros deselected. Clock gating
+of idle picker entries and slow-queue banks is the main lever on the full-load
+figure.
 
 In a hierarchy the IR-drop limit is shared out between the levels, because
-their drops add. The chip's grid, bumps and package add their own drop to
-the block's, so we hold the block to 2% per rail at 1.25 times the greater
-power and leave 1% to the chip. The sign-off limit stays the
+their drops add. The grid, bumps and package of the chip add their drop to
+that of the block, so we hold the block to 2% per rail at 1.25 times the
+greater power and leave 1% to the chip. The sign-off limit stays the
 specification's 3% (2.4% at the measured power).
 
 
@@ -903,9 +903,9 @@ The flush is registered in cycle *F* and applied in *F* + 1 to every place a
 load can be: the skid register, D1, D2, D3, picker entries, slow-queue keys
 and the keys on their way in (result stage and move register), the requeue
 select stage and requeue register, the issue registers and every tracker
-stage. The range is fixed when the flush is registered. It holds the named
-load, every younger load of its thread in flight and the group accepted in
-*F*. Killed loads free their entries and their bank count at once.
+stage. The range is fixed when the flush is registered. It covers the named
+load, all younger loads of its thread in flight and the group accepted in *F*.
+Killed loads free their entries and their bank count at once.
 
 In the apply cycle every load that moves between places is compared too, so
 the place it goes to receives it invalid. This covers these transfers:
@@ -961,12 +961,12 @@ and the pipeline model steps the same protocol cycle by cycle.
 
 Both models check these properties in every state:
 
-* ownership, so every load in flight is held in exactly one place and no
+* ownership, meaning that each load in flight is held in one place only and no
   dead copy exists anywhere
 * the count per bank, which must equal the placed loads of that bank and
   stay within the bank size
-* lost wakeups, so every waiting key has a matching event still to come,
-  checked without the timeout
+* lost wakeups, meaning that each waiting key has a matching event still to
+  come, checked without the timeout
 * the flush rule, which in the pipeline model lets a killed load reach the
   issue port only in *F* + 1 and *F* + 2, untracked
 * deadlock
