@@ -169,9 +169,25 @@ $(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
 	$(call eco_session,mbist,$(FLOW_DIR)/eco_shift.odb)
 
 $(eval $(call stamp,eco,flow/eco_route.tcl flow/common.tcl $(FLOW_DIR)/eco_mbist.odb $(FLOW_DIR)/route.odb,$(ROUTE_THREADS)))
+# A session that ends with code 3 found pins without an access point, and the
+# next one strips their cells' nets before routing.
+define eco_route
+rm -f $(FLOW_DIR)/$(1)_no_access.txt; \
+for attempt in 1 2 3 4; do \
+	log=$(LOG_DIR)/$(1)$$([ $$attempt -gt 1 ] && echo _$$attempt).log; \
+	echo "$(1): log in $$log"; \
+	/usr/bin/time -f '$(1) %e s %M kB' -o $(LOG_DIR)/$(1).time env THREADS=$(ROUTE_THREADS) ECO_IN=$(2) ECO_BASE=$(3) \
+		ECO_OUT=$(4) ECO_STEP=$(1) $(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl > $$log 2>&1; \
+	status=$$?; cat $(LOG_DIR)/$(1).time; \
+	[ $$status -eq 0 ] && exit 0; \
+	[ $$status -eq 3 ] || { tail -n 40 $$log; exit 1; }; \
+done; \
+echo "$(1): pins without access point after 4 sessions"; exit 1
+endef
+
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
-	$(call run,eco_route,env THREADS=$(ROUTE_THREADS) ECO_IN=$(FLOW_DIR)/eco_mbist.odb ECO_BASE=$(FLOW_DIR)/route.odb \
-		ECO_OUT=$@ $(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl)
+	@mkdir -p $(LOG_DIR)
+	@$(call eco_route,eco_route,$(FLOW_DIR)/eco_mbist.odb,$(FLOW_DIR)/route.odb,$@)
 
 # CLOSING CHECK OF THE ECO
 # One mode's buffers can cost another mode slack, so every mode is read again
@@ -213,10 +229,7 @@ $(FLOW_DIR)/eco_final.odb: $(FLOW_DIR)/eco_final.inputs
 			|| { tail -n 40 $(LOG_DIR)/eco2_$$mode.log; exit 1; }; \
 		input=$(FLOW_DIR)/eco2_$$mode.odb; \
 	done; \
-	echo "eco2_route: log in $(LOG_DIR)/eco2_route.log"; \
-	env THREADS=$(ROUTE_THREADS) ECO_IN=$$input ECO_BASE=$(FLOW_DIR)/eco.odb ECO_OUT=$@ ECO_STEP=eco2_route \
-		$(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl > $(LOG_DIR)/eco2_route.log 2>&1 \
-		|| { tail -n 40 $(LOG_DIR)/eco2_route.log; exit 1; }
+	$(call eco_route,eco2_route,$$input,$(FLOW_DIR)/eco.odb,$@)
 
 # FINISH AND GDS
 # Fill, the final database, DEF and netlists, then the GDS streamed by the

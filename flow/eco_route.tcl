@@ -76,29 +76,45 @@ proc unrouted_nets {} {
     }
     return $count
 }
-puts "eco route: [unrouted_nets] nets without wires"
-
-# A pin that still has no access point stops the router with DRT-1231. Its
-# cell's nets are then stripped and the route started again, a few times
-# at most.
-set attempts 0
-while {1} {
-    incr attempts
-    if {![catch {
-        detailed_route -output_drc $out_dir/${step}_drc.rpt -output_maze $out_dir/${step}_maze.log \
-            -droute_end_iter 64 -verbose 1
-    } message]} break
-    if {$attempts >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> pin_inst pin_name]} {
-        fail "detailed route stopped: $message"
-    }
+# A pin that still has no access point stops the router with DRT-1231,
+# also on nets that the ECO did not touch. Such pins are written to a file
+# and the session ends with code 3. The make recipe then starts a new session,
+# which strips every net of those pins' cells before routing.
+set no_access_file $out_dir/${step}_no_access.txt
+set no_access {}
+if {[file exists $no_access_file]} {
+    set handle [open $no_access_file]
+    set no_access [split [string trim [read $handle]] "\n"]
+    close $handle
+}
+foreach pin_inst $no_access {
     set inst [$block findInst $pin_inst]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $pin_inst]] }
-    if {$inst eq "NULL"} { fail "detailed route stopped at $pin_inst/$pin_name, which is not found" }
-    puts "eco route: $pin_inst/$pin_name had no access point, [strip_instance $inst] nets of its cell stripped, routing again"
+    if {$inst eq "NULL"} { fail "$pin_inst had no access point in an earlier session and is not found" }
+    puts "eco route: $pin_inst had no access point in an earlier session, [strip_instance $inst] nets of its cell stripped"
+}
+puts "eco route: [unrouted_nets] nets to route"
+
+utl::teeStringBegin
+set status [catch {
+    detailed_route -output_drc $out_dir/${step}_drc.rpt -output_maze $out_dir/${step}_maze.log \
+        -droute_end_iter 64 -verbose 1
+} message]
+set output [utl::teeStringEnd]
+if {$status} {
+    set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $output]
+    if {[llength $pins] == 0} { fail "detailed route stopped: $message" }
+    set handle [open $no_access_file a]
+    foreach {line pin_inst} $pins {
+        if {$pin_inst in $no_access} { close $handle; fail "detailed route stopped again at $pin_inst: $message" }
+        puts $handle $pin_inst
+        puts "eco route: $pin_inst had no access point"
+    }
+    close $handle
+    exit 3
 }
 elapsed "detailed route"
 set violations [drt::detailed_route_num_drvs]
-puts "detailed route: $violations violations after $attempts attempts"
+puts "detailed route: $violations violations"
 set left [unrouted_nets]
 write_db $::env(ECO_OUT)
 if {$violations > 0 || $left > 0} {
