@@ -10,10 +10,9 @@ at the boundary and every output comes straight from a flop. The block
 therefore meets its neighbours only through the port budgets and the clock
 arrival at its port registers.
 
-The block is not signed off. The figures come from run route-h (sign-off
-at commit ``246e1c9``) unless they name another run. Timing is closed there
-in every mode. One open net and four pins over the slew limit remain (see
-Open items).
+The block is signed off. The figures come from run route-i (``make
+signoff`` in a clean clone, sign-off at commit ``dbd9eac``) unless they name
+another run.
 
 
 Outline and pins
@@ -77,8 +76,8 @@ pins must stay under the specification's 60 ps slew at TT.
 
 Port budgets count from the mean clock arrival at the registers of that clock
 inside the block, not from the clock pin, and the constraints name the flop
-nearest that mean as the reference. Sign-off read the ``clk`` mean at 395.2 ps
-at SS in route-h, and the models, written with propagated clocks, include it.
+nearest that mean as the reference. Sign-off read the ``clk`` mean at 390.8 ps
+at SS in route-i, and the models, written with propagated clocks, include it.
 The specification requires every port register to lie within 5% of the period
 of the mean (62.5 ps on ``clk``).
 
@@ -185,7 +184,7 @@ to east and cut into four strips of equal count, one per group, and a chain
 takes the flops of one leaf gate after another within its strip. The phase
 ring and the reset synchronizers are the only flops outside the chains.
 
-In route-h the chains held 10,573 flops. Lengths differ by one at most, and
+In route-i the chains held 10,573 flops. Lengths differ by one at most, and
 the last chain of groups 1 to 3 (chains 7, 11 and 15) is the shorter one,
 660 flops against 661.
 
@@ -210,7 +209,7 @@ chain *c* must be on ``scan_in[c]`` at the edge of its group, and
 
 Each group shifts at 25 MHz, and only a quarter of the flops switch at any
 edge. A load or unload of chains of length *L* ends at edge *n* + 4\ *L*,
-which for the 661 flops of route-h is 2,644 ``scan_clk`` cycles (26.44 us) per
+which for chains of 661 flops is 2,644 ``scan_clk`` cycles (26.44 us) per
 pattern. With ``scan_en`` at 0 every group is clocked on the same edge, and
 capture takes one edge for the whole block.
 
@@ -301,7 +300,7 @@ y (um)  x = 25 um   x = 75 um   x = 125 um   x = 175 um
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 greater of full-load and shift power, which is 18.9 mV at the 0.63 V slow
-corner. Full load sets it (46.35 mW against 2.73 mW in shift). The drop of the
+corner. Full load sets it (46.48 mW against 2.74 mW in shift). The drop of the
 block is analysed from feed points on the straps of each pad at three heights,
 and covers the path from the bump down to the cells. The drop in the grid and
 package of the chip ahead of the bumps adds to it on the same rail. We hold
@@ -310,15 +309,15 @@ the block to 2% and leave 1% to the chip.
 =====  =======================  ==========================  =======================
 Rail   Full load (sign-off)     1.25 times full load        Left for the chip
 =====  =======================  ==========================  =======================
-VDD    1.21%                    1.47% (9.26 mV)             1.53%
-VSS    1.22%                    1.46% (9.17 mV)             1.54%
+VDD    1.20%                    1.47% (9.23 mV)             1.53%
+VSS    1.19%                    1.40% (8.81 mV)             1.60%
 =====  =======================  ==========================  =======================
 
-The figures come from route-h and rest partly on the typical-only macro model,
+The figures come from route-i and rest partly on the typical-only macro model,
 and they are therefore estimates. The last column is 3% less the block's drop
 at 1.25 times full load, of which the chip is given 1%. Sign-off holds the
 drop at the measured power to 2.4%, the same 3% scaled back by 1.25. The drop
-in shift was 0.10%, and sign-off put full-load power at 45.8 mW at SS, 22 mW
+in shift was 0.10%, and sign-off put full-load power at 45.95 mW at SS, 22 mW
 of it the specification's fixed macro power.
 
 
@@ -365,23 +364,17 @@ count from the clock port. The mean clock arrival at that corner is added to
 each input delay and taken off each output delay, and the header of the file
 gives the arrivals. Exceptions inside the block and derates are left out.
 
-The views of route-h were read back as chip integration would read them, with
+The views of route-i were read back as chip integration would read them, with
 the abstract over the kit LEFs and each model with its SDC under a
 one-instance top level. At SS in func, ``disp_valid[0]`` reaches its setup
-check in the model with 137.1 ps of slack. The models carry no OCV derate.
+check in the model with 132.7 ps of slack. The models carry no OCV derate.
 
 
 Open items
 ==========
 
-* ``scan_clk`` is open at its port pin in route-h, so routing, LVS and
-  parasitics fail on that net. Every west pin lay half a track off the M4
-  grid. The floorplan script has been fixed, but the flow has not been rerun.
-* Four pins were over the 320 ps slew limit at SS, the worst at 330.6 ps on
-  the test-mode input of the ``clk`` root mux. TT and FF pass.
-* ``make signoff`` has not run from an empty build in one go.
-* The block holds more cells than planned, 63,022 placed before the clock
-  tree and 66,673 at sign-off against about 50,000.
+* The block holds more cells than planned, 63,167 placed before the clock
+  tree and 66,771 at sign-off against about 50,000.
 * Two mutants survive, 28 of 30 caught.
-* The views of route-h carry its off-grid west pins. The next run moves
-  them by 24 nm onto the M4 tracks.
+* Timing and power through the macros rest on their typical-only models and
+  are estimates.

@@ -72,8 +72,8 @@ netlist came out larger. At 32 entries placement held 71,109 cells before the
 clock tree (place-32c). The smallest size that the specification accepts is 24
 entries, which is also the nearest to the plan. At that size the frozen RTL
 synthesizes to 54,963 cells and placement holds about 63,000 before the tree
-(63,312 in route-g). After the change to the picker gate enable, route-h
-synthesized 54,762 cells, placed 63,022 before the tree and held 66,673 at
+(63,312 in route-g). After the change to the picker gate enable, route-i
+synthesized 54,762 cells, placed 63,167 before the tree and held 66,771 at
 sign-off, taps, fill and macros aside. The block is built at 24 entries.
 Nothing is added or left out to move the count.
 

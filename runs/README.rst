@@ -211,6 +211,17 @@ without taps. Utilization is the placer's design area over the core.
      - not run
      -
      -
+   * - route-i
+     - ``ba6363d`` to ``dbd9eac``
+     - 24
+     - sign-off (``make signoff`` in a clean clone), SIGNOFF PASS
+     - +12.9
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 66,771
+     - 57.8%
 
 Records:
 
@@ -220,9 +231,11 @@ Records:
 - `First global and detailed route <route.rst>`_ (route-d, route-f, route-g and its ECO and
   sign-off, eco-g2)
 - `Closure by class: route-h against route-g <route-h.rst>`_ (route-h, its ECO and sign-off)
-- `Static IR drop, route-h <ir-h.rst>`_ (shift and full-load reports with drop maps)
-- `Hand-off views, route-h <views-h.rst>`_ (the views read as integration would)
-- ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-h
+- `route-i: make signoff from an empty build <route-i.rst>`_ (the clean run, its ECO, sign-off
+  and release run)
+- `Static IR drop, route-i <ir-i.rst>`_ (shift and full-load reports with drop maps)
+- `Hand-off views, route-i <views-i.rst>`_ (the views read as integration would)
+- ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-i
 
 Notes
 =====

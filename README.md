@@ -10,52 +10,48 @@ shift clocks in four groups and memory BIST on all twelve macros.
 
 ![fennel-ldq at hand-off: placed cells coloured by unit, the twelve macros named, pins on the north, south and west edges, M8/M9 straps faint](doc/images/final.png)
 
-The picture is the final database of run `route-h` (`make signoff` at commit `246e1c9`), drawn by
-`flow/write_floorplan_image.py` (`make images`) from its DEF: cells coloured by unit, the four
-table copies under the north edge and the eight payload macros in facing pairs across the middle,
-the pin sides, and the M8/M9 power straps as faint lines. `doc/images/place.png` shows the placed
-database of run `place-24b` with flops coloured by scan group.
+The picture is the final database of run `route-i` (`make signoff` in a clean clone, see below),
+drawn by `flow/write_floorplan_image.py` (`make images`) from its DEF: cells coloured by unit, the
+four table copies under the north edge and the eight payload macros in facing pairs across the
+middle, the pin sides, and the M8/M9 power straps as faint lines. `doc/images/place.png` shows the
+placed database of run `place-24b` with flops coloured by scan group.
 
 ## Status
 
-The block is **not signed off**. The last full run, `route-h`, went from synthesis through the
-post-route ECO to `make signoff SIGNOFF_ARGS=--record` at commit `246e1c9` (flow of `39067b4`)
-and wrote `runs/signoff.csv`. Timing is closed: setup, hold and port-register skew pass in
-`func`, `shift` and `mbist` at SS and FF, hold in shift with no exception. The sign-off verdict
-was `SIGNOFF FAIL` on one open net and four slew pins:
+The block is **signed off**: the sign-off command gave `SIGNOFF PASS` for `fennel_ldq` in run
+`route-i`, and the project's own checks passed on the same final database and netlist.
 
-- `routing`, `lvs` and `parasitics` fail on `scan_clk`, left open at its west port pin by the
-  ECO route. Every west pin sat half a track off the M4 grid; `16429a7` fixes the floorplan
-  script, and the flow has not been rerun with it.
-- `electrical` is open with 4 pins over the 320 ps slew limit at SS (worst 330.6 ps, the clk root
-  mux's test-mode input). `162503b` keeps the root muxes beside their clock pins and gives the
-  ECO's slew repair a margin, also not yet run.
+`route-i` is `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty `build/`, at four
+threads (ten for detailed route). It ran in two make calls. The first, at `ba6363d`, stopped in
+the ECO's detailed route on a pin without an access point (DRT-1231). The ECO route script was
+fixed (`dbd9eac`) and the same make command was started again in the same build, at `dbd9eac`,
+whose flow differs from `ba6363d` only in the ECO route. Stages whose inputs were unchanged in
+content were not run again. The run wrote `runs/signoff.csv` and is recorded in
+`runs/route-i.rst`. `signoff run --release` on its final database is recorded there too.
 
-`make signoff` has not yet run from an empty `build/` in one go. Each open item is in
-`signoff/pending`; the run is recorded in `runs/route-h.rst`. RTL freeze was declared at
-`0061843`; one change followed, with its sign-off reason (`b44945e`, the picker's entry gate
-enable, see `doc/design_review.rst` rows P1 to P3). The outline is fixed at **211.68 x 105.84
-um**. The clean-clone CI runs `ci-10` (`246e1c9`) and `ci-11` (`62d4b1a`) passed in 12.9 and 15.1 minutes.
+RTL freeze was declared at `0061843`, and one change followed with its sign-off reason (`b44945e`,
+the picker's entry gate enable, see `doc/design_review.rst` rows P1 to P3). The outline is fixed at
+**211.68 x 105.84 um**. `signoff/pending` is empty.
 
-Every figure below is from `route-h` (sign-off at `246e1c9`, own scripts on its final database
-and netlist) unless the row says otherwise.
+Every figure below is from `route-i` (sign-off and own scripts on its final database and netlist)
+unless the row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained issue rate, loads per 1000 cycles | at least 2970 | 3000 at 24 entries, 3000 at 40 | sign-off bench; `tests/run_entries.sh 40` (route-g) |
+| Sustained issue rate, loads per 1000 cycles | at least 2970 | 3000 at 24 entries, 3000 at 32 and 40 | sign-off bench; `make entries` (clean clone at `ba6363d`) |
 | Event to woken load at the issue port | at most 7 cycles | 6 | sign-off bench `+test=wakeup` |
-| Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 63,022 at 24 entries before the clock tree, 66,673 at sign-off (71,109 at 32 before the tree, `place-32c`) | flow logs, `check_slvt` |
-| Setup slack, every mode, SS, extracted parasitics | met | +17.7 ps | sign-off `slack` |
-| Hold slack, every mode, SS and FF | met | +7.6 ps (shift across group boundaries included, no exceptions) | sign-off `slack` |
-| Port-register skew | within 5% of the period (62.5 ps) of the mean | 19.4 ps; 0 of 1,061 port registers over | sign-off `clocks`, own `port_skew` |
-| Clock pin slew at TT | at most 60 ps | 48.3 ps, 0 of 10,583 pins over | sign-off `clocks` |
-| Slew and capacitance limits (320 ps, Liberty's capacitance) | no pin over | 4 pins over at SS, worst 330.6 ps; TT and FF pass | sign-off `electrical` (open) |
-| Routing, LVS, parasitics | no open, no short | `scan_clk` open at its port pin; every other net connects | sign-off (failed) |
-| Global route overflow, detailed route violations | none | 0 and 0 (84 min at 10 threads), 0 after both ECO routes | flow logs |
+| Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 63,167 at 24 entries before the clock tree, 66,771 at sign-off (71,109 at 32 before the tree, `place-32c`) | flow logs, `check_slvt` |
+| Setup slack, every mode, SS, extracted parasitics | met | +12.9 ps | sign-off `slack` |
+| Hold slack, every mode, SS and FF | met | +5.5 ps (shift +8.3 ps at FF across group boundaries, no exceptions) | sign-off `slack` |
+| Port-register skew | within 5% of the period (62.5 ps) of the mean | 21.4 ps; 0 of 1,061 port registers over | sign-off `clocks`, own `port_skew` |
+| Clock pin slew at TT | at most 60 ps | 49.0 ps, 0 of 10,583 pins over | sign-off `clocks` |
+| Slew and capacitance limits (320 ps, Liberty's capacitance) | no pin over | worst 306.5 ps at SS, 0 pins over | sign-off `electrical` |
+| Routing, LVS, parasitics | no open, no short | 0 of 67,885 nets open, 0 shorts, LVS clean | sign-off `routing`, `lvs`, `parasitics` |
+| Global route overflow, detailed route violations | none | 0 and 0 (92 min at 10 threads), 0 after the ECO route | flow logs |
 | DRC | no class beyond a stock block's | pass | sign-off `drc` |
-| SLVT share of cells | at most 32% | 0.079% | own `check_slvt` |
-| Static IR drop per rail at 1.25 times the greater power | 3% (the block holds 2%) | full load 1.47% VDD, 1.46% VSS at 46.35 mW (estimate: typical-only macro model); shift 0.10% at 2.73 mW; sign-off `ir` 1.21% and 1.22% against 2.4% at the measured power | own `power_ir` (`runs/ir-h.rst`), sign-off `ir` |
-| Full-load power (sustained workload) | | 45.8 mW at SS | sign-off `power` |
+| SLVT share of cells | at most 32% | 0.078% | own `check_slvt` |
+| Static IR drop per rail at 1.25 times the greater power | 3% (the block holds 2%) | full load 1.47% VDD, 1.40% VSS at 46.48 mW (estimate: typical-only macro model); shift 0.10% at 2.74 mW; sign-off `ir` 1.20% and 1.19% against 2.4% at the measured power | own `power_ir` (`runs/ir-i.rst`), sign-off `ir` |
+| Full-load power (sustained workload) | | 45.95 mW at SS | sign-off `power` |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
 | Equivalence, gate simulation, structure, placement, grid, crossings, constraints | pass | pass | sign-off |
@@ -108,28 +104,20 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- `scan_clk` is open at its port pin in `route-h` (`routing`, `lvs`, `parasitics`). The floorplan
-  script put every west pin half a track off the M4 grid; the main route reached them all, and the
-  ECO route, after stripping `scan_clk` as a row neighbour's net, did not. Fixed in `16429a7`,
-  not yet run.
-- 4 pins over the slew limit at SS (`electrical`), worst 330.6 ps on the clk root mux's test-mode
-  input; the mux had been placed at the die centre. Fixed in `162503b` with a slew margin for the
-  ECO, not yet run.
-- `make signoff` has not run from an empty `build/` in one go (about five hours here). The
-  `route-h` sign-off ran in two make calls at the same scripts. While its own checks ran, a commit
-  to `flow/floorplan.tcl` made their sub-make start rebuilding `build/flow`; it was stopped, and the
-  last four own checks were run by hand on the final database, the shift simulation with chains
-  traced from that database.
-- The hand-off views have been written from `route-h`'s final database and read back by
-  `make check_views` (`runs/views-h.rst`). `signoff run --release` on that database gave
-  `SIGNOFF FAIL` (25 passed; routing, lvs, parasitics and electrical failed, `runs/route-h.rst`),
-  so no release is tagged.
+- Placed cells (63,167 before the clock tree, 66,771 at sign-off) are above the planned 50,000 even
+  at 24 entries, the smallest size the specification accepts (specification, Size). Nothing is
+  padded or cut.
+- `route-i` ran in two make calls, as described under Status. An uninterrupted `make signoff` at
+  the final commit has not been run.
+- The ECO route can stop on a pin without an access point (DRT-1231) on cells that the ECO did not
+  change. The flow now strips that cell's nets and starts a new session, up to four. In `route-i`
+  two sessions stopped this way and cost 39 minutes. The cause in the router is not found.
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
-  optimistic there: `route-h` estimated +16.7 ps after the ECO and read -17.6 ps after the ECO
-  route, which the closing check's second round mended.
-- Placed cells (63,022 before the clock tree, 66,673 at sign-off) are above the planned 50,000 even
-  at 24 entries, the smallest size the specification accepts (specification, Size).
+  optimistic there. The closing check reads every mode on extracted wires after the ECO route and
+  runs a second round where needed (`route-h` needed one, `route-i` did not).
+- Timing and power figures on paths through the macros are estimates, because the macros have
+  typical-only models.
 - Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
   notes) and 14 (the phase ring, seen only through scan shift on the netlist).
-- `duplicates` lists the new testbenches' port lists and DUT instances as alike to the other
-  benches'; they are left as they are.
+- `duplicates` lists the testbenches' port lists and DUT instances as alike to one another; they
+  are left as they are.
