@@ -211,6 +211,17 @@ without taps. Utilization is the placer's design area over the core.
      - not run
      -
      -
+   * - ci-12
+     - ``dbd9eac``
+     - 24
+     - clean-clone CI, 13.5 minutes
+     -
+     -
+     - not run
+     - not run
+     - not run
+     -
+     -
    * - route-i
      - ``ba6363d`` to ``dbd9eac``
      - 24

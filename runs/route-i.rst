@@ -166,3 +166,29 @@ All nine ran inside the same ``make signoff`` on its final database and netlist 
 The March test ran clean and with four injected faults (``table2_sa0``, ``table0_sa1``,
 ``payload5_sa1``, ``payload7_sa0``), each reported on its own fail bit. The IR figures are in
 ``ir-i.rst``.
+
+Release run
+===========
+
+``signoff run signoff/fennel_ldq.toml --release`` on route-i's final database in the same clone,
+at ``dbd9eac`` with ``signoff/pending`` empty::
+
+    SIGNOFF PASS fennel_ldq: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults
+
+Its ``record`` check compared all 19 items with ``runs/signoff.csv`` of route-i and found them
+equal. The release is tagged ``v1.0``.
+
+Commands from the README in a clean clone
+=========================================
+
+Beside route-i, a second clean clone at ``ba6363d`` with an empty ``build/`` ran the commands
+that the flow run does not cover:
+
+- ``make model`` first stopped with "rumur not found (apt-get install rumur)", since the machine
+  had lost the package. After ``apt-get install rumur`` both models ran with no error found.
+- ``make entries`` gave 3000 issues per 1000 cycles at 32 and at 40 entries.
+- ``make bench``: 17 of 17 items passed.
+
+In route-i's clone, ``make check_views`` passed on its views (``views-i.rst``) and ``make images``
+drew both pictures. ``make ci`` ran in a third clean clone as CI runs it.

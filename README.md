@@ -27,7 +27,8 @@ the ECO's detailed route on a pin without an access point (DRT-1231). The ECO ro
 fixed (`dbd9eac`) and the same make command was started again in the same build, at `dbd9eac`,
 whose flow differs from `ba6363d` only in the ECO route. Stages whose inputs were unchanged in
 content were not run again. The run wrote `runs/signoff.csv` and is recorded in
-`runs/route-i.rst`. `signoff run --release` on its final database is recorded there too.
+`runs/route-i.rst`. `signoff run --release` on its final database gave `SIGNOFF PASS` with 28 checks passed, and
+the release is tagged `v1.0`.
 
 RTL freeze was declared at `0061843`, and one change followed with its sign-off reason (`b44945e`,
 the picker's entry gate enable, see `doc/design_review.rst` rows P1 to P3). The outline is fixed at
@@ -78,7 +79,7 @@ unless the row says otherwise.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on the design
 description, the bench, coverage and the mutants, beside the flow up to global placement, then the
 early constraint check on the placed database and the floorplan check. A clean clone took 12 and 14
-minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minutes (`ci-10`) and 15.1 minutes (`ci-11`).
+minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minutes (`ci-10`), 15.1 minutes (`ci-11`) and 13.5 minutes (`ci-12`, at `dbd9eac`).
 
 | Command | What it does |
 |---|---|
