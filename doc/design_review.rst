@@ -11,7 +11,9 @@ case that can be shown. Rows 1 to 11 come from the first pass and S1 to S5
 from the second. Rows C1 to C3 were found later by the protocol models and R1
 by the reference model. Rows P1 to P3 come from a review of the entry gate
 enable of the picker, a change made after RTL freeze, against the requirements
-and the changed part of the specification only. Testbench runs are named by
+and the changed part of the specification only. Rows T1 to T4 come from the
+same kind of review of the second change after freeze, the tracker line of
+five slots written in turn. Testbench runs are named by
 their ``+test=`` argument.
 
 .. list-table::
@@ -236,3 +238,42 @@ their ``+test=`` argument.
        1.722 mW in route-h against 1.525 mW with the exact enable in
        eco-g2, 0.20 mW more, under 0.5% of the block's power.
      - ``power_ir`` full-load report, route-h against eco-g2
+   * - T1
+     - As first written, the text clocked a slot only when it took a valid
+       load, which reads as the valid bit too. One load on an idle pipe then
+       stays valid, comes round to the result stage every five cycles and
+       retires again, with the tag error set and its bank count taken below
+       zero. A load killed in a slot stays valid the same way.
+     - high
+     - The text now gives the valid bit its own flop, clocked every cycle,
+       written at the pointer (invalid when no load enters) and cleared by a
+       flush or a reset. Only the payload waits for a valid load. The RTL was
+       written this way. A copy of the RTL that writes the valid bit only with
+       a valid load failed 11 of the 17 bench items (tag error in ``steer`` and
+       ``timeout``, a flush count for a surviving load in ``flush``, the
+       one-move-per-bank assertion in the others).
+     - ``+test=flush``, ``+test=timeout``, ``+test=steer`` and the tracker's
+       move assertion in every run
+   * - T2
+     - A load killed in the result stage in the apply cycle gets a hit. The
+       kill frees its bank count and the hit takes it off again.
+     - none
+     - Not a fault. The result of a killed stage is ignored (Decisions from
+       the protocol models), so it neither retires nor moves, and the counts
+       are recounted each cycle from the valid bits. The reviewer had only the
+       changed sections.
+     - ``+test=flush``
+   * - T3
+     - The fill event of a miss arrives while its key is in the result stage
+       or the move register, before the key is written, and is missed.
+     - none
+     - Not a fault. Events are compared with the keys on their way in, and a
+       match sets a ready bit that travels with the key (Slow queue).
+     - ``+test=wakeup``, ``+test=miss_storm``
+   * - T4
+     - No rule is given for a result that reaches a slot with no tracked
+       load, after a flush or a reset.
+     - none
+     - Not a fault. Such a result is ignored (Decisions from the protocol
+       models), and the tag error counts only tracked loads.
+     - ``+test=flush``, ``+test=resets``

@@ -197,9 +197,16 @@ Tracker and results
 ===================
 
 A load at the issue port in cycle *I* sits in the issue register during
-*I*, in four shift stages during *I* + 1 to *I* + 4, and in a result stage
-during *I* + 5, where it meets its result from the port register. Each pipe
-has its own line. In the result stage:
+*I*, in four stages during *I* + 1 to *I* + 4, and in a result stage during
+*I* + 5, where it meets its result from the port register. Each pipe has its
+own line of five slots, written in turn, one each cycle. A load is written
+into a slot at the end of *I* and stays there, and a pointer that moves on
+every cycle marks the slot written five cycles before, which is the result
+stage. The payload of a slot is clocked only when the slot takes a valid
+load, so the tracker's payload flops are clocked about once in five cycles at
+full load instead of every cycle. The valid bit of each slot is clocked every
+cycle. It is written at the pointer with the load that enters, invalid when
+there is none, and cleared by a flush or a reset. In the result stage:
 
 * a hit (or status 3) retires the load and takes it off its bank count
 * a miss moves the load to the slow queue, keyed FILL on its thread and
@@ -916,7 +923,6 @@ the place it goes to receives it invalid. This covers these transfers:
 * D3 into the picker or the slow queue
 * result stage into the move register
 * move register into the slow queue
-* each tracker stage into the next
 
 Clearing a place while letting its transfer go ahead would carry a killed
 load on to the issue port (see Decisions from the protocol models, case C2).

@@ -33,10 +33,12 @@ module ldq_tracker
   output logic                                        tag_error
 );
 
-  // The line holds RESULT_LATENCY shift stages and then the result stage,
-  // where a load meets its result from the port register.
+  // A line has one slot for each cycle that a load waits, RESULT_LATENCY
+  // stages and the result stage. The slots are written in turn, and a load
+  // stays in its slot until the slot comes round again, so each slot is
+  // clocked once every STAGES cycles instead of shifting every cycle. The
+  // slot to be written next holds the load in its result stage.
   localparam int STAGES = RESULT_LATENCY + 1;
-  localparam int RESULT_STAGE = RESULT_LATENCY;
 
   function automatic logic flush_hit(input logic thread, input logic [ROB_ID_WIDTH-1:0] rob_id);
     return flush_valid & (thread == flush_thread) & rob_at_or_after(rob_id, flush_rob_id);
@@ -53,43 +55,52 @@ module ldq_tracker
     .gclk        (control_clk)
   );
 
-  // SHIFT LINES
+  // WRITE POINTER
+  logic [STAGES-1:0] write_slot_q;   // one-hot
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      write_slot_q <= STAGES'(1);
+    end else begin
+      write_slot_q <= {write_slot_q[STAGES-2:0], write_slot_q[STAGES-1]};
+    end
+  end
+
+  // SLOTS
   logic [LOAD_PIPES-1:0][STAGES-1:0] line_valid_q;
   ldq_load_t [LOAD_PIPES-1:0][STAGES-1:0] line_load;
   logic [LOAD_PIPES-1:0][STAGES-1:0] line_killed;
   logic [LOAD_PIPES-1:0]             issue_killed;
+  ldq_load_t [LOAD_PIPES-1:0]        result_load;
 
   for (genvar k = 0; k < LOAD_PIPES; k++) begin : g_pipe
     assign issue_killed[k] = iss_valid[k] & flush_hit(iss_load[k].thread, iss_load[k].rob_id);
 
-    for (genvar s = 0; s < STAGES; s++) begin : g_stage
-      logic      stage_clk;
-      logic      source_valid;
-      ldq_load_t source_load;
+    for (genvar s = 0; s < STAGES; s++) begin : g_slot
+      logic      slot_clk;
       ldq_load_t load_q;
 
-      if (s == 0) begin : g_first
-        assign source_valid = iss_valid[k];
-        assign source_load = iss_load[k];
-      end else begin : g_next
-        assign source_valid = line_valid_q[k][s-1];
-        assign source_load = line_load[k][s-1];
-      end
-
-      ldq_icg #(.GROUP((k + s) % 4)) u_stage_gate (
+      ldq_icg #(.GROUP((k + s) % 4)) u_slot_gate (
         .clk         (clk),
-        .enable      (source_valid),
+        .enable      (write_slot_q[s] & iss_valid[k]),
         .test_mode   (test_mode),
         .test_enable (group_te[(k + s) % 4]),
-        .gclk        (stage_clk)
+        .gclk        (slot_clk)
       );
 
-      always_ff @(posedge stage_clk) begin
-        load_q <= source_load;
+      always_ff @(posedge slot_clk) begin
+        load_q <= iss_load[k];
       end
 
       assign line_load[k][s] = load_q;
       assign line_killed[k][s] = line_valid_q[k][s] & flush_hit(load_q.thread, load_q.rob_id);
+    end
+
+    always_comb begin
+      result_load[k] = '0;
+      for (int s = 0; s < STAGES; s++) begin
+        result_load[k] = result_load[k] | ({$bits(ldq_load_t){write_slot_q[s]}} & line_load[k][s]);
+      end
     end
   end
 
@@ -98,9 +109,12 @@ module ldq_tracker
       line_valid_q <= '0;
     end else begin
       for (int k = 0; k < LOAD_PIPES; k++) begin
-        line_valid_q[k][0] <= iss_valid[k] & ~issue_killed[k];
-        for (int s = 1; s < STAGES; s++) begin
-          line_valid_q[k][s] <= line_valid_q[k][s-1] & ~line_killed[k][s-1];
+        for (int s = 0; s < STAGES; s++) begin
+          if (write_slot_q[s]) begin
+            line_valid_q[k][s] <= iss_valid[k] & ~issue_killed[k];
+          end else begin
+            line_valid_q[k][s] <= line_valid_q[k][s] & ~line_killed[k][s];
+          end
         end
       end
     end
@@ -113,7 +127,6 @@ module ldq_tracker
   logic [LOAD_PIPES-1:0]       answered;
   logic [LOAD_PIPES-1:0]       moving;
   logic [LOAD_PIPES-1:0]       mismatch;
-  ldq_load_t [LOAD_PIPES-1:0]  result_load;
   ldq_move_t [LOAD_PIPES-1:0]  result_move;
   ldq_train_t [LOAD_PIPES-1:0] result_train;
 
@@ -123,8 +136,7 @@ module ldq_tracker
     logic       fill_match;
     logic       bank_match;
 
-    assign result_load[k] = line_load[k][RESULT_STAGE];
-    assign tracked[k] = line_valid_q[k][RESULT_STAGE] & ~line_killed[k][RESULT_STAGE];
+    assign tracked[k] = |(write_slot_q & line_valid_q[k] & ~line_killed[k]);
     assign answered[k] = tracked[k] & res_valid[k];
     assign miss = res_status[k] == STATUS_MISS;
     assign conflict = res_status[k] == STATUS_CONFLICT;
@@ -170,7 +182,7 @@ module ldq_tracker
     for (int b = 0; b < SLOW_BANKS; b++) begin
       move_next[b] = '0;
       for (int k = 0; k < LOAD_PIPES; k++) begin
-        move_source[b][k] = line_valid_q[k][RESULT_STAGE] & (result_load[k].field[1:0] == 2'(b));
+        move_source[b][k] = (|(write_slot_q & line_valid_q[k])) & (result_load[k].field[1:0] == 2'(b));
         move_next[b] = move_next[b] | ({$bits(ldq_move_t){move_source[b][k]}} & result_move[k]);
       end
       move_valid_next[b] = |(move_source[b] & moving);
