@@ -45,7 +45,7 @@ Units
      - four banks of 32 entries, wait keys, event match, timeout, requeue
        select and requeue register
    * - ``ldq_tracker``
-     - one shift line per pipe, result handling, move register
+     - one line of five slots per pipe, result handling, move register
    * - ``ldq_trainer``
      - training queue, table write port, table clear after reset
    * - ``ldq_regs``
