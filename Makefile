@@ -36,8 +36,8 @@ export DIE_WIDTH DIE_HEIGHT CORE_MARGIN PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
 export NORTH_REGISTER_BAND PAYLOAD_BAND_CENTER BANK_CHANNEL MACRO_HALO
 export MACRO_PIN_CHANNEL MACRO_PIN_CHANNEL_DENSITY TAP_DISTANCE
 export SIGNAL_LAYERS POWER_ONLY_LAYERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUMP_PITCH BUMP_PAD
-export PLACE_DENSITY PLACE_ROUTABILITY_TARGET SCAN_CHAINS SCAN_GROUPS SCAN_EXCLUDE FLOW_SDC LEAF_GATE_FLOPS LEAF_GATE_SPAN LEAF_GATE_CELL
-export CTS_MAX_SLEW CTS_NETS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CLOCK_DELAY_CELL RING_CLOCK_MARGIN RESET_SYNC_CLOCK_PINS SETUP_MARGIN HOLD_MARGIN GRT_ADJUSTMENTS FILL_CELLS
+export PLACE_DENSITY PLACE_ROUTABILITY_TARGET PORT_DELAY_INPUTS PORT_DELAY_CELL SCAN_CHAINS SCAN_GROUPS SCAN_EXCLUDE FLOW_SDC LEAF_GATE_FLOPS LEAF_GATE_SPAN LEAF_GATE_CELL
+export CTS_MAX_SLEW CTS_NETS CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CLOCK_DELAY_CELL RING_CLOCK_MARGIN RESET_SYNC_CLOCK_PINS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS GRT_ADJUSTMENTS FILL_CELLS
 export TMPDIR := /tmp
 export TERM ?= xterm
 
@@ -103,7 +103,7 @@ global_place: $(FLOW_DIR)/global_place.odb
 place: $(FLOW_DIR)/place.odb
 
 $(eval $(call stamp,global_place,flow/place.tcl flow/common.tcl $(FLOW_DIR)/pdn.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_TARGET) $(SCAN_CHAINS) $(SCAN_GROUPS) $(SCAN_EXCLUDE) $(LEAF_GATE_FLOPS) $(LEAF_GATE_SPAN) $(LEAF_GATE_CELL) \
+	$(THREADS) $(PLACE_DENSITY) $(PLACE_ROUTABILITY_TARGET) $(PORT_DELAY_INPUTS) $(PORT_DELAY_CELL) $(SCAN_CHAINS) $(SCAN_GROUPS) $(SCAN_EXCLUDE) $(LEAF_GATE_FLOPS) $(LEAF_GATE_SPAN) $(LEAF_GATE_CELL) \
 	$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SYNTH_DONT_USE) $(SYNTH_FLOP_VT) $(FLOW_SDC)))
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
 	$(call run,global_place,env PLACE_STEP=global $(OPENROAD) -no_init -no_splash -exit flow/place.tcl)
@@ -120,11 +120,11 @@ cts: $(FLOW_DIR)/cts_modes.odb
 
 $(eval $(call stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
 	$(THREADS) $(CTS_MAX_SLEW) $(CTS_NETS) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_GATE_CLUSTER_SIZE) $(CTS_GATE_CLUSTER_DIAMETER) $(CLOCK_DELAY_CELL) $(RING_CLOCK_MARGIN) $(RESET_SYNC_CLOCK_PINS) \
-	$(SETUP_MARGIN) $(HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
+	$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(SYNTH_DONT_USE) $(FLOW_SDC)))
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
 	$(call run,cts,$(OPENROAD) -no_init -no_splash -exit flow/cts.tcl)
 
-$(eval $(call stamp,cts_modes,flow/mode_repair.tcl flow/common.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,$(THREADS) $(HOLD_MARGIN)))
+$(eval $(call stamp,cts_modes,flow/mode_repair.tcl flow/common.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,$(THREADS) $(HOLD_MARGIN) $(HOLD_CELLS)))
 $(FLOW_DIR)/cts_modes.odb: $(FLOW_DIR)/cts_modes.inputs
 	$(call run,repair_shift,env REPAIR_MODE=shift REPAIR_IN=$(FLOW_DIR)/cts.odb REPAIR_OUT=$(FLOW_DIR)/cts_shift.odb \
 		$(OPENROAD) -no_init -no_splash -exit flow/mode_repair.tcl)
@@ -136,7 +136,7 @@ grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
 
 $(eval $(call stamp,grt,flow/grt.tcl flow/common.tcl $(FLOW_DIR)/cts_modes.odb $(SDC_FILES),\
-	$(THREADS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
+	$(THREADS) $(GRT_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_CELLS) $(SYNTH_DONT_USE) $(FLOW_SDC)))
 $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.inputs
 	$(call run,grt,$(OPENROAD) -no_init -no_splash -exit flow/grt.tcl)
 
@@ -161,7 +161,7 @@ endef
 
 $(eval $(call stamp,eco_sessions,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/route.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SYNTH_DONT_USE) \
+	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(SYNTH_DONT_USE) \
 	$(FLOW_SDC)))
 $(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
 	$(call eco_session,func,$(FLOW_DIR)/route.odb)
@@ -204,7 +204,7 @@ endef
 
 $(eval $(call stamp,eco_final,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SYNTH_DONT_USE) $(FLOW_SDC)))
+	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(SYNTH_DONT_USE) $(FLOW_SDC)))
 $(FLOW_DIR)/eco_final.odb: $(FLOW_DIR)/eco_final.inputs
 	$(call run,extract_check,env EXTRACT_IN=$(FLOW_DIR)/eco.odb EXTRACT_SPEF=$(FLOW_DIR)/eco_check.spef \
 		$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
@@ -281,6 +281,17 @@ $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/write_images.py
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/write_floorplan_image.py
 	$(PYTHON_EXE) flow/write_floorplan_image.py $< $@ $(GDS_LEFS)
+
+# CELLS BY ORIGIN
+# Standard cells of each stage's database, by the stage that added them
+ORIGIN_STAGES ?= synth $(FLOW_DIR)/floorplan.odb gplace $(FLOW_DIR)/global_place.odb place $(FLOW_DIR)/place.odb \
+	cts $(FLOW_DIR)/cts.odb shift $(FLOW_DIR)/cts_shift.odb mbist $(FLOW_DIR)/cts_modes.odb grt $(FLOW_DIR)/grt.odb \
+	eco_func $(FLOW_DIR)/eco_func.odb eco_shift $(FLOW_DIR)/eco_shift.odb eco_mbist $(FLOW_DIR)/eco_mbist.odb \
+	eco_final $(FLOW_DIR)/eco_final.odb final $(FLOW_DIR)/final.odb
+.PHONY: cell_origins
+cell_origins:
+	ORIGIN_STAGES="$(ORIGIN_STAGES)" ORIGIN_REPORT=$(FLOW_DIR)/cell_origins.txt \
+		$(OPENROAD) -no_init -no_splash -exit flow/cell_origins.tcl | grep -v '^\[INFO'
 
 # PROJECT CHECKS
 # The netlist simulations (scan shift, four-state reset, activity for power)

@@ -65,6 +65,15 @@ proc set_repair_cells {} {
     set_dont_use *_ASAP7_75t_SL
 }
 
+# The bar on xp cells also keeps out the kit's hold buffers (HBnxp67), which
+# give two to three times the delay of a BUFx2 in little more area. Hold
+# repair alone may use them.
+proc repair_hold {margin} {
+    unset_dont_use $::env(HOLD_CELLS)
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::env(HOLD_CELLS)
+}
+
 # CHECKS
 proc fail {message} {
     write_db $::out_dir/$::step.failed.odb

@@ -144,7 +144,7 @@ unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 set_dont_use *_ASAP7_75t_SL
 elapsed "setup repair"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 elapsed "hold repair"
 
 detailed_placement

@@ -85,7 +85,7 @@ if {$mode eq "func"} {
     set_dont_use *_ASAP7_75t_SL
     elapsed "setup repair"
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 elapsed "hold repair"
 
 

@@ -31,7 +31,7 @@ repair_design
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 elapsed "repair"

@@ -13,7 +13,7 @@ check_timing_setup
 set summary $out_dir/${step}_summary.txt
 file delete $summary
 report_slack $summary "$mode before repair"
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 unset_dont_use *_ASAP7_75t_SL
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_MARGIN)
 set_dont_use *_ASAP7_75t_SL

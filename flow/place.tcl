@@ -117,6 +117,45 @@ if {$step eq "global"} {
         -routability_target_rc_metric $::env(PLACE_ROUTABILITY_TARGET)
     elapsed "global placement"
 
+    # TIE CELLS
+    # Synthesis gives every constant pin its own tie cell, and the payload
+    # macros' write masks alone took 368. The ties on the pins of one macro
+    # are merged into one cell at the mean of their places.
+    set macro_ties [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp {^TIE(HI|LO)} [[$inst getMaster] getName] -> level]} continue
+        set output [$inst findITerm [expr {$level eq "HI" ? "H" : "L"}]]
+        set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+        dict lappend macro_ties "[[[lindex $loads 0] getInst] getName] $level" $inst
+    }
+    set merged 0
+    dict for {key ties} $macro_ties {
+        set pin [expr {[lindex $key 1] eq "HI" ? "H" : "L"}]
+        set kept [lindex $ties 0]
+        set kept_net [[$kept findITerm $pin] getNet]
+        set sum_x 0
+        set sum_y 0
+        foreach tie $ties {
+            lassign [$tie getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            if {$tie eq $kept} continue
+            set net [[$tie findITerm $pin] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $kept_net
+                }
+            }
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+            incr merged
+        }
+        $kept setLocation [expr {$sum_x / [llength $ties]}] [expr {$sum_y / [llength $ties]}]
+    }
+    puts "tie cells: $merged merged into [dict size $macro_ties] on macro pins"
+
     # The low-density strips beside the macro pins only steer global placement.
     # The detailed placer reads any blockage as hard, so they go before it runs.
     foreach blockage [$block getBlockages] {
@@ -542,6 +581,32 @@ if {$step eq "global"} {
         incr added
     }
     puts "port buffers: $added added by insert_buffer"
+
+    # The registers behind the dispatch, flush and register-port inputs are
+    # clocked up to about 30 ps after the mean arrival that their budgets
+    # count from, so with a minimum input delay of 0 each input needs that
+    # much hold delay at FF, which took three to four BUFx2 an input in
+    # route-i.
+    # Their setup budgets leave over 400 ps, so the port buffer of each is a
+    # hold cell instead.
+    set delay_master [[ord::get_db] findMaster $::env(PORT_DELAY_CELL)]
+    set swapped 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set listed 0
+        foreach pattern $::env(PORT_DELAY_INPUTS) {
+            if {[string match $pattern [$bterm getName]]} { set listed 1 }
+        }
+        set iterms [[$bterm getNet] getITerms]
+        if {!$listed || [llength $iterms] == 0} continue
+        set buffer [[lindex $iterms 0] getInst]
+        if {[llength $iterms] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "input [$bterm getName] has no port buffer of its own"
+        }
+        $buffer swapMaster $delay_master
+        incr swapped
+    }
+    puts "port buffers: $swapped inputs given $::env(PORT_DELAY_CELL)"
 
     check_timing_setup
     check_supplies 0

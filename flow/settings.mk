@@ -66,15 +66,20 @@ PLACE_DENSITY    := 0.55
 # minutes), so inflation stops at 1.25, which the first rounds reach. Global
 # routing is the real measure of routability.
 PLACE_ROUTABILITY_TARGET := 1.25
+# Inputs whose port buffer is a hold cell (flow/place.tcl says why)
+PORT_DELAY_INPUTS := disp_* flush_* reg_req reg_we reg_addr* reg_wdata*
+PORT_DELAY_CELL  := HB4xp67_ASAP7_75t_R
 SCAN_CHAINS      := 16
 SCAN_GROUPS      := 4
 # Flops left out of the chains: the shift phase ring and the reset synchronizers
 SCAN_EXCLUDE     := u_clocks.phase* u_clocks.u_*_rst_sync.*
 # Leaf clock gates drive their flops directly, at most this many each, and
-# spread over at most this half perimeter in um
-LEAF_GATE_FLOPS  := 16
-LEAF_GATE_SPAN   := 20
-LEAF_GATE_CELL   := ICGx3_ASAP7_75t_L
+# spread over at most this half perimeter in um. With ICGx5 the worst clock
+# pin of 24 flops read 38.6 ps of slew at TT on placement estimates, against
+# 42.8 ps for ICGx3 with 16 flops in 20 um.
+LEAF_GATE_FLOPS  := 24
+LEAF_GATE_SPAN   := 30
+LEAF_GATE_CELL   := ICGx5_ASAP7_75t_L
 
 # CLOCK TREE
 # Clock pin slew is held below the sign-off limit of 60 ps at the typical corner
@@ -98,6 +103,8 @@ RESET_SYNC_CLOCK_PINS := u_clocks.u_core_rst_sync.first/CLK u_clocks.u_reg_core_
 SETUP_MARGIN     := 0
 # Hold margin in ps at every corner for the step from estimated to extracted wires
 HOLD_MARGIN      := 10
+# Delay cells for hold repair, RVT for the most delay and the least leakage
+HOLD_CELLS       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # POST-ROUTE ECO
 # Margins in ps for the ECO's repair on extracted wires. The nets that it
