@@ -367,7 +367,24 @@ gives the arrivals. Exceptions inside the block and derates are left out.
 The views of route-i were read back as chip integration would read them, with
 the abstract over the kit LEFs and each model with its SDC under a
 one-instance top level. At SS in func, ``disp_valid[0]`` reaches its setup
-check in the model with 132.7 ps of slack. The models carry no OCV derate.
+check in the model with 132.7 ps of slack.
+
+The models carry no OCV derate, because ``write_timing_model`` takes its arcs
+without one. The block was signed off with 5% early and late derates on
+cells and nets, 10% on the macros. A parent should derate the instance of
+``fennel_ldq`` as it derates its own cells, so that every arc of the model
+gets the same 5%::
+
+    set_timing_derate -early -cell_delay 0.95 [get_cells <instance>]
+    set_timing_derate -late -cell_delay 1.05 [get_cells <instance>]
+    set_timing_derate -early -cell_check 0.95 [get_cells <instance>]
+    set_timing_derate -late -cell_check 1.05 [get_cells <instance>]
+
+An arc of the model lumps the clock tree, the cells and the wires of its path
+into one delay, so this derate also covers the wires inside the block. It
+does not give the same figure as the block's own analysis, which derates the
+launch and capture clock paths apart. The port budgets below were met with the
+block's derates, so a parent that keeps to them needs no extra margin.
 
 
 Open items

@@ -148,6 +148,14 @@ puts -nonewline $text
 if {$failed} { error "reading $name.sdc failed: $message" }
 if {[regexp -line {^.*(Warning|Error).*$} $text line]} { error "reading $name.sdc: $line" }
 
+# OCV DERATE
+# The model carries none, so the parent derates the instance, as the
+# integration notes ask.
+set_timing_derate -early -cell_delay 0.95 [get_cells u_block]
+set_timing_derate -late -cell_delay 1.05 [get_cells u_block]
+set_timing_derate -early -cell_check 0.95 [get_cells u_block]
+set_timing_derate -late -cell_check 1.05 [get_cells u_block]
+
 # PORT TO REGISTER PATH
 # The setup check of one input inside the model, reached from the top port.
 set port_name [setting CHECK_PORT]
