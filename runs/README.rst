@@ -2,6 +2,26 @@
 Runs
 ====
 
+Releases
+========
+
+A release is named by the commit whose clean ``make signoff`` run signed it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Verdict
+   * - 1.0
+     - ``89ba3cf`` (flow and RTL of ``dbd9eac``)
+     - route-i
+     - ``SIGNOFF PASS``, 27 checks passed; ``--release`` 28 passed
+
+Table of runs
+=============
+
 Every run below is on the complete RTL. Slack is setup slack in ``func`` at SS, with 5% derates
 and 35 ps uncertainty, after the last repair of the stage reached: ideal clocks up to placement,
 propagated clocks with placement estimates after the clock tree, global-route estimates after
@@ -233,6 +253,50 @@ without taps. Utilization is the placer's design area over the core.
      - 0
      - 66,771
      - 57.8%
+   * - base-j
+     - ``89ba3cf``
+     - 24
+     - release 1.0 built again to global route (detailed route and ECO in a record of their own)
+     - -14.4
+     - -33.9
+     - +6.7
+     - 0
+     -
+     - 66,620
+     -
+   * - place-j0
+     - ``89ba3cf``, logic mapped to RVT only
+     - 24
+     - placement
+     - -3.1
+     - -9.4
+     - not run
+     - not run
+     - not run
+     - 63,880
+     - 56.1%
+   * - cts-j1
+     - ``89ba3cf`` placement, hold repair with hold cells
+     - 24
+     - clock tree and mode repair (slack after the tree stage)
+     - +2.2
+     - 0.0
+     - +8.6
+     - not run
+     - not run
+     - 65,184
+     -
+   * - grt-j2
+     - ``bcfeec5``
+     - 24
+     - global route
+     - -34.2
+     - -200.8
+     - +1.7
+     - 0
+     - not run
+     - 63,005
+     - 55.8% at placement
 
 Records:
 
@@ -247,6 +311,9 @@ Records:
 - `Static IR drop, route-i <ir-i.rst>`_ (shift and full-load reports with drop maps)
 - `Hand-off views, route-i <views-i.rst>`_ (the views read as integration would)
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-i
+- `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
+  and the changes that followed)
+- `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
 
 Notes
 =====
