@@ -18,24 +18,37 @@ placed database of run `place-24b` with flops coloured by scan group.
 
 ## Status
 
-The block is **signed off**: the sign-off command gave `SIGNOFF PASS` for `fennel_ldq` in run
-`route-i`, and the project's own checks passed on the same final database and netlist.
+| Release | Commit | Run | Verdict |
+|---|---|---|---|
+| 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
+| 1.1 | `d757b88` and later | not run yet | in progress, not signed off |
 
-`route-i` is `make signoff SIGNOFF_ARGS=--record` in a clean clone with an empty `build/`, at four
-threads (ten for detailed route). It ran in two make calls. The first, at `ba6363d`, stopped in
-the ECO's detailed route on a pin without an access point (DRT-1231). The ECO route script was
-fixed (`dbd9eac`) and the same make command was started again in the same build, at `dbd9eac`,
-whose flow differs from `ba6363d` only in the ECO route. Stages whose inputs were unchanged in
-content were not run again. The run wrote `runs/signoff.csv` and is recorded in
-`runs/route-i.rst`. `signoff run --release` on its final database gave `SIGNOFF PASS` with 28 checks passed, and
-the release is tagged `v1.0`.
+Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
+with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
+`ba6363d`, stopped in the ECO's detailed route on a pin without an access point (DRT-1231). The
+same make command was started again in the same build at `dbd9eac`, whose flow differs only in
+the ECO route, and stages whose inputs were unchanged in content were not run again. The run wrote
+`runs/signoff.csv` and is recorded in `runs/route-i.rst`. `signoff run --release` on its final
+database gave `SIGNOFF PASS` with 28 checks passed. Releases and their runs are listed in
+`runs/README.rst`.
 
-RTL freeze was declared at `0061843`, and one change followed with its sign-off reason (`b44945e`,
-the picker's entry gate enable, see `doc/design_review.rst` rows P1 to P3). The outline is fixed at
+Release 1.1 takes cells and power out of the same design at the same size, outline, clocks,
+constraints and targets. Its changes have landed and were run to global route (`grt-j2`), but the
+clean `make signoff` that would sign it off has not run. The breakdown of 1.0 that led to them is in
+`runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
+
+| Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 so far | Source |
+|---|---|---|---|---|
+| Standard cells at sign-off | at most 60,000 | 66,771 | 63,005 at global route (66,620 for 1.0 at the same point) | `make cell_origins`, `grt-j2` |
+| Full-load power of the standard cells at SS | at most 22.0 mW | 24.48 mW (sign-off `power`: 45.95 mW with the macros) | 20.27 mW at the clock tree on estimated wires (23.23 mW for 1.0 at the same point) | workload activity, `runs/grt-j2.rst` |
+
+RTL freeze was declared at `0061843`. Two changes followed, each with its reason and a row in the
+review table: the picker's entry gate enable (`b44945e`, rows P1 to P3 of `doc/design_review.rst`)
+and the tracker's slot line (`70f53f2`, rows T1 to T4). The outline is fixed at
 **211.68 x 105.84 um**. `signoff/pending` is empty.
 
-Every figure below is from `route-i` (sign-off and own scripts on its final database and netlist)
-unless the row says otherwise.
+The table below is release 1.0. Every figure is from `route-i` (sign-off and own scripts on its final
+database and netlist) unless the row says otherwise.
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
@@ -98,6 +111,7 @@ minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minu
 | `make entries` | the sustained workload at 32 and 40 entries |
 | `make model` | both Murphi models (outside CI, about six minutes) |
 | `make images` | the pictures of the placed and of the final database |
+| `make cell_origins` | standard cells of each stage's database, by the stage that added them |
 
 Tools: Yosys with `read_slang`, OpenROAD, Verilator, KLayout's Python module, Debian's `rumur` for
 the models, and the machine's `signoff` command, which is the project's sign-off. The ASAP7 platform
@@ -105,20 +119,25 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Placed cells (63,167 before the clock tree, 66,771 at sign-off) are above the planned 50,000 even
-  at 24 entries, the smallest size the specification accepts (specification, Size). Nothing is
-  padded or cut.
-- `route-i` ran in two make calls, as described under Status. An uninterrupted `make signoff` at
-  the final commit has not been run.
+- Release 1.1 is not signed off. Its clean `make signoff` has not run, so its cell count, power,
+  slack and IR figures at sign-off are not known. At global route it held 63,005 cells with
+  -34.2 ps of setup at SS, which the ECO's repair on extracted wires has to close.
+- The release 1.1 target of 60,000 standard cells is expected to be missed. At global route the
+  block holds 63,005 cells, of which 10,588 are flops, 42,784 synthesized logic and 4,882 buffers
+  that placement inserts in nets of high fanout (the picker's candidate bits, the flush ROB index,
+  the dispatch and payload write data). The attempts and what each gave are in `runs/base-j.rst`.
+- Placed cells are above the planned 50,000 even at 24 entries, the smallest size the
+  specification accepts (specification, Size). Nothing is padded or cut.
 - The ECO route can stop on a pin without an access point (DRT-1231) on cells that the ECO did not
-  change. The flow now strips that cell's nets and starts a new session, up to four. In `route-i`
-  two sessions stopped this way and cost 39 minutes. The cause in the router is not found.
+  change. The flow strips that cell's nets and starts a new session, up to four. In `route-i` two
+  sessions stopped this way and cost 39 minutes, and a rebuild of 1.0 stopped on the same pin. The
+  cause is not yet found.
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and
   runs a second round where needed (`route-h` needed one, `route-i` did not).
 - Timing and power figures on paths through the macros are estimates, because the macros have
   typical-only models.
 - Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
-  notes) and 14 (the phase ring, seen only through scan shift on the netlist).
-- `duplicates` lists the testbenches' port lists and DUT instances as alike to one another; they
-  are left as they are.
+  notes) and 14 (the phase ring, seen only through scan shift on the netlist). The testbench is
+  locked for release 1.1, so they stay.
+- The testbenches of the netlist simulations each repeat the block's port list and its instance.
