@@ -73,9 +73,12 @@ clock tree (place-32c). The smallest size that the specification accepts is 24
 entries, which is also the nearest to the plan. At that size the frozen RTL
 synthesizes to 54,963 cells and placement holds about 63,000 before the tree
 (63,312 in route-g). After the change to the picker gate enable, route-i
-synthesized 54,762 cells, placed 63,167 before the tree and held 66,771 at
-sign-off, taps, fill and macros aside. The block is built at 24 entries.
-Nothing is added or left out to move the count.
+synthesized 54,750 cells, placed 63,167 before the tree and held 66,771 at
+sign-off, taps, fill and macros aside. Yosys reports 54,762 for the same
+netlist, because its count includes the twelve macros. The tracker's slot
+line and the flow changes of release 1.1 bring the block to 54,059
+synthesized cells and 63,005 at global route (grt-j2). The block is built at
+24 entries. Nothing is added or left out to move the count.
 
 
 Dispatch pipeline
