@@ -35,7 +35,9 @@ took 145 hold cells behind their port buffers, where base-j put 1,218 buffers on
 endpoints failed hold after the tree against 1,477.
 
 A fresh ``pin_access`` on cts-j1's database, which holds 1,588 hold cells, found a preferred access
-point for every signal pin.
+point for every signal pin. Sign-off's ``electrical`` check, run alone on a copy of base-j's routed
+database whose 357 dispatch port buffers were swapped to the hold cell, passed its port item
+("0 ports meet logic with no buffer or pad between"), so the hold cell counts as a port buffer.
 
 Power
 =====
