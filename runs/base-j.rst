@@ -97,6 +97,47 @@ shift each load through four stages. The slow queue's control gate is open every
 129 flops did not change in the run. The picker's control gate (247 flops, 29 changes a cycle)
 and the issue registers (291 flops, 127 changes) follow.
 
+ECO route stop
+==============
+
+base-j's detailed route took 135 minutes at ten threads (8,086 s, 30.4 GB) and ended with no
+violation. The ECO sessions repeated route-i (func -24.8 ps before the ECO, 30, 120 and 1 cells
+added). The first ECO route session then stopped where route-i's had, 8 minutes into the first
+pass of detailed route::
+
+    eco route: 187 cells changed, 367 row neighbours, 907 more nets stripped
+    eco route: 1304 nets to route
+        Completing 40% with 2814 violations.
+    [ERROR DRT-1231] Pin u_dispatch.g_d3\[0\].load_q\[64\]/SE does not have access point
+
+The stop repeats exactly, but its cause is not found. What was seen:
+
+- The flop and its row are unchanged. Every cell within 2 um of it has the same master, place and
+  orientation as in the routed database, and the flop has no abutting neighbour.
+- The pin's net (``net14276``, 70 scan-enable pins behind a BUFx24) has the same pins and keeps its
+  wires. The ECO did not touch it.
+- The session's pin access reported no pin without an access point (``#stdCellPinNoAp = 0``).
+- Every net carries global-route guides, so track assignment and the first pass cover the whole
+  block (723,329 wires), not only the 1,304 stripped nets.
+- Clearing every cell's stored pin access index and preferred access points before the route
+  (attempt x1) stopped on the same pin at the same point.
+- Clearing the guides of every net that keeps its wires (attempt x2) cut track assignment to 26,569
+  wires, but stopped on the same pin at the same point too.
+
+- ``pin_access`` run afresh on the ECO database, with the stored data cleared, gives the pin the
+  same preferred access point as on the global-route database before any detailed route (M1, 225
+  and 45 nm from the cell origin).
+- The pin's shape crosses the line x = 245 x 570 nm of the global-route grid, a line on which the
+  first pass's workers of 7 by 7 grid cells meet, by 11 nm, and its access point lies 3 nm across
+  it. Route-i's second stop, ``slot_q[77]/SI`` in the third pass, crosses x = 268 x 570 nm by 2 nm,
+  and 268 lies where the third pass's workers meet if they are shifted by five cells. But 2,569
+  other pins cross a first-pass line with their access point within 12 nm of it, and route-i's
+  second session, on the same cells, passed its first pass with all of them. This is a lead, not
+  the cause.
+
+The retry in the make recipe (``dbd9eac``), which strips the nets of the pin's cell and starts a
+new session, stays. In route-i the third session routed clean.
+
 What followed
 =============
 
