@@ -130,8 +130,10 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   specification accepts (specification, Size). Nothing is padded or cut.
 - The ECO route can stop on a pin without an access point (DRT-1231) on cells that the ECO did not
   change. The flow strips that cell's nets and starts a new session, up to four. In `route-i` two
-  sessions stopped this way and cost 39 minutes, and a rebuild of 1.0 stopped on the same pin. The
-  cause is not yet found.
+  sessions stopped this way and cost 39 minutes. A rebuild of 1.0 (`base-j`) stopped on the same
+  pin at the same point, also with the stored pin access cleared and with the guides of untouched
+  nets removed, while pin access itself gives the pin its access point. The cause is not found
+  (`runs/base-j.rst`, ECO route stop).
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and
   runs a second round where needed (`route-h` needed one, `route-i` did not).
