@@ -95,7 +95,9 @@ clocked per cycle and how often they change. Of 10,573 flops, 4,451 are clocked 
 load enters every pipe every cycle, and they clock 1,455 flops, a third of all clocked flops, to
 shift each load through four stages. The slow queue's control gate is open every cycle and its
 129 flops did not change in the run. The picker's control gate (247 flops, 29 changes a cycle)
-and the issue registers (291 flops, 127 changes) follow.
+and the issue registers (291 flops, 127 changes) follow. The 152 entry gates of the picker, with
+their superset enable (review row P3), clock 364 of their 4,376 flops a cycle for 172 changes, so
+the superset costs about 190 clocked flops a cycle, under a twentieth of the total.
 
 ECO route stop
 ==============
@@ -161,3 +163,7 @@ Tried and dropped:
 - Repair without the BUFx2 to BUFx4 sizes inserted 3,762 buffers in the same 585 nets, the same
   count with larger cells.
 - ABC with a looser delay target or in its area mode mapped to the same 54,762 cells.
+
+Not tried: leakage recovery on paths with slack after route (``repair_timing -recover_power``).
+Leakage is 0.9 mW of the 23.2 mW, and the changes above were expected to meet the power target
+without it.
