@@ -57,7 +57,7 @@ parasitics and the workload activity of a netlist simulation of the same databas
     total                 23.234   20.273
     leakage                0.875    0.874
 
-The flops' internal power fell by 1.4 mW, because the tracker's 1,455 payload flops are now
+The flops' power fell by 1.4 mW, 1.2 mW of it internal, because the tracker's 1,455 payload flops are now
 clocked once in five cycles. In the workload run 3,292 flops are clocked a cycle, 31% of them,
 against 4,451 (42%) in base-j. The tree has 723 fewer leaf gates to drive. Base-j's 23.23 mW at this
 point became 24.48 mW at sign-off in route-i, on extracted wires and with the ECO's cells, which
