@@ -85,3 +85,6 @@ ROB index through the flush compare and a chain of four long-wire buffers::
 
 The repair had brought this endpoint to +0.8 ps before the second global route, which moved its
 wire. The clock pin slew at TT on placement estimates is at most 38.6 ps (42.8 ps in base-j).
+The own ``port_skew`` check on this database with placement parasitics passed, the worst port
+register in func lying 26.0 ps from the mean against 62.5 ps, and ``check_slvt`` counted 63,005
+cells with 0.076% SLVT.
