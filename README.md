@@ -45,7 +45,8 @@ clean `make signoff` that would sign it off has not run. The breakdown of 1.0 th
 RTL freeze was declared at `0061843`. Two changes followed, each with its reason and a row in the
 review table: the picker's entry gate enable (`b44945e`, rows P1 to P3 of `doc/design_review.rst`)
 and the tracker's slot line (`70f53f2`, rows T1 to T4). The outline is fixed at
-**211.68 x 105.84 um**. `signoff/pending` is empty.
+**211.68 x 105.84 um**. `signoff/pending` holds one row of the project's own, the release 1.1
+cell target.
 
 The table below is release 1.0. Every figure is from `route-i` (sign-off and own scripts on its final
 database and netlist) unless the row says otherwise.
