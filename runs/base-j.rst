@@ -137,6 +137,14 @@ The stop repeats exactly, but its cause is not found. What was seen:
   second session, on the same cells, passed its first pass with all of them. This is a lead, not
   the cause.
 
+- Stripping only the pin's net, ``net14276``, before the route (attempt x3) took the session past
+  that point. It then stopped in the third pass on ``slot_q[77]/SI``, the pin of route-i's second
+  stop, whose net (``_08978_``, 3 pins) the ECO had not touched either and which kept its wires.
+
+Both stops are on a net that keeps its wires from the main route, at a pin that straddles a line
+where the workers of that pass meet, and stripping that net lets the router give the pin its
+access point. Why the router finds none while the wire is kept is not known.
+
 The retry in the make recipe (``dbd9eac``), which strips the nets of the pin's cell and starts a
 new session, stays. In route-i the third session routed clean.
 
