@@ -21,7 +21,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
-| 1.1 | not yet (changes up to `d962f6f` and this commit's docs) | not run yet | in progress, not signed off |
+| 1.1 | none yet (work in progress at the head of main) | not run yet | not signed off |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
@@ -135,7 +135,8 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   pin at the same point, also with the stored pin access cleared and with the guides of untouched
   nets removed, while pin access itself gives the pin its access point. Stripping only that pin's
   net took the route past it to route-i's second stop. Both pins sit on nets that keep their wires
-  and straddle a line where the router's workers meet. Why the router then finds no access point
+  and straddle a line where, as we read the router's worker grid, its workers meet. Why the router
+  then finds no access point
   is not found (`runs/base-j.rst`, ECO route stop).
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and
