@@ -136,8 +136,7 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   nets removed, while pin access itself gives the pin its access point. Stripping only that pin's
   net took the route past it to route-i's second stop. Both pins sit on nets that keep their wires
   and straddle a line where, as we read the router's worker grid, its workers meet. Why the router
-  then finds no access point
-  is not found (`runs/base-j.rst`, ECO route stop).
+  then finds no access point is not found (`runs/base-j.rst`, ECO route stop).
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and
   runs a second round where needed (`route-h` needed one, `route-i` did not).
