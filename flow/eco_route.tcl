@@ -66,6 +66,101 @@ set stripped 0
 dict for {name inst} $neighbours { incr stripped [strip_instance $inst] }
 puts "eco route: [llength $changed] cells changed, [dict size $neighbours] row neighbours, $stripped more nets stripped"
 
+# PIN SHAPES ON A WORKER LINE
+# The detailed router works in windows of global-route cells and cuts each
+# wire where a window ends, so the main route leaves wire points on the
+# grid's lines. Where such a point lies on the net's own pin shape (the M2
+# bars of the scan flops' D, SE and SI pins) and the pin's access point
+# lies across the line, the window of the ECO route that holds the point
+# takes the pin as a terminal of the net but finds no access point of it
+# inside, and stops with DRT-1231. Both stops seen on this design were such
+# points. Those nets are stripped too, so that the router routes them anew
+# from their access points.
+proc transform_point {orient ox oy width height x y} {
+    switch $orient {
+        R0 { return [list [expr {$ox + $x}] [expr {$oy + $y}]] }
+        MX { return [list [expr {$ox + $x}] [expr {$oy + $height - $y}]] }
+        MY { return [list [expr {$ox + $width - $x}] [expr {$oy + $y}]] }
+        R180 { return [list [expr {$ox + $width - $x}] [expr {$oy + $height - $y}]] }
+        default { fail "orientation $orient of a cell is not handled" }
+    }
+}
+
+# The first pin of the net that holds a wire point on a grid line inside
+# one of its shapes, other than at its preferred access point, or "".
+proc pin_on_grid_line {net candidates} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$iterm getBBox]
+        set near {}
+        foreach candidate $candidates {
+            lassign $candidate layer x y
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend near $candidate
+            }
+        }
+        if {$near eq {}} continue
+        lassign [$inst getLocation] ox oy
+        set place [list [$inst getOrient] $ox $oy [$master getWidth] [$master getHeight]]
+        set access {}
+        foreach ap [$iterm getPrefAccessPoints] {
+            lappend access [list [[$ap getLayer] getName] {*}[transform_point {*}$place {*}[$ap getPoint]]]
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [[$shape getTechLayer] getName]
+                lassign [transform_point {*}$place [$shape xMin] [$shape yMin]] x0 y0
+                lassign [transform_point {*}$place [$shape xMax] [$shape yMax]] x1 y1
+                if {$x0 > $x1} { lassign [list $x1 $x0] x0 x1 }
+                if {$y0 > $y1} { lassign [list $y1 $y0] y0 y1 }
+                foreach candidate $near {
+                    lassign $candidate point_layer x y
+                    if {$point_layer ne $layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+                    if {$candidate in $access} continue
+                    return "[$inst getName]/[[$iterm getMTerm] getName] $layer ($x, $y)"
+                }
+            }
+        }
+    }
+    return ""
+}
+
+proc strip_grid_line_pins {} {
+    set grid [$::block getGCellGrid]
+    set xs [dict create]
+    foreach x [$grid getGridX] { dict set xs $x 1 }
+    set ys [dict create]
+    foreach y [$grid getGridY] { dict set ys $y 1 }
+    set decoder [odb::dbWireDecoder]
+    set points 0
+    set stripped {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set candidates {}
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint] x y
+            if {[dict exists $xs $x] || [dict exists $ys $y]} {
+                lappend candidates [list [[$decoder getLayer] getName] $x $y]
+            }
+        }
+        if {$candidates eq {}} continue
+        incr points [llength $candidates]
+        set pin [pin_on_grid_line $net $candidates]
+        if {$pin eq ""} continue
+        lappend stripped "[$net getName] at $pin"
+        odb::dbWire_destroy $wire
+    }
+    puts "eco route: $points wire points on grid lines, [llength $stripped] on a pin shape of their net, those nets stripped"
+    foreach line $stripped { puts "  $line" }
+}
+strip_grid_line_pins
+
 proc unrouted_nets {} {
     set count 0
     foreach net [$::block getNets] {
