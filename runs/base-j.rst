@@ -112,7 +112,7 @@ pass of detailed route::
         Completing 40% with 2814 violations.
     [ERROR DRT-1231] Pin u_dispatch.g_d3\[0\].load_q\[64\]/SE does not have access point
 
-The stop repeats exactly, but its cause is not found. What was seen:
+The stop repeats exactly. What was seen before the cause was found:
 
 - The flop and its row are unchanged. Every cell within 2 um of it has the same master, place and
   orientation as in the routed database, and the flop has no abutting neighbour.
@@ -143,10 +143,33 @@ The stop repeats exactly, but its cause is not found. What was seen:
 
 Both stops are on a net that keeps its wires from the main route, at a pin that straddles a line
 where the workers of that pass meet, and stripping that net lets the router give the pin its
-access point. Why the router finds none while the wire is kept is not known.
+access point. Why the router then found none is given below.
 
-The retry in the make recipe (``dbd9eac``), which strips the nets of the pin's cell and starts a
-new session, stays. In route-i the third session routed clean.
+Cause, found afterwards. The routed database (``route.odb``) was written out as DEF and both nets
+were read there:
+
+- ``net14276`` reaches its pin on M2 from the left, and its wire is cut at x = 139,650 nm, exactly
+  the line 245 x 570 nm, into ``( 139545 92385 ) ( 139650 * )`` and ``( 139650 92385 ) ( 139653 * )``.
+  The cut point lies on the pin's M2 bar (x 139,639 to 140,657), and the pin's only access point
+  is (139,653, 92,385), 3 nm across the line.
+- ``_08978_`` reaches ``slot_q[77]/SI`` on M2 from the right, and its wire is cut at x = 152,760 nm
+  (268 x 570 nm) into ``( 152757 102483 ) ( 152760 * )`` and ``( 152760 102483 ) ( 153045 * )``.
+  The cut point lies on the pin's M2 bar (x 152,639 to 152,762), and the pin's access point is at
+  x = 152,685 nm, across the line.
+
+The main route cuts each wire where one of its windows ends, and windows start on lines of the
+global-route grid (570 nm here). Where a cut point lies on the net's own pin shape and the pin's
+access points lie across that line, the window of the ECO route that holds the point reads the
+pin as a terminal of the net, finds none of its access points inside, and stops with DRT-1231.
+The scan flops' D, SE and SI pins have M2 bars up to 1 um long, which is why both stops are on them.
+
+A scan of ``route.odb`` for wire points on a grid line that lie on a pin shape of the same net,
+away from the pin's preferred access point, found 42 nets, both stop nets among them: 18 on D,
+13 on SE and 11 on SI pins, all M2 bars. The ECO route now strips those nets before it routes
+(``acc8624``, ``flow/eco_route.tcl``). On base-j's ECO database it found 38 (four were already
+stripped as row neighbours) and routed 1,342 nets in one session (attempt x4): no DRT-1231 in
+any pass, 9,314, 1,055, 674, 50, 3 and 0 violations, 0 at the end, 60 minutes at ten threads
+(31.1 GB), wire 772,834 um against route-i's 772,839. The retry stays as a guard.
 
 What followed
 =============

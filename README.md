@@ -129,14 +129,12 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   the dispatch and payload write data). The attempts and what each gave are in `runs/base-j.rst`.
 - Placed cells are above the planned 50,000 even at 24 entries, the smallest size the
   specification accepts (specification, Size). Nothing is padded or cut.
-- The ECO route can stop on a pin without an access point (DRT-1231) on cells that the ECO did not
-  change. The flow strips that cell's nets and starts a new session, up to four. In `route-i` two
-  sessions stopped this way and cost 39 minutes. A rebuild of 1.0 (`base-j`) stopped on the same
-  pin at the same point, also with the stored pin access cleared and with the guides of untouched
-  nets removed, while pin access itself gives the pin its access point. Stripping only that pin's
-  net took the route past it to route-i's second stop. Both pins sit on nets that keep their wires
-  and straddle a line where, as we read the router's worker grid, its workers meet. Why the router
-  then finds no access point is not found (`runs/base-j.rst`, ECO route stop).
+- The ECO route stopped on pins without an access point (DRT-1231) in route-i and base-j. The
+  cause was found: the main route cuts wires on the lines of the global-route grid, and where a
+  cut point lies on the net's own M2 pin bar with the pin's access point across the line, the ECO
+  route finds no access point for it (`runs/base-j.rst`, ECO route stop). The ECO route now strips
+  the 42 nets of that kind first, and base-j's ECO then routed in one session with no stop
+  (attempt x4). The retry stays as a guard; whether the clean 1.1 run needed it is not yet known.
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and
   runs a second round where needed (`route-h` needed one, `route-i` did not).
