@@ -297,6 +297,17 @@ without taps. Utilization is the placer's design area over the core.
      - not run
      - 63,005
      - 55.8% at placement
+   * - eco-x4
+     - ``89ba3cf`` ECO database, ECO route of ``acc8624``
+     - 24
+     - base-j's ECO route in one session with the grid-line pin nets stripped (``base-j.rst``)
+     - not read
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Records:
 
@@ -312,7 +323,7 @@ Records:
 - `Hand-off views, route-i <views-i.rst>`_ (the views read as integration would)
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-i
 - `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
-  and the changes that followed)
+  the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
 
 Notes
