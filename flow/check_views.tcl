@@ -148,28 +148,38 @@ puts -nonewline $text
 if {$failed} { error "reading $name.sdc failed: $message" }
 if {[regexp -line {^.*(Warning|Error).*$} $text line]} { error "reading $name.sdc: $line" }
 
-# OCV DERATE
-# The model carries none, so the parent derates the instance, as the
-# integration notes ask.
-set_timing_derate -early -cell_delay 0.95 [get_cells u_block]
-set_timing_derate -late -cell_delay 1.05 [get_cells u_block]
-set_timing_derate -early -cell_check 0.95 [get_cells u_block]
-set_timing_derate -late -cell_check 1.05 [get_cells u_block]
-
 # PORT TO REGISTER PATH
 # The setup check of one input inside the model, reached from the top port.
 set port_name [setting CHECK_PORT]
 set port [get_ports -quiet $port_name]
 if {[llength $port] != 1} { error "the top has no port $port_name" }
-set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]
-if {[llength $ends] == 0} { error "no path from $port_name in $name" }
-set end [lindex $ends 0]
-set endpoint [get_full_name [[$end vertex] pin]]
-if {![$end is_check] || $endpoint ne "u_block/$port_name"} {
-    error "the path from $port_name ends at $endpoint, not at a setup check of u_block/$port_name"
+proc port_check_slack {port port_name name} {
+    set ends [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    if {[llength $ends] == 0} { error "no path from $port_name in $name" }
+    set end [lindex $ends 0]
+    set endpoint [get_full_name [[$end vertex] pin]]
+    if {![$end is_check] || $endpoint ne "u_block/$port_name"} {
+        error "the path from $port_name ends at $endpoint, not at a setup check of u_block/$port_name"
+    }
+    return [sta::time_sta_ui [$end slack]]
 }
-set slack [sta::time_sta_ui [$end slack]]
+set plain_slack [port_check_slack $port $port_name $name]
+
+# OCV DERATE
+# The model carries none, so the parent derates the instance, as the
+# integration notes ask. The late check derate must lower the slack of the
+# setup check inside the model, or the derate did not reach it.
+set_timing_derate -early -cell_delay 0.95 [get_cells u_block]
+set_timing_derate -late -cell_delay 1.05 [get_cells u_block]
+set_timing_derate -early -cell_check 0.95 [get_cells u_block]
+set_timing_derate -late -cell_check 1.05 [get_cells u_block]
+set slack [port_check_slack $port $port_name $name]
+if {!($slack < $plain_slack - 0.05)} {
+    error [format "the OCV derate did not change the setup check of %s (%.1f ps before, %.1f ps after)" \
+        $port_name $plain_slack $slack]
+}
 
 # A new report runs the search again and frees the path found above
 report_checks -from $port -path_delay max -format full_clock -digits 1
-puts [format "%s: %s to its setup check in the model, slack %.1f ps" $name $port_name $slack]
+puts [format "%s: %s to its setup check in the model, slack %.1f ps with the OCV derate (%.1f ps without)" \
+    $name $port_name $slack $plain_slack]

@@ -366,3 +366,8 @@ The project's own checks were each run once on a bad input:
   mean, bar 1.0 ps"). ``flow/power_ir.tcl`` fails on a missing VCD, on a VCD that annotates 2 of
   283,722 pins, on a VCD with a 2.5 ns clock, and with a 0.1% limit.
 
+- ``flow/check_views.tcl`` (``make check_views``) fails when the OCV derate does not reach the
+  model: with the late derates set to 1.0 in a scratch copy, on views written from base-j's
+  ECO-routed database, it stopped with "the OCV derate did not change the setup check of
+  disp_valid[0] (132.8 ps before, 132.8 ps after)". With the script as committed the same views
+  passed, func SS 124.9 ps with the derate against 132.8 ps without.
