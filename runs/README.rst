@@ -297,6 +297,17 @@ without taps. Utilization is the placer's design area over the core.
      - not run
      - 63,005
      - 55.8% at placement
+   * - route-k
+     - ``acc8624``
+     - 24
+     - release 1.1, clean ``make signoff``: not ended; second ECO round's route running (``route-k.rst``)
+     - -54.6 after the ECO route
+     -
+     - +3.6 (shift FF)
+     - 0
+     - 0 (detailed route and ECO route)
+     -
+     -
    * - eco-x4
      - ``89ba3cf`` ECO database, ECO route of ``acc8624``
      - 24
@@ -325,6 +336,7 @@ Records:
 - `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
   the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
+- `route-k: the clean make signoff of release 1.1 <route-k.rst>`_ (open: the run did not end)
 
 Notes
 =====

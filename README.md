@@ -21,7 +21,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
-| 1.1 | none yet (work in progress at the head of main) | not run yet | not signed off |
+| 1.1 | none yet (work in progress at the head of main) | `route-k` at `acc8624`, not ended | not signed off |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
@@ -33,8 +33,11 @@ database gave `SIGNOFF PASS` with 28 checks passed. Releases and their runs are 
 `runs/README.rst`.
 
 Release 1.1 takes cells and power out of the same design at the same size, outline, clocks,
-constraints and targets. Its changes have landed and were run to global route (`grt-j2`), but the
-clean `make signoff` that would sign it off has not run. The breakdown of 1.0 that led to them is in
+constraints and targets. Its changes have landed and were run to global route (`grt-j2`). Its
+clean `make signoff` (`route-k`, at `acc8624`) repeated grt-j2 exactly, routed with no violation,
+and ran the ECO route in one session with no DRT-1231 stop, but it had not ended when the records
+were last written: the closing check read -54.6 ps of setup in func after the ECO route, and the
+second ECO round was routing (`runs/route-k.rst`). The breakdown of 1.0 that led to them is in
 `runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
 
 | Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 so far | Source |
@@ -120,9 +123,14 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Release 1.1 is not signed off. Its clean `make signoff` has not run, so its cell count, power,
-  slack and IR figures at sign-off are not known. At global route it held 63,005 cells with
-  -34.2 ps of setup at SS, which the ECO's repair on extracted wires has to close.
+- Release 1.1 is not signed off. Its clean `make signoff` (`route-k`) did not end within the time
+  it had, so its cell count, power, slack and IR figures at sign-off are not known. The run
+  reached the second ECO round after 6 hours 20 minutes: 80 minutes to global route, 172 for
+  detailed route, about an hour for each ECO route. On this machine a clean run, with sign-off,
+  takes longer than eight hours as the flow stands (`runs/route-k.rst`).
+- The ECO's func session sizes buffers on nets without wires and read +15.3 ps where the wires
+  extracted after its route gave -54.6 ps, so route-k needed a second round and a second ECO
+  route.
 - The release 1.1 target of 60,000 standard cells is expected to be missed. At global route the
   block holds 63,005 cells, of which 10,588 are flops, 42,784 synthesized logic and 4,882 buffers
   that placement inserts in nets of high fanout (the picker's candidate bits, the flush ROB index,
@@ -134,7 +142,8 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   cut point lies on the net's own M2 pin bar with the pin's access point across the line, the ECO
   route finds no access point for it (`runs/base-j.rst`, ECO route stop). The ECO route now strips
   the 42 nets of that kind first, and base-j's ECO then routed in one session with no stop
-  (attempt x4). The retry stays as a guard; whether the clean 1.1 run needed it is not yet known.
+  (attempt x4). The clean 1.1 run's ECO route (`route-k`) also ran in one session, with 30 such
+  nets stripped. The retry stays as a guard.
 - The ECO's sessions see the nets that an earlier session touched without wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and
   runs a second round where needed (`route-h` needed one, `route-i` did not).
