@@ -19,10 +19,16 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 
 # CONSTRAINTS AND PARASITICS
-# The extraction stage ran just before on the input database. Nets that an
-# earlier session of this stage stripped have no wires yet and read as pin
-# loads alone, which leaves them slightly optimistic for setup and
-# pessimistic for hold until the next extraction.
+# The extraction stage ran just before on the input database. Every net is
+# first estimated from placement and the extracted wires are then read over
+# it, so a net that the SPEF holds reads its extracted wires, and a net that
+# the repair below adds or changes is estimated again from placement instead
+# of reading as its pin loads alone. Without the estimate, route-k's func
+# session sized a BUFx2 on a net of pin loads and read +15.3 ps, and the
+# wires routed after it gave -54.6 ps. Nets that an earlier session of this
+# stage stripped have no wires and keep the estimate or their pin loads,
+# whichever the SPEF leaves them, until the next extraction.
+estimate_parasitics -placement
 foreach corner {SS FF} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -142,9 +148,9 @@ puts "eco $mode: $added_cells cells added, [dict size $touched] nets touched, $s
 global_route -end_incremental -congestion_report_file $out_dir/${step}_congestion.rpt
 elapsed "incremental global route"
 
-# The touched nets keep no parasitics until the next extraction, so these
-# figures are a guide only.
-report_slack $summary "$mode after the ECO (touched nets without parasitics)"
+# The touched nets are estimated from placement until the next extraction,
+# so these figures are a guide only.
+report_slack $summary "$mode after the ECO (touched nets estimated from placement)"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/${step}_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out_dir/${step}_hold_paths.txt
 write_db $::env(ECO_OUT)

@@ -2,10 +2,11 @@
 DESIGN       := fennel_ldq
 FAST_ENTRIES ?= 24
 # Thread counts are pinned, since placement, repair and routing repeat
-# exactly only at a fixed count. Detailed routing gets more threads than the
-# other stages; its peak memory is about 31 GB at ten.
+# exactly only at a fixed count. Detailed routing runs alone and gets more
+# threads than the other stages: at ten, route-k's took 172 minutes and
+# about an hour for each ECO route, with a peak of about 31 GB.
 THREADS      ?= 4
-ROUTE_THREADS ?= 10
+ROUTE_THREADS ?= 14
 
 # LIBRARIES
 # Every Vt flavour is read, so the timer and the resizer see the whole kit.
