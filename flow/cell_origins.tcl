@@ -5,19 +5,7 @@
 set stages $::env(ORIGIN_STAGES)
 set report $::env(ORIGIN_REPORT)
 
-proc origin {name master} {
-    set leaf [lindex [split $name /] end]
-    if {[regexp {^TIE} $master]} { return ties }
-    if {[regexp {^ICG} $master]} { return "leaf gates" }
-    if {[regexp {^(SDF|DFF)} $master]} { return flops }
-    if {[regexp {^(input|output|port_buffer_)} $leaf]} { return "port buffers" }
-    if {[regexp {^place\d} $leaf]} { return "placement buffers" }
-    if {[regexp {^(load_slew|wire|split|rebuffer|clone|gate_clone|max_cap|max_length)\d} $leaf]} { return "repair buffers and clones" }
-    if {[regexp {^hold\d} $leaf]} { return "hold buffers" }
-    if {[regexp {^(clkbuf|clkload)} $leaf] || [regexp {_delay_\d+$} $leaf]} { return "clock tree" }
-    if {[regexp {^_\d+_$} $name]} { return "synthesized logic" }
-    return other
-}
+source [file join [file dirname [info script]] origins.tcl]
 
 set seen [dict create]
 set rows {}

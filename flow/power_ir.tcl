@@ -28,6 +28,7 @@ set scenarios {
 
 source [file join [file dirname [info script]] check_common.tcl]
 source [file join [file dirname [info script]] bump_points.tcl]
+source [file join [file dirname [info script]] origins.tcl]
 
 # Toggles and high time of every one-bit signal directly under the scope
 # (levels joined by /), as {seconds {name {toggles high_seconds} ...}}
@@ -446,6 +447,37 @@ if {$scenario ne ""} {
         }
         puts $handle "part $part ($pattern): $part_cells cells, [mw $part_power] mW"
     }
+
+    # Standard cells by origin (flow/origins.tcl): internal, switching and
+    # leakage power of each group, and leakage by Vt. The groups add up to
+    # the standard cells' total.
+    set groups [dict create]
+    set vt_leakage [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set power [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]]
+        set group [expr {[regexp {^(TAPCELL|FILLER)} [$master getName]] ? "taps and fill" \
+            : [origin [string map {\\ {}} [$inst getName]] [$master getName]]}]
+        if {![dict exists $groups $group]} { dict set groups $group {0 0.0 0.0 0.0 0.0} }
+        lassign [dict get $groups $group] count internal switching leak sum
+        dict set groups $group [list [incr count] [expr {$internal + [lindex $power 0]}] \
+            [expr {$switching + [lindex $power 1]}] [expr {$leak + [lindex $power 2]}] [expr {$sum + [lindex $power 3]}]]
+        set vt [expr {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour] ? $flavour : "other"}]
+        dict set vt_leakage $vt [expr {([dict exists $vt_leakage $vt] ? [dict get $vt_leakage $vt] : 0.0) + [lindex $power 2]}]
+    }
+    puts $handle [format "\n%-28s %7s %9s %9s %9s %9s" "group (mW)" cells internal switching leakage total]
+    set group_sum 0.0
+    foreach group [lsort [dict keys $groups]] {
+        lassign [dict get $groups $group] count internal switching leak sum
+        puts $handle [format "%-28s %7d %9s %9s %9s %9s" $group $count [mw $internal] [mw $switching] [mw $leak] [mw $sum]]
+        set group_sum [expr {$group_sum + $sum}]
+    }
+    puts $handle [format "%-28s %7s %9s %9s %9s %9s" "sum of groups" "" "" "" "" [mw $group_sum]]
+    if {abs($group_sum - $cells) > 1e-3 * abs($cells) + 1e-9} {
+        error "the groups add up to [mw $group_sum] mW, the standard cells to [mw $cells] mW"
+    }
+    puts $handle "leakage by Vt (mW): [join [lmap vt [lsort [dict keys $vt_leakage]] {format "%s %s" $vt [mw [dict get $vt_leakage $vt]]}] {, }]"
     close $handle
     exit 0
 }

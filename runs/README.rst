@@ -300,7 +300,7 @@ without taps. Utilization is the placer's design area over the core.
    * - route-k
      - ``acc8624``
      - 24
-     - release 1.1, clean ``make signoff``: not ended; second ECO round's route running (``route-k.rst``)
+     - release 1.1, clean ``make signoff``: stopped with the machine in the second ECO round's route (``route-k.rst``)
      - -54.6 after the ECO route
      -
      - +3.6 (shift FF)
@@ -336,7 +336,7 @@ Records:
 - `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
   the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
-- `route-k: the clean make signoff of release 1.1 <route-k.rst>`_ (open: the run did not end)
+- `route-k: the clean make signoff of release 1.1 <route-k.rst>`_ (the run did not end)
 
 Notes
 =====

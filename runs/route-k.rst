@@ -8,9 +8,9 @@ folder that holds the lock, so that sign-off's ``lock`` check compares it. It ca
 of grt-j2 (``bcfeec5`` and ``70f53f2``) and the ECO route's strip of the nets whose kept wire has
 a cut point on their own pin shape (``acc8624``, base-j.rst, ECO route stop).
 
-**The run had not ended when this record was written.** It had reached the second ECO round's
-detailed route after 6 hours 20 minutes; the figures below are those of the stages that had
-finished. Sign-off, the own checks and the hand-off views have not run on it, and release 1.1
+**The run did not end.** It had reached the second ECO round's detailed route after 6 hours
+20 minutes, and the machine was stopped before that route ended; the figures below are those
+of the stages that had finished. Sign-off, the own checks and the hand-off views have not run on it, and release 1.1
 is not signed off.
 
 Flow to global route
@@ -65,7 +65,8 @@ buffer on a net without wires, which the closing check exists to catch.
 
 The second round added 8 cells in func (33 nets touched, +15.1 ps read on the same terms) and
 none in mbist, and its detailed route had 172 nets to route, 18 of them for pins on a grid line.
-That route was still running when this record was written.
+That route was still running when the machine was stopped, and the run ended there, without a
+result.
 
 What the run says about the time of a clean sign-off
 ====================================================

@@ -21,7 +21,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
-| 1.1 | none yet (work in progress at the head of main) | `route-k` at `acc8624`, not ended | not signed off |
+| 1.1 | none yet (work in progress at the head of main) | `route-l` at `6a104a2`, running; `route-k` at `acc8624` did not end | not signed off |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
@@ -34,10 +34,14 @@ database gave `SIGNOFF PASS` with 28 checks passed. Releases and their runs are 
 
 Release 1.1 takes cells and power out of the same design at the same size, outline, clocks,
 constraints and targets. Its changes have landed and were run to global route (`grt-j2`). Its
-clean `make signoff` (`route-k`, at `acc8624`) repeated grt-j2 exactly, routed with no violation,
-and ran the ECO route in one session with no DRT-1231 stop, but it had not ended when the records
-were last written: the closing check read -54.6 ps of setup in func after the ECO route, and the
-second ECO round was routing (`runs/route-k.rst`). The breakdown of 1.0 that led to them is in
+first clean `make signoff` (`route-k`, at `acc8624`) repeated grt-j2 exactly, routed with no
+violation and ran the ECO route in one session with no DRT-1231 stop, but did not end: the closing
+check read -54.6 ps of setup in func after the ECO route, and the machine stopped during the second
+ECO round's route (`runs/route-k.rst`). The ECO sessions now estimate the nets that their repair
+adds or changes from placement instead of reading them as pin loads, and detailed route runs at
+14 threads (`6a104a2`). The second clean run, `route-l` at that commit, repeated grt-j2 exactly
+(-34.2 ps of setup at SS and +1.7 ps of hold at FF after the global-route repair, no overflow) and
+was routing when this was written. The breakdown of 1.0 that led to the changes is in
 `runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
 
 | Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 so far | Source |
@@ -123,14 +127,14 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Release 1.1 is not signed off. Its clean `make signoff` (`route-k`) did not end within the time
-  it had, so its cell count, power, slack and IR figures at sign-off are not known. The run
-  reached the second ECO round after 6 hours 20 minutes: 80 minutes to global route, 172 for
-  detailed route, about an hour for each ECO route. On this machine a clean run, with sign-off,
-  takes longer than eight hours as the flow stands (`runs/route-k.rst`).
-- The ECO's func session sizes buffers on nets without wires and read +15.3 ps where the wires
-  extracted after its route gave -54.6 ps, so route-k needed a second round and a second ECO
-  route.
+- Release 1.1 is not signed off. Its first clean `make signoff` (`route-k`) did not end: it
+  reached the second ECO round after 6 hours 20 minutes (80 minutes to global route, 172 for
+  detailed route at ten threads, about an hour for each ECO route, `runs/route-k.rst`). Its cell
+  count, power, slack and IR figures at sign-off are not known yet.
+- route-k's func ECO session sized buffers on nets that read as pin loads and read +15.3 ps where
+  the wires extracted after its route gave -54.6 ps, so it needed a second round and a second
+  ECO route. The sessions now estimate such nets from placement (`6a104a2`); whether that spares
+  the second round is for `route-l` to show.
 - The release 1.1 target of 60,000 standard cells is expected to be missed. At global route the
   block holds 63,005 cells, of which 10,588 are flops, 42,784 synthesized logic and 4,882 buffers
   that placement inserts in nets of high fanout (the picker's candidate bits, the flush ROB index,
