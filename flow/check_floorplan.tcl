@@ -358,7 +358,9 @@ foreach line $report_lines {
 }
 
 proc plain {name} { return [string map {\\ {}} $name] }
-proc is_buffer {inst} { return [string match BUF* [[$inst getMaster] getName]] }
+# Buffers are the BUF cells and the HB hold cells, both single-input and
+# non-inverting; repair puts either on chain links and enable nets.
+proc is_buffer {inst} { return [regexp {^(BUF|HB)} [[$inst getMaster] getName]] }
 
 # Loads of a net, seen through any buffers that repair put on it
 proc loads {net} {
@@ -491,7 +493,7 @@ verdict "chain coverage" [expr {[dict size $seen] == $scan_flops}] "[dict size $
 set counts [dict values $group_counts]
 verdict "scan groups" [expr {[dict size $group_counts] == 4 && [lsearch $counts -1] < 0 &&
     [tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] <= 1}] \
-    "flops per group: [join [lmap {g n} [lsort -stride 2 -integer -index 0 $group_counts] {format "%s:%s" $g $n}] { }]"
+    "flops per group: [join [lmap {g n} [lsort -stride 2 -dictionary -index 0 $group_counts] {format "%s:%s" $g $n}] { }]"
 verdict "chain structure" [expr {[llength $faults] == 0}] "[join [lrange $faults 0 9] {; }]"
 
 if {$failures > 0} {
