@@ -176,7 +176,7 @@ rm -f $(FLOW_DIR)/$(1)_no_access.txt; \
 for attempt in 1 2 3 4; do \
 	log=$(LOG_DIR)/$(1)$$([ $$attempt -gt 1 ] && echo _$$attempt).log; \
 	echo "$(1): log in $$log"; \
-	/usr/bin/time -f '$(1) %e s %M kB' -o $(LOG_DIR)/$(1).time env THREADS=$(ROUTE_THREADS) ECO_IN=$(2) ECO_BASE=$(3) \
+	/usr/bin/time -f "$(1) %e s %M kB" -o $(LOG_DIR)/$(1).time env THREADS=$(ROUTE_THREADS) ECO_IN=$(2) ECO_BASE=$(3) \
 		ECO_OUT=$(4) ECO_STEP=$(1) $(OPENROAD) -no_init -no_splash -exit flow/eco_route.tcl > $$log 2>&1; \
 	status=$$?; cat $(LOG_DIR)/$(1).time; \
 	[ $$status -eq 0 ] && exit 0; \
@@ -190,46 +190,60 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	@$(call eco_route,eco_route,$(FLOW_DIR)/eco_mbist.odb,$(FLOW_DIR)/route.odb,$@)
 
 # CLOSING CHECK OF THE ECO
-# One mode's buffers can cost another mode slack, so every mode is read again
-# at both corners on wires extracted from the ECO-routed database. Each mode
-# with a negative slack then gets one more session, and the nets touched
-# one more detailed route. Sign-off gives the final figures.
+# One mode's buffers can cost another mode slack, and the sessions see the
+# nets that they add or change without their wires, so every mode is read
+# again at both corners on wires extracted from the ECO-routed database.
+# While a mode reads negative slack, one more round runs every mode's session
+# (func first, whose setup repair can take slack from a hold path of shift,
+# as in route-l), then a detailed route of the nets touched, and the check
+# again, up to ECO_ROUNDS rounds. A database that still misses after the
+# last round goes on to sign-off, which gives the final figures.
 ECO_CHECK_MODES := func shift mbist
+ECO_ROUNDS ?= 3
 eco_final: $(FLOW_DIR)/eco_final.odb
-
-define eco_check
-$(call run,eco_check_$(1),env ECO_MODE=$(1) ECO_IN=$(FLOW_DIR)/eco.odb ECO_SPEF=$(FLOW_DIR)/eco_check.spef \
-	ECO_STEP=eco_check_$(1) ECO_REPORT=$(FLOW_DIR)/eco_check_$(1).txt $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
-endef
 
 $(eval $(call stamp,eco_final,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(SYNTH_DONT_USE) $(FLOW_SDC)))
+	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(SYNTH_DONT_USE) $(FLOW_SDC) $(ECO_ROUNDS)))
 $(FLOW_DIR)/eco_final.odb: $(FLOW_DIR)/eco_final.inputs
-	$(call run,extract_check,env EXTRACT_IN=$(FLOW_DIR)/eco.odb EXTRACT_SPEF=$(FLOW_DIR)/eco_check.spef \
-		$(OPENROAD) -no_init -no_splash -exit flow/extract.tcl)
-	$(call eco_check,func)
-	$(call eco_check,shift)
-	$(call eco_check,mbist)
-	@cat $(foreach mode,$(ECO_CHECK_MODES),$(FLOW_DIR)/eco_check_$(mode).txt)
-	@regressed=$$(awk '$$4 < 0 && !seen[$$1]++ {print $$1}' \
-		$(foreach mode,$(ECO_CHECK_MODES),$(FLOW_DIR)/eco_check_$(mode).txt)); \
-	echo "eco check: modes with negative slack: $${regressed:-none}"; \
-	if [ -z "$$regressed" ]; then cp $(FLOW_DIR)/eco.odb $@; exit 0; fi; \
-	input=$(FLOW_DIR)/eco.odb; spef=$(FLOW_DIR)/eco_check.spef; \
-	for mode in $$regressed; do \
-		if [ $$input != $(FLOW_DIR)/eco.odb ]; then \
-			spef=$(FLOW_DIR)/eco2_$$mode.spef; \
-			env EXTRACT_IN=$$input EXTRACT_SPEF=$$spef $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl \
-				> $(LOG_DIR)/extract2_$$mode.log 2>&1 || { tail -n 40 $(LOG_DIR)/extract2_$$mode.log; exit 1; }; \
+	@mkdir -p $(LOG_DIR); input=$(FLOW_DIR)/eco.odb; \
+	for round in $$(seq 2 $$(( $(ECO_ROUNDS) + 2 ))); do \
+		check=$$([ $$round -gt 2 ] && echo $$(( round - 1 ))); \
+		spef=$(FLOW_DIR)/eco_check$$check.spef; \
+		echo "extract_check$$check: log in $(LOG_DIR)/extract_check$$check.log"; \
+		env EXTRACT_IN=$$input EXTRACT_SPEF=$$spef $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl \
+			> $(LOG_DIR)/extract_check$$check.log 2>&1 || { tail -n 40 $(LOG_DIR)/extract_check$$check.log; exit 1; }; \
+		for mode in $(ECO_CHECK_MODES); do \
+			echo "eco_check$${check}_$$mode: log in $(LOG_DIR)/eco_check$${check}_$$mode.log"; \
+			env ECO_MODE=$$mode ECO_IN=$$input ECO_SPEF=$$spef ECO_STEP=eco_check$${check}_$$mode \
+				ECO_REPORT=$(FLOW_DIR)/eco_check$${check}_$$mode.txt $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl \
+				> $(LOG_DIR)/eco_check$${check}_$$mode.log 2>&1 || { tail -n 40 $(LOG_DIR)/eco_check$${check}_$$mode.log; exit 1; }; \
+			cat $(FLOW_DIR)/eco_check$${check}_$$mode.txt; \
+		done; \
+		regressed=$$(cat $(foreach mode,$(ECO_CHECK_MODES),$(FLOW_DIR)/eco_check$${check}_$(mode).txt) \
+			| awk '$$4 < 0 && !seen[$$1]++ {print $$1}' | tr '\n' ' '); \
+		echo "eco check$$check: modes with negative slack: $${regressed:-none}"; \
+		if [ -z "$$regressed" ]; then cp $$input $@; exit 0; fi; \
+		if [ $$round -gt $$(( $(ECO_ROUNDS) + 1 )) ]; then \
+			echo "eco check: negative slack remains after $(ECO_ROUNDS) rounds; sign-off gives the figures"; \
+			cp $$input $@; exit 0; \
 		fi; \
-		echo "eco2_$$mode: log in $(LOG_DIR)/eco2_$$mode.log"; \
-		env ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(FLOW_DIR)/eco2_$$mode.odb ECO_SPEF=$$spef ECO_STEP=eco2_$$mode \
-			$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOG_DIR)/eco2_$$mode.log 2>&1 \
-			|| { tail -n 40 $(LOG_DIR)/eco2_$$mode.log; exit 1; }; \
-		input=$(FLOW_DIR)/eco2_$$mode.odb; \
-	done; \
-	$(call eco_route,eco2_route,$$input,$(FLOW_DIR)/eco.odb,$@)
+		base=$$input; \
+		for mode in $(ECO_CHECK_MODES); do \
+			if [ $$input != $$base ]; then \
+				spef=$(FLOW_DIR)/eco$${round}_$$mode.spef; \
+				env EXTRACT_IN=$$input EXTRACT_SPEF=$$spef $(OPENROAD) -no_init -no_splash -exit flow/extract.tcl \
+					> $(LOG_DIR)/extract$${round}_$$mode.log 2>&1 || { tail -n 40 $(LOG_DIR)/extract$${round}_$$mode.log; exit 1; }; \
+			fi; \
+			echo "eco$${round}_$$mode: log in $(LOG_DIR)/eco$${round}_$$mode.log"; \
+			env ECO_MODE=$$mode ECO_IN=$$input ECO_OUT=$(FLOW_DIR)/eco$${round}_$$mode.odb ECO_SPEF=$$spef ECO_STEP=eco$${round}_$$mode \
+				$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(LOG_DIR)/eco$${round}_$$mode.log 2>&1 \
+				|| { tail -n 40 $(LOG_DIR)/eco$${round}_$$mode.log; exit 1; }; \
+			input=$(FLOW_DIR)/eco$${round}_$$mode.odb; \
+		done; \
+		( $(call eco_route,eco$${round}_route,$$input,$$base,$(FLOW_DIR)/eco$$round.odb) ) || exit 1; \
+		input=$(FLOW_DIR)/eco$$round.odb; \
+	done
 
 # FINISH AND GDS
 # Fill, the final database, DEF and netlists, then the GDS streamed by the

@@ -19,16 +19,23 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 }
 
 # CONSTRAINTS AND PARASITICS
-# The extraction stage ran just before on the input database. Every net is
-# first estimated from placement and the extracted wires are then read over
-# it, so a net that the SPEF holds reads its extracted wires, and a net that
-# the repair below adds or changes is estimated again from placement instead
-# of reading as its pin loads alone. Without the estimate, route-k's func
-# session sized a BUFx2 on a net of pin loads and read +15.3 ps, and the
-# wires routed after it gave -54.6 ps. Nets that an earlier session of this
-# stage stripped have no wires and keep the estimate or their pin loads,
-# whichever the SPEF leaves them, until the next extraction.
-estimate_parasitics -placement
+# The extraction stage ran just before on the input database. In func, every
+# net is first estimated from placement and the extracted wires are then
+# read over it, so a net that the SPEF holds reads its extracted wires, and
+# a net that the setup repair adds or changes is estimated again from
+# placement instead of reading as its pin loads alone (route-k's func
+# session sized a BUFx2 on pin loads and read +15.3 ps where the routed
+# wires gave -54.6 ps). The hold sessions read the extracted wires alone:
+# with the estimate, route-l's mbist session left -1.6 ps of hold at a
+# payload macro's ren_in unrepaired, because the resizer's trial re-estimated
+# the source flop's net from placement (8.5 fF against 3.0 fF extracted) and
+# then read the path as met. New nets there read as pin loads, which gives a
+# hold buffer less delay than its wires will. Nets that an earlier session
+# of this stage stripped have no wires and keep the estimate or their pin
+# loads, whichever the SPEF leaves them, until the next extraction.
+if {$mode eq "func"} {
+    estimate_parasitics -placement
+}
 foreach corner {SS FF} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -150,7 +157,7 @@ elapsed "incremental global route"
 
 # The touched nets are estimated from placement until the next extraction,
 # so these figures are a guide only.
-report_slack $summary "$mode after the ECO (touched nets estimated from placement)"
+report_slack $summary "$mode after the ECO (touched nets [expr {$mode eq "func" ? "estimated from placement" : "as pin loads"}])"
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out_dir/${step}_paths.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $out_dir/${step}_hold_paths.txt
 write_db $::env(ECO_OUT)
