@@ -22,24 +22,33 @@ foreach net {clk_root reg_clk_root} {
 # pin and the gates in front of it. In route-h the clk_root mux stood at the
 # die centre, and its test-mode input read 331 ps of slew at SS. Each mux
 # and the gates that drive it therefore move beside the mux's clock pin,
-# and the tree starts there.
-foreach {net port} {clk_root clk reg_clk_root reg_clk} {
-    set mux [[[$block findNet $net] getFirstOutput] getInst]
-    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set x [expr {[$box xMax] + round(3.0 * $dbu)}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set gates [list $mux]
-    foreach iterm [$mux getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL" && [[$iterm getNet] getBTermCount] == 0} { lappend gates [$driver getInst] }
+# and the tree starts there. The tree builder moves the mux again, to the
+# centre of its tree (route-l's clk_root mux ended 105 um from its clk pin
+# and its test-mode inverter, with 346 ps of slew on that net at sign-off),
+# so the muxes are put back after it, and the clock net repair then buffers
+# the root net from the mux to the tree.
+proc place_root_muxes {} {
+    foreach {net port} {clk_root clk reg_clk_root reg_clk} {
+        set mux [[[$::block findNet $net] getFirstOutput] getInst]
+        set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+        set x [expr {[$box xMax] + round(3.0 * $::dbu)}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set was [$mux getLocation]
+        set gates [list $mux]
+        foreach iterm [$mux getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [[$iterm getNet] getBTermCount] == 0} { lappend gates [$driver getInst] }
+        }
+        foreach gate $gates {
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+        }
+        puts [format "root mux of %s and %d input gates moved beside %s, from (%.1f, %.1f) um" $net \
+            [expr {[llength $gates] - 1}] $port {*}[lmap v $was {expr {$v / double($::dbu)}}]]
     }
-    foreach gate $gates {
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
-    }
-    puts "root mux of $net and [expr {[llength $gates] - 1}] input gates moved beside $port"
 }
+place_root_muxes
 
 # CLOCK TREE
 # Clock nets are estimated on M5, which the clock routing layers favour, at
@@ -64,7 +73,13 @@ clock_tree_synthesis -clk_nets $::env(CTS_NETS) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
     -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) -balance_levels
+place_root_muxes
 repair_clock_nets
+foreach net {clk_root reg_clk_root} {
+    set mux [[[$block findNet $net] getFirstOutput] getInst]
+    puts [format "root mux of %s at (%.1f, %.1f) um after the clock net repair" $net \
+        {*}[lmap v [$mux getLocation] {expr {$v / double($dbu)}}]]
+}
 elapsed "clock tree"
 
 # The constraints are read again with the tree in place, so that clocks are

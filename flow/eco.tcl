@@ -55,6 +55,17 @@ if {[info exists ::env(ECO_REPORT)]} {
                 [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]]
         }
     }
+    # The worst slack against the slew limits, over every corner: the ECO
+    # route can lengthen a net that it routes again (route-l's scan_in[10]
+    # link, 352 ps at sign-off), and only the extracted wires show it.
+    report_check_types -max_slew -digits 1 > $out_dir/${step}_slew.txt
+    set worst ""
+    foreach {line slack} [regexp -all -inline -line {^\S+\s+[0-9.]+\s+[0-9.]+\s+(-?[0-9.]+)} [read [set slew_handle [open $out_dir/${step}_slew.txt]]]] {
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    close $slew_handle
+    if {$worst eq ""} { fail "no slew check in $out_dir/${step}_slew.txt" }
+    puts $handle [format "%s all slew %.1f" $mode $worst]
     close $handle
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $out_dir/${step}_paths.txt
     report_checks -path_delay min -group_path_count 10 -digits 1 > $out_dir/${step}_hold_paths.txt
@@ -97,6 +108,13 @@ if {$mode eq "func"} {
     repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
     set_dont_use *_ASAP7_75t_SL
     elapsed "setup repair"
+}
+# Slew in the test modes: the scan links and test paths are constant under
+# func's case analysis, so repair there does not see them (route-l's
+# scan_in[10] link).
+if {$mode ne "func"} {
+    repair_design -slew_margin 5
+    elapsed "repair_design"
 }
 repair_hold $::env(ECO_HOLD_MARGIN)
 elapsed "hold repair"
