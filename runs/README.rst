@@ -308,6 +308,28 @@ without taps. Utilization is the placer's design area over the core.
      - 0 (detailed route and ECO route)
      -
      -
+   * - route-l
+     - ``6a104a2``
+     - 24
+     - release 1.1, clean ``make signoff`` in 3 h 24 min: ``SIGNOFF FAIL`` (slack, electrical) (``route-l.rst``)
+     - -52.4 at sign-off
+     -
+     - -12.2 (shift FF)
+     - 0
+     - 0 (detailed route and both ECO routes)
+     - 63,116
+     -
+   * - route-l2
+     - ``bd87338`` on route-l's routed database
+     - 24
+     - ECO loop on route-l's databases: -66.5, then -53.6 after round 2 (``route-l2.rst``)
+     - -53.6 after round 2
+     -
+     - +5.3
+     - 0
+     - 0
+     -
+     -
    * - eco-x4
      - ``89ba3cf`` ECO database, ECO route of ``acc8624``
      - 24
@@ -337,6 +359,9 @@ Records:
   the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
 - `route-k: the clean make signoff of release 1.1 <route-k.rst>`_ (the run did not end)
+- `route-l: the second clean make signoff of release 1.1 <route-l.rst>`_ (sign-off failed; cells,
+  power by group and the misses against 1.0); ``route-l.signoff.csv``: its recorded figures
+- `route-l2: route-l's build with the ECO loop <route-l2.rst>`_ (partial)
 
 Notes
 =====

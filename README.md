@@ -21,7 +21,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
-| 1.1 | none yet (work in progress at the head of main) | `route-l` at `6a104a2`, running; `route-k` at `acc8624` did not end | not signed off |
+| 1.1 | none yet (work in progress at the head of main) | `route-l` at `6a104a2` | not signed off: `SIGNOFF FAIL` (setup -52.4 ps, shift hold -12.2 ps, 3 pins over the slew limit) |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
@@ -33,21 +33,25 @@ database gave `SIGNOFF PASS` with 28 checks passed. Releases and their runs are 
 `runs/README.rst`.
 
 Release 1.1 takes cells and power out of the same design at the same size, outline, clocks,
-constraints and targets. Its changes have landed and were run to global route (`grt-j2`). Its
-first clean `make signoff` (`route-k`, at `acc8624`) repeated grt-j2 exactly, routed with no
-violation and ran the ECO route in one session with no DRT-1231 stop, but did not end: the closing
-check read -54.6 ps of setup in func after the ECO route, and the machine stopped during the second
-ECO round's route (`runs/route-k.rst`). The ECO sessions now estimate the nets that their repair
-adds or changes from placement instead of reading them as pin loads, and detailed route runs at
-14 threads (`6a104a2`). The second clean run, `route-l` at that commit, repeated grt-j2 exactly
-(-34.2 ps of setup at SS and +1.7 ps of hold at FF after the global-route repair, no overflow) and
-was routing when this was written. The breakdown of 1.0 that led to the changes is in
+constraints and targets. Its second clean `make signoff` (`route-l`, at `6a104a2`, one make call
+from an empty `build/` in 3 hours 24 minutes) gave `SIGNOFF FAIL`: 26 checks passed, and `slack`
+and `electrical` failed (`runs/route-l.rst`). Setup misses by 52.4 ps in func and mbist on the
+picker's paths into entry 14, where one net of the select fan-out runs 110 um and the ECO's
+estimate of its new buffer's net was half of the routed wire; shift hold misses by 12.2 ps at FF on
+the register reset input, which the flow's own shift view reads as met; and three pins exceed the
+320 ps slew limit (the first link of scan chain 10, and the clk root mux, which the clock-tree
+builder had moved into the block). Every own check passed on its final database except
+`check_floorplan`, whose chain tracer did not see through the HB hold cells; fixed at `8d2e5ac`, it
+passes on the same database. The changes after it (`bd87338`, `d1a5a63`: the ECO loop, slew in the
+closing check, the root muxes kept at their pins) have been tried on route-l's databases only
+(`runs/route-l2.rst`), not in a clean run. The breakdown of 1.0 that led to the 1.1 changes is in
 `runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
 
-| Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 so far | Source |
+| Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 (`route-l` at `6a104a2`, final database; not signed off) | Source |
 |---|---|---|---|---|
-| Standard cells at sign-off | at most 60,000 | 66,771 | 63,005 at global route (66,620 for 1.0 at the same point) | `make cell_origins`, `grt-j2` |
-| Full-load power of the standard cells at SS | at most 22.0 mW | 24.48 mW (sign-off `power`: 45.95 mW with the macros) | 20.27 mW at the clock tree on estimated wires (23.23 mW for 1.0 at the same point) | workload activity, `runs/grt-j2.rst` |
+| Standard cells at sign-off | at most 60,000 | 66,771 | 63,116 (missed) | `check_slvt` |
+| Full-load power of the standard cells at SS | at most 22.0 mW | 24.48 mW (sign-off `power`: 45.95 mW with the macros) | 21.49 mW (sign-off `power`: 43.04 mW with the macros) | own `power_ir`, sign-off `power` |
+| Every bar of 1.0 in every mode and corner | met | met | setup -52.4 ps (func, mbist at SS), hold -12.2 ps (shift at FF), 3 pins over 320 ps of slew; the other bars met | sign-off `slack`, `electrical`; `runs/route-l.rst` |
 
 RTL freeze was declared at `0061843`. Two changes followed, each with its reason and a row in the
 review table: the picker's entry gate enable (`b44945e`, rows P1 to P3 of `doc/design_review.rst`)
@@ -114,7 +118,7 @@ minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minu
 | `make check_views` | reads the hand-off views as integration would and reports one port-to-register path per mode and corner |
 | `make signoff` | everything above, then the project's own checks beside the sign-off command on the final database (`SIGNOFF_ARGS=--record` records the figures) |
 | `make scan_shift`, `make reset_four_state`, `make mbist_netlist` | scan shift through every chain, the four-state reset run, and the March test with injected faults, on `build/flow/final.v` |
-| `make power_ir`, `make port_skew`, `make check_slvt` | shift and full-load power with static IR drop per rail and drop maps, port-register skew, SLVT share |
+| `make power_ir`, `make port_skew`, `make check_slvt` | shift and full-load power with static IR drop per rail and drop maps, power by cell origin and leakage by Vt, port-register skew, SLVT share |
 | `make bench` | the twelve bench runs through the sign-off command |
 | `make entries` | the sustained workload at 32 and 40 entries |
 | `make model` | both Murphi models (outside CI, about six minutes) |
@@ -127,18 +131,21 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Release 1.1 is not signed off. Its first clean `make signoff` (`route-k`) did not end: it
-  reached the second ECO round after 6 hours 20 minutes (80 minutes to global route, 172 for
-  detailed route at ten threads, about an hour for each ECO route, `runs/route-k.rst`). Its cell
-  count, power, slack and IR figures at sign-off are not known yet.
-- route-k's func ECO session sized buffers on nets that read as pin loads and read +15.3 ps where
-  the wires extracted after its route gave -54.6 ps, so it needed a second round and a second
-  ECO route. The sessions now estimate such nets from placement (`6a104a2`); whether that spares
-  the second round is for `route-l` to show.
-- The release 1.1 target of 60,000 standard cells is expected to be missed. At global route the
-  block holds 63,005 cells, of which 10,588 are flops, 42,784 synthesized logic and 4,882 buffers
-  that placement inserts in nets of high fanout (the picker's candidate bits, the flush ROB index,
-  the dispatch and payload write data). The attempts and what each gave are in `runs/base-j.rst`.
+- Release 1.1 is not signed off. `route-l` misses setup by 52.4 ps, shift hold by 12.2 ps and the
+  slew limit on three pins (`runs/route-l.rst`). The setup miss is one net of the picker's select
+  fan-out, 110 um from its driver to the placement buffers of entry 14; three ECO rounds on its
+  databases did not close it, because every round's estimate of the new buffer's net is half of
+  what is routed (`runs/route-l2.rst`). The shift hold path reads +3.5 ps in the flow's view and
+  -12.2 ps in sign-off's, and why is not known yet.
+- The fixes since `route-l` (`bd87338`, `d1a5a63`) have not been through a clean run: the ECO loop
+  with every mode in each round, slew in the closing check and in the test-mode sessions, and the
+  root muxes put back at their clock pins after the tree is built (seen on a probe of the tree
+  stage only).
+- The release 1.1 target of 60,000 standard cells is missed: route-l's final database holds
+  63,116, of which 10,588 are flops, 42,784 synthesized logic and 4,878 buffers that placement
+  inserts in nets of high fanout (the picker's candidate bits, the flush ROB index, the dispatch
+  and payload write data); hold buffers fell from 3,133 to 1,311. The attempts and what each gave
+  are in `runs/base-j.rst`.
 - Placed cells are above the planned 50,000 even at 24 entries, the smallest size the
   specification accepts (specification, Size). Nothing is padded or cut.
 - The ECO route stopped on pins without an access point (DRT-1231) in route-i and base-j. The
@@ -146,11 +153,12 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   cut point lies on the net's own M2 pin bar with the pin's access point across the line, the ECO
   route finds no access point for it (`runs/base-j.rst`, ECO route stop). The ECO route now strips
   the 42 nets of that kind first, and base-j's ECO then routed in one session with no stop
-  (attempt x4). The clean 1.1 run's ECO route (`route-k`) also ran in one session, with 30 such
-  nets stripped. The retry stays as a guard.
-- The ECO's sessions see the nets that an earlier session touched without wires, and read setup
-  optimistic there. The closing check reads every mode on extracted wires after the ECO route and
-  runs a second round where needed (`route-h` needed one, `route-i` did not).
+  (attempt x4). The clean 1.1 runs' ECO routes (`route-k`, `route-l`) and every round of
+  `route-l2` also ran in one session each, with no stop. The retry stays as a guard.
+- The ECO's sessions see the nets that they add or change without extracted wires, and read setup
+  optimistic there. The closing check reads every mode on extracted wires after the ECO route and,
+  since `bd87338`, runs up to three more rounds while a mode misses (`route-h` needed one,
+  `route-i` none, `route-l`'s picker path was not closed by three).
 - Timing and power figures on paths through the macros are estimates, because the macros have
   typical-only models.
 - Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
