@@ -137,6 +137,8 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   databases did not close it, because every round's estimate of the new buffer's net is half of
   what is routed (`runs/route-l2.rst`). The shift hold path reads +3.5 ps in the flow's view and
   -12.2 ps in sign-off's, and why is not known yet.
+- `make check_views` passes on route-l's views with the check's derate test corrected after the
+  run (the derate raised the port's slack in shift at TT and FF, `runs/route-l.rst`).
 - The fixes since `route-l` (`bd87338`, `d1a5a63`) have not been through a clean run: the ECO loop
   with every mode in each round, slew in the closing check and in the test-mode sessions, and the
   root muxes put back at their clock pins after the tree is built (seen on a probe of the tree
