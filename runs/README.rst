@@ -322,10 +322,10 @@ without taps. Utilization is the placer's design area over the core.
    * - route-l2
      - ``bd87338`` on route-l's routed database
      - 24
-     - ECO loop on route-l's databases: -66.5, then -53.6 after round 2 (``route-l2.rst``)
-     - -53.6 after round 2
+     - ECO loop on route-l's databases: -66.5, -53.6, +15.0 after round 3; ``SIGNOFF FAIL`` on shift hold and slew (``route-l2.rst``)
+     - +13.9 at sign-off
      -
-     - +5.3
+     - -13.1 (shift FF, sign-off)
      - 0
      - 0
      -
@@ -361,7 +361,7 @@ Records:
 - `route-k: the clean make signoff of release 1.1 <route-k.rst>`_ (the run did not end)
 - `route-l: the second clean make signoff of release 1.1 <route-l.rst>`_ (sign-off failed; cells,
   power by group and the misses against 1.0); ``route-l.signoff.csv``: its recorded figures
-- `route-l2: route-l's build with the ECO loop <route-l2.rst>`_ (partial)
+- `route-l2: route-l's build with the ECO loop <route-l2.rst>`_ (setup closed in three rounds)
 
 Notes
 =====

@@ -251,5 +251,5 @@ session and a detailed route, up to three rounds; and it keeps the placement est
 session. ``d1a5a63`` puts the root muxes back beside their clock pins after the tree is built,
 adds the worst slew slack to the closing check (it reads -32.0 ps in func and shift on route-l's
 final state) and repairs slew in the shift and mbist sessions. route-l2 (``route-l2.rst``) is
-route-l's build at ``bd87338`` from the ECO onward; it shows that the loop alone does not close the
-picker path.
+route-l's build at ``bd87338`` from the ECO onward; its third round closed setup (+13.9 ps at
+sign-off), and the shift hold and slew misses remained.

@@ -1,6 +1,6 @@
 =====================================================
-route-l2: route-l's build with the ECO loop (partial)
-=====================================================
+route-l2: route-l's build with the ECO loop
+==========================================
 
 route-l2 is ``make signoff SIGNOFF_ARGS=--record`` in a clone at ``bd87338``, next to the lock
 folder, whose ``build/`` held a copy of route-l's ``flow`` and ``lib`` folders. Every stage up to
@@ -41,13 +41,24 @@ had left out (-1.6 ps at ``ren_in`` before, +5.4 ps after). The rounds of the cl
      - 
      - func 0 cells added, 12 nets touched (read +15.0 ps), shift and mbist nothing
 
-Each round's func session reads about +15 ps on its estimates and the routed wires then give
-about -53 ps on the same path (``valid_q[2]`` to ``g_entry[14].entry_q[7]``): the net from the
-half-way BUFx12 to the placement buffers at x = 163 um carries 37.6 fF once routed, and the wire
-delay after it is about 100 ps. The loop converges on the other paths but not on this one, whose
-cause is the length and the route of one net of the picker's select fan-out, which no estimate
-of the ECO sees. Closing it needs the source of that fan-out placed or duplicated near entry 14's
-logic, or repair before detailed route that sees the same wire.
+   * - after round 3
+     - +15.0 ps
+     - +5.2 ps
+     - +5.2 ps
+     - none; the loop handed the database on
 
-The third round's route was running when this record was written; what the check after it reads,
-and sign-off's verdict on the database that the loop hands on, are not part of this record.
+Rounds 1 and 2 read about +15 ps on their estimates and the routed wires then gave -66.5 and
+-53.6 ps on the picker path (``valid_q[2]`` to ``g_entry[14]``), where the net from the half-way
+BUFx12 to the placement buffers at x = 163 um carries 37.6 fF once routed. Round 3 resized cells
+only (12 nets touched, no new net), and its estimate held once routed: +15.0 ps.
+
+Sign-off on the database that the loop handed on::
+
+    SIGNOFF FAIL fennel_ldq (not signed off): 26 passed; failed: slack, electrical
+    setup: +13.9 ps worst (met in every mode)
+    fail hold/shift/FF: -13.1 ps, reg_rst_n to u_clocks.u_reg_rst_sync.first/D (SS -2.5, TT -9.1)
+    fail slew: 3 pins over, u_slow_queue.back_load_q[10]/SI 350.8 ps, _91067_/A2 346.0 ps
+
+The loop closed setup. The shift hold miss is the path that the flow's shift view reads as met
+(+5.2 ps at FF here, route-l.rst), and the slew misses are the two that ``d1a5a63`` addresses
+and that this run does not carry. Sign-off ``power`` 43.05 mW, wire 791,460 um.

@@ -133,9 +133,10 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 - Release 1.1 is not signed off. `route-l` misses setup by 52.4 ps, shift hold by 12.2 ps and the
   slew limit on three pins (`runs/route-l.rst`). The setup miss is one net of the picker's select
-  fan-out, 110 um from its driver to the placement buffers of entry 14; three ECO rounds on its
-  databases did not close it, because every round's estimate of the new buffer's net is half of
-  what is routed (`runs/route-l2.rst`). The shift hold path reads +3.5 ps in the flow's view and
+  fan-out, 110 um from its driver to the placement buffers of entry 14, where the ECO's estimate of
+  a new buffer's net was half of what is routed. The ECO loop of `bd87338`, run on route-l's
+  databases (`runs/route-l2.rst`), closed it in its third round: sign-off then read +13.9 ps of
+  setup, and failed only on the shift hold path and the same slew pins. The shift hold path reads +3.5 ps in the flow's view and
   -12.2 ps in sign-off's, and why is not known yet.
 - `make check_views` passes on route-l's views with the check's derate test corrected after the
   run (the derate raised the port's slack in shift at TT and FF, `runs/route-l.rst`).
@@ -160,7 +161,7 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 - The ECO's sessions see the nets that they add or change without extracted wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and,
   since `bd87338`, runs up to three more rounds while a mode misses (`route-h` needed one,
-  `route-i` none, `route-l`'s picker path was not closed by three).
+  `route-i` none, `route-l2` needed three).
 - Timing and power figures on paths through the macros are estimates, because the macros have
   typical-only models.
 - Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
