@@ -145,8 +145,9 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 	$(call run,route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit flow/route.tcl)
 
 # POST-ROUTE ECO
-# Repair on extracted wires, one mode a session, each after an extraction of
-# its input database, then a detailed route of the nets that the sessions
+# Repair on extracted wires, one mode a session (shift twice: with plain
+# clock gates, and as sign-off times it), each after an extraction of its
+# input database, then a detailed route of the nets that the sessions
 # touched (flow/eco.tcl says what each session does).
 eco: $(FLOW_DIR)/eco.odb
 
@@ -166,7 +167,8 @@ $(eval $(call stamp,eco_sessions,flow/eco.tcl flow/extract.tcl flow/parasitics.t
 $(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
 	$(call eco_session,func,$(FLOW_DIR)/route.odb)
 	$(call eco_session,shift,$(FLOW_DIR)/eco_func.odb)
-	$(call eco_session,mbist,$(FLOW_DIR)/eco_shift.odb)
+	$(call eco_session,shift_gated,$(FLOW_DIR)/eco_shift.odb)
+	$(call eco_session,mbist,$(FLOW_DIR)/eco_shift_gated.odb)
 
 $(eval $(call stamp,eco,flow/eco_route.tcl flow/common.tcl $(FLOW_DIR)/eco_mbist.odb $(FLOW_DIR)/route.odb,$(ROUTE_THREADS)))
 # A session that ends with code 3 found pins without an access point, and the
@@ -198,7 +200,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 # as in route-l), then a detailed route of the nets touched, and the check
 # again, up to ECO_ROUNDS rounds. A database that still misses after the
 # last round goes on to sign-off, which gives the final figures.
-ECO_CHECK_MODES := func shift mbist
+ECO_CHECK_MODES := func shift shift_gated mbist
 ECO_ROUNDS ?= 3
 eco_final: $(FLOW_DIR)/eco_final.odb
 
@@ -300,7 +302,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/write_floorplan_image.py
 # Standard cells of each stage's database, by the stage that added them
 ORIGIN_STAGES ?= synth $(FLOW_DIR)/floorplan.odb gplace $(FLOW_DIR)/global_place.odb place $(FLOW_DIR)/place.odb \
 	cts $(FLOW_DIR)/cts.odb shift $(FLOW_DIR)/cts_shift.odb mbist $(FLOW_DIR)/cts_modes.odb grt $(FLOW_DIR)/grt.odb \
-	eco_func $(FLOW_DIR)/eco_func.odb eco_shift $(FLOW_DIR)/eco_shift.odb eco_mbist $(FLOW_DIR)/eco_mbist.odb \
+	eco_func $(FLOW_DIR)/eco_func.odb eco_shift $(FLOW_DIR)/eco_shift.odb eco_shift_gated $(FLOW_DIR)/eco_shift_gated.odb eco_mbist $(FLOW_DIR)/eco_mbist.odb \
 	eco_final $(FLOW_DIR)/eco_final.odb final $(FLOW_DIR)/final.odb
 .PHONY: cell_origins
 cell_origins:

@@ -170,14 +170,30 @@ proc report_slack {path label} {
 
 # MODE SESSIONS
 # A session after the clock tree that reads one mode at both corners. Shift
-# reads the Liberty copies with plain clock gates.
-proc open_mode_session {mode path} {
+# reads the Liberty copies with plain clock gates, so that the scan flops
+# behind the gates are clocked and their shift and capture paths timed.
+# shift_gated reads the shift constraints with the kit's Liberty, as sign-off
+# times shift: the gates stop scan_clk, and only the ten flops before them
+# (the phase ring and the reset synchronizers) are clocked. The mean clock
+# arrival that places the shift port budgets is then taken over those ten
+# flops alone; on route-l2's final database it is 240.5 ps at FF against
+# 277.5 ps over every flop in the plain view, which read the reset input's
+# hold path at +23.2 ps where sign-off read -13.1 ps.
+# A parasitics script, when given, runs before the constraints, so that a
+# clock arrival that the constraints ask for is measured on the same wires
+# as the paths, as sign-off reads the parasitics before its constraints.
+proc mode_constraints {mode} {
+    if {$mode eq "func"} { return $::env(FLOW_SDC) }
+    return constraints/fennel_ldq_[string map {_gated ""} $mode].sdc
+}
+proc open_mode_session {mode path {parasitics ""}} {
     read_corner_libraries {SS FF} [expr {$mode eq "shift" ? "_test" : ""}]
     open_database $path
     set_layers
     set_repair_cells
     set ::clock_tree_built 1
-    read_constraints [expr {$mode eq "func" ? $::env(FLOW_SDC) : "constraints/fennel_ldq_$mode.sdc"}]
+    if {$parasitics ne ""} { uplevel #0 $parasitics }
+    read_constraints [mode_constraints $mode]
 }
 
 # CLOCK DELAYS

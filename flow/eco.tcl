@@ -8,15 +8,14 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "eco_$mode"}]
 #   func   repairs slew, setup and hold
 #   shift  repairs hold in shift, with the Liberty copies that have plain
 #          clock gates, as the mode repair stage does
+#   shift_gated  repairs hold in shift with the kit's Liberty, where only
+#          the flops before the clock gates are clocked, as sign-off times
+#          shift (flow/common.tcl, MODE SESSIONS)
 #   mbist  repairs hold in mbist
 # The sessions read the wires extracted from their input database
 # and take one mode each, because a mode's constraints cannot be unloaded.
 # Each session reroutes the nets it touched globally and strips their wires,
 # and the ECO route stage then routes them in detail.
-open_mode_session $mode $::env(ECO_IN)
-foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # CONSTRAINTS AND PARASITICS
 # The extraction stage ran just before on the input database. In func, every
@@ -33,13 +32,27 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # hold buffer less delay than its wires will. Nets that an earlier session
 # of this stage stripped have no wires and keep the estimate or their pin
 # loads, whichever the SPEF leaves them, until the next extraction.
-if {$mode eq "func"} {
-    estimate_parasitics -placement
+# The parasitics are read before the constraints, so that the mean clock
+# arrivals that place the port budgets are measured on the extracted wires,
+# and again after them, as sign-off does.
+proc read_parasitics {} {
+    if {$::mode eq "func"} {
+        estimate_parasitics -placement
+    }
+    foreach corner {SS FF} {
+        read_spef -corner $corner $::env(ECO_SPEF)
+    }
 }
-foreach corner {SS FF} {
-    read_spef -corner $corner $::env(ECO_SPEF)
+open_mode_session $mode $::env(ECO_IN) read_parasitics
+read_parasitics
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
-check_timing_setup
+# In shift_gated the flops behind the clock gates have no clock by design of
+# that view; the plain shift session checks them.
+if {$mode ne "shift_gated"} {
+    check_timing_setup
+}
 set summary $out_dir/${step}_summary.txt
 file delete $summary
 report_slack $summary "$mode on extracted wires, before the ECO"
@@ -112,7 +125,7 @@ if {$mode eq "func"} {
 # Slew in the test modes: the scan links and test paths are constant under
 # func's case analysis, so repair there does not see them (route-l's
 # scan_in[10] link).
-if {$mode ne "func"} {
+if {$mode in {shift mbist}} {
     repair_design -slew_margin 5
     elapsed "repair_design"
 }
