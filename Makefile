@@ -328,7 +328,7 @@ SIGNOFF_JOBS ?= 6
 # any did.
 # SIGNOFF_ARGS passes more options to the command, such as --record.
 OWN_CHECKS := check_floorplan check_slvt port_skew scan_shift reset_four_state mbist_netlist \
-	shift_activity workload_activity power_ir
+	shift_activity workload_activity power_ir shift_timing
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff own_checks signoff_run

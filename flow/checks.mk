@@ -38,7 +38,37 @@ PORT_SKEW_PS ?=
 SKEW_MODES ?= func shift mbist
 SKEW_CORNERS ?= SS FF
 
-.PHONY: power_ir port_skew check_slvt
+.PHONY: power_ir port_skew check_slvt shift_timing
+
+# SHIFT TIMING
+# Sign-off times shift with the kit's Liberty, in which an integrated clock
+# gate passes CLK and ENA alone; ENA is held at 0 in shift, so only the ten
+# flops before the gates are clocked there and the scan flops' shift and
+# capture paths are not timed. This check reads the final database on its
+# extracted wires in both shift views of the flow (flow/common.tcl, MODE
+# SESSIONS), at SS and FF, and fails on any negative setup, hold or slew
+# slack, or on a report that is missing or unread.
+SHIFT_TIMING_VIEWS ?= shift shift_gated
+shift_timing:
+	@mkdir -p $(CHECKS_DIR)/shift_timing
+	@test -s "$(SPEF)" || { echo "shift_timing: SPEF is not set or empty"; exit 1; }
+	@for view in $(SHIFT_TIMING_VIEWS); do \
+		rm -f $(CHECKS_DIR)/shift_timing/$$view.txt; \
+		env FLOW_DIR=$(CHECKS_DIR)/shift_timing ECO_MODE=$$view ECO_IN=$(DB) ECO_SPEF=$(SPEF) ECO_STEP=$$view \
+			ECO_REPORT=$(CHECKS_DIR)/shift_timing/$$view.txt THREADS=$(CHECK_THREADS) \
+			$(OPENROAD) -no_init -no_splash -exit flow/eco.tcl > $(CHECKS_DIR)/shift_timing/$$view.log 2>&1 \
+			|| { tail -n 20 $(CHECKS_DIR)/shift_timing/$$view.log; exit 1; }; \
+	done; \
+	cat $(foreach view,$(SHIFT_TIMING_VIEWS),$(CHECKS_DIR)/shift_timing/$(view).txt) | awk -v views="$(SHIFT_TIMING_VIEWS)" ' \
+		{ print } \
+		NF != 4 || $$4 !~ /^-?[0-9]+\.[0-9]+$$/ { print "shift_timing: unread line: " $$0; bad = 1; next } \
+		{ seen[$$1 " " $$3]++; if ($$4 < 0) { print "shift_timing: negative slack: " $$0; bad = 1 } } \
+		END { n = split(views, v, " "); \
+			for (i = 1; i <= n; i++) foreach_kind(v[i]); \
+			if (bad) { print "shift_timing: FAIL"; exit 1 } print "shift_timing: pass" } \
+		function foreach_kind(view) { \
+			if (seen[view " setup"] != 2 || seen[view " hold"] != 2 || seen[view " slew"] != 1) { \
+				print "shift_timing: " view " lacks a setup or hold line per corner or its slew line"; bad = 1 } }'
 
 power_ir:
 	@mkdir -p $(CHECKS_DIR)/power_ir
