@@ -192,3 +192,13 @@ that the flow run does not cover:
 
 In route-i's clone, ``make check_views`` passed on its views (``views-i.rst``) and ``make images``
 drew both pictures. ``make ci`` ran in a third clean clone as CI runs it.
+
+Correction (added with release 1.1 work)
+----------------------------------------
+
+The row "hold slack in shift" above gives sign-off's figures, and sign-off's shift views clock only
+the ten flops before the clock gates (the phase ring and the reset synchronizers): with the kit's
+Liberty the timer passes an integrated gate's output as CLK and ENA alone, and ENA is held at 0 in
+shift. The scan flops' shift paths, "across groups" among them, were repaired and read in the
+flow's plain-gate view, not by sign-off. This was found on route-l2's shift views (10 of 10,600
+registers clocked); ``signoff/pending`` lists it, and the own check ``shift_timing`` stands in.

@@ -56,8 +56,8 @@ closing check, the root muxes kept at their pins) have been tried on route-l's d
 RTL freeze was declared at `0061843`. Two changes followed, each with its reason and a row in the
 review table: the picker's entry gate enable (`b44945e`, rows P1 to P3 of `doc/design_review.rst`)
 and the tracker's slot line (`70f53f2`, rows T1 to T4). The outline is fixed at
-**211.68 x 105.84 um**. `signoff/pending` holds one row of the project's own, the release 1.1
-cell target.
+**211.68 x 105.84 um**. `signoff/pending` holds two rows of the project's own: the release 1.1
+cell target, and the `tool:` row on sign-off's shift timing (see Open).
 
 The table below is release 1.0. Every figure is from `route-i` (sign-off and own scripts on its final
 database and netlist) unless the row says otherwise.
@@ -68,7 +68,7 @@ database and netlist) unless the row says otherwise.
 | Event to woken load at the issue port | at most 7 cycles | 6 | sign-off bench `+test=wakeup` |
 | Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 63,167 at 24 entries before the clock tree, 66,771 at sign-off (71,109 at 32 before the tree, `place-32c`) | flow logs, `check_slvt` |
 | Setup slack, every mode, SS, extracted parasitics | met | +12.9 ps | sign-off `slack` |
-| Hold slack, every mode, SS and FF | met | +5.5 ps (shift +8.3 ps at FF across group boundaries, no exceptions) | sign-off `slack` |
+| Hold slack, every mode, SS and FF | met | +5.5 ps; shift +8.3 ps at FF on the ten flops that sign-off clocks in shift (the scan flops' shift paths were repaired and read in the flow's plain-gate view, see Open) | sign-off `slack` |
 | Port-register skew | within 5% of the period (62.5 ps) of the mean | 21.4 ps; 0 of 1,061 port registers over | sign-off `clocks`, own `port_skew` |
 | Clock pin slew at TT | at most 60 ps | 49.0 ps, 0 of 10,583 pins over | sign-off `clocks` |
 | Slew and capacitance limits (320 ps, Liberty's capacitance) | no pin over | worst 306.5 ps at SS, 0 pins over | sign-off `electrical` |
@@ -119,6 +119,7 @@ minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minu
 | `make signoff` | everything above, then the project's own checks beside the sign-off command on the final database (`SIGNOFF_ARGS=--record` records the figures) |
 | `make scan_shift`, `make reset_four_state`, `make mbist_netlist` | scan shift through every chain, the four-state reset run, and the March test with injected faults, on `build/flow/final.v` |
 | `make power_ir`, `make port_skew`, `make check_slvt` | shift and full-load power with static IR drop per rail and drop maps, power by cell origin and leakage by Vt, port-register skew, SLVT share |
+| `make shift_timing` | both shift views (plain clock gates, and the gated view that sign-off reads) at SS and FF on the final database and its extracted wires; fails on negative setup, hold or slew slack |
 | `make bench` | the twelve bench runs through the sign-off command |
 | `make entries` | the sustained workload at 32 and 40 entries |
 | `make model` | both Murphi models (outside CI, about six minutes) |
@@ -136,8 +137,25 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   fan-out, 110 um from its driver to the placement buffers of entry 14, where the ECO's estimate of
   a new buffer's net was half of what is routed. The ECO loop of `bd87338`, run on route-l's
   databases (`runs/route-l2.rst`), closed it in its third round: sign-off then read +13.9 ps of
-  setup, and failed only on the shift hold path and the same slew pins. The shift hold path reads +3.5 ps in the flow's view and
-  -12.2 ps in sign-off's, and why is not known yet.
+  setup, and failed only on the shift hold path and the same slew pins.
+- The shift hold miss is on the register reset input into its synchronizer, timed against the
+  port budget that the shift constraints place at the mean clock arrival of the clocked flops.
+  Sign-off times shift with the kit's Liberty, in which the timer passes an integrated clock gate's
+  output as CLK and ENA alone; ENA is held at 0 in shift, so only the ten flops before the gates
+  are clocked, and their mean at FF is 240.5 ps. The flow's shift sessions read Liberty copies
+  with plain gates, which clock every flop (mean 277.5 ps), so the budget was placed 36 ps later
+  there and the path read +23.2 ps instead of -13.1 ps. Since `4c2fc2a` the ECO and its closing
+  check also run a `shift_gated` session on the kit's Liberty, which reads route-l2's final
+  database exactly as sign-off does (hold -2.5 ps at SS, -13.1 ps at FF) and mends it with one hold
+  buffer (+32.0 and +11.8 ps before the ECO route).
+- Sign-off's shift views therefore do not time the scan flops' shift and capture paths, hold
+  across group boundaries among them: route-l2's shift views clock 10 of 10,600 registers and
+  check 1,633 hold endpoints (the ten flops' D pins and 1,623 clock gate SE pins). The same holds
+  for release 1.0, whose row "hold in shift" below gives sign-off's figures for those ten flops
+  only; its scan paths were repaired and read in the flow's plain-gate view. This is listed in
+  `signoff/pending` as a `tool:` row, and the own check `shift_timing` (both shift views at SS and
+  FF on the final database, failing on any negative slack) stands in; it failed on route-l2's final
+  database (gated hold -2.5 and -13.1 ps, slew -30.8 ps).
 - `make check_views` passes on route-l's views with the check's derate test corrected after the
   run (the derate raised the port's slack in shift at TT and FF, `runs/route-l.rst`).
 - The fixes since `route-l` (`bd87338`, `d1a5a63`) have not been through a clean run: the ECO loop
