@@ -117,8 +117,16 @@ if {$mode eq "func"} {
     repair_design -slew_margin 5
     elapsed "repair_design"
 
+    # Without buffer removal: on route-m's routed database the removal of a
+    # buffer stopped the session in the incremental global route (GRT-0703,
+    # no segment of the net's route at a pin), in two runs of the session
+    # from the same inputs; without it the repair ran to +15.0 ps. The
+    # routes that the incremental mode starts from are not consistent with
+    # every net: without the slew repair before it, the same session stopped
+    # on a placement buffer's net whose route reached 1 of its 8 pins
+    # (RSZ-0074).
     unset_dont_use *_ASAP7_75t_SL
-    repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
     set_dont_use *_ASAP7_75t_SL
     elapsed "setup repair"
 }
