@@ -243,6 +243,15 @@ delay buffers) and the capture clock runs through the ``reg_clk_root`` mux. A pr
 flow's own path for the same pins did not finish, so why the two views differ on this path is not
 known. Until it is, the flow can pass a shift hold path that sign-off fails.
 
+Found after the run (``4c2fc2a``, on route-l2's final database): sign-off's shift views, on the
+kit's Liberty, clock only the ten flops before the clock gates, because the timer passes a gate's
+output as CLK and ENA alone and ENA is held at 0 in shift. The shift constraints place the port
+budgets at the mean clock arrival of the clocked flops: 240.5 ps at FF over those ten in sign-off's
+view, 277.5 ps over every flop in the flow's plain-gate view. The reset input's budget therefore
+counted from a register 36 ps later in the flow, which read the path at +23.2 ps where sign-off read
+-13.1 ps. A ``shift_gated`` ECO session and closing check on the kit's Liberty now read the path as
+sign-off does.
+
 What follows
 ============
 
