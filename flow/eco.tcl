@@ -109,12 +109,74 @@ proc snapshot {} {
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
+# SLEW ON THE EXTRACTED WIRES
+# repair_design finds a pin over the slew limit on the wires that the SPEF
+# holds, but judges its repair on its own estimate of the net from placement,
+# and where the router took a longer way than that, it leaves the net as it
+# is (route-m's second round: a repair buffer of the first round, BUFx16f at
+# x = 67 um, drove five placement buffers out to x = 173 um, whose input
+# read 362.7 ps against 320 ps on the routed wires, and repair_design
+# counted the net repaired without a change). Such a net is split here: the
+# loads farther from the driver than half of the farthest one get a buffer
+# of their own half way from the driver to their centroid, which
+# repair_design then sizes.
+proc split_slow_nets {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set nets {}
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $text] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq "" || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set nets [$net getName] $net
+    }
+    set split 0
+    dict for {name net} $nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver [list $x $y] } else { lappend loads [list $iterm $x $y] }
+        }
+        if {$driver eq "" || [llength $loads] < 1} continue
+        lassign $driver dx dy
+        set far 0
+        foreach load $loads { lassign $load - x y; set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}] }
+        set moved {}
+        set sx 0
+        set sy 0
+        foreach load $loads {
+            lassign $load iterm x y
+            if {abs($x - $dx) + abs($y - $dy) <= $far / 2.0} continue
+            lappend moved [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [llength $moved]
+        set location [list [um [expr {($dx + $sx / $count) / 2}]] [um [expr {($dy + $sy / $count) / 2}]]]
+        insert_buffer -buffer_cell $::env(SLEW_SPLIT_CELL) -load_pins $moved -location $location \
+            -buffer_name ${::step}_slew_$split -net_name ${::step}_slew_net_$split
+        puts [format "slew split: net %s, %d of %d loads to a buffer at (%.1f, %.1f) um" \
+            $name $count [llength $loads] {*}$location]
+        incr split
+    }
+    if {$split > 0} {
+        repair_design -slew_margin 5
+    }
+    return $split
+}
+
 # FUNCTION MODE EDITS
 if {$mode eq "func"} {
     # Slew, capacitance and fanout first, on the extracted wires, with a
     # margin because sign-off read route-h's worst data pin 2 ps over the
     # 320 ps limit after this repair had passed it
     repair_design -slew_margin 5
+    split_slow_nets
     elapsed "repair_design"
 
     # Without buffer removal: on route-m's routed database the removal of a
@@ -135,6 +197,7 @@ if {$mode eq "func"} {
 # scan_in[10] link).
 if {$mode in {shift mbist}} {
     repair_design -slew_margin 5
+    split_slow_nets
     elapsed "repair_design"
 }
 repair_hold $::env(ECO_HOLD_MARGIN)
