@@ -330,6 +330,17 @@ without taps. Utilization is the placer's design area over the core.
      - 0
      -
      -
+   * - route-m
+     - ``4c2fc2a``, then ``2517e44`` from the ECO
+     - 24
+     - release 1.1, ``make signoff`` in two make calls (the first stopped on GRT-0703 in the ECO); closing check -7.0, +13.8, +15.2 ps after rounds 1 to 3, slew -42.7 ps throughout (``route-m.rst``)
+     - +15.2 (closing check)
+     -
+     - +6.0 (func FF, closing check)
+     - 0
+     - 0 (detailed route and the ECO routes)
+     -
+     -
    * - eco-x4
      - ``89ba3cf`` ECO database, ECO route of ``acc8624``
      - 24
@@ -362,6 +373,8 @@ Records:
 - `route-l: the second clean make signoff of release 1.1 <route-l.rst>`_ (sign-off failed; cells,
   power by group and the misses against 1.0); ``route-l.signoff.csv``: its recorded figures
 - `route-l2: route-l's build with the ECO loop <route-l2.rst>`_ (setup closed in three rounds)
+- `route-m: the third make signoff of release 1.1, in two make calls <route-m.rst>`_ (the gated
+  shift session, the ECO stop on GRT-0703, the slew pin that the loop could not close)
 
 Notes
 =====

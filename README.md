@@ -21,7 +21,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
-| 1.1 | none yet (work in progress at the head of main) | `route-l` at `6a104a2` | not signed off: `SIGNOFF FAIL` (setup -52.4 ps, shift hold -12.2 ps, 3 pins over the slew limit) |
+| 1.1 | none yet (work in progress at the head of main) | `route-m` at `4c2fc2a` and `2517e44` (two make calls) | not signed off: the closing check after three ECO rounds reads every mode met but one pin over the slew limit (362.7 ps); its sign-off had not ended when this was written |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
@@ -35,17 +35,17 @@ database gave `SIGNOFF PASS` with 28 checks passed. Releases and their runs are 
 Release 1.1 takes cells and power out of the same design at the same size, outline, clocks,
 constraints and targets. Its second clean `make signoff` (`route-l`, at `6a104a2`, one make call
 from an empty `build/` in 3 hours 24 minutes) gave `SIGNOFF FAIL`: 26 checks passed, and `slack`
-and `electrical` failed (`runs/route-l.rst`). Setup misses by 52.4 ps in func and mbist on the
-picker's paths into entry 14, where one net of the select fan-out runs 110 um and the ECO's
-estimate of its new buffer's net was half of the routed wire; shift hold misses by 12.2 ps at FF on
-the register reset input, which the flow's own shift view reads as met; and three pins exceed the
-320 ps slew limit (the first link of scan chain 10, and the clk root mux, which the clock-tree
-builder had moved into the block). Every own check passed on its final database except
-`check_floorplan`, whose chain tracer did not see through the HB hold cells; fixed at `8d2e5ac`, it
-passes on the same database. The changes after it (`bd87338`, `d1a5a63`: the ECO loop, slew in the
-closing check, the root muxes kept at their pins) have been tried on route-l's databases only
-(`runs/route-l2.rst`), not in a clean run. The breakdown of 1.0 that led to the 1.1 changes is in
-`runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
+and `electrical` failed (`runs/route-l.rst`): setup by 52.4 ps, shift hold by 12.2 ps, and three
+pins over the 320 ps slew limit. The causes were found, and `route-m` carries the fixes: the ECO
+loop closed setup (+15.2 ps after its third round), the `shift_gated` session found and mended the
+shift hold path, and the root muxes stayed at their clock pins. `route-m` took two make calls: the
+first (`4c2fc2a`) stopped in the ECO's setup repair on an inconsistent route of the incremental
+global router (GRT-0703), and the second (`2517e44`, setup repair without buffer removal) went on
+from the ECO in the same build. One pin stayed over the slew limit through every round
+(`place11843/A`, 362.7 ps), which `repair_design` counted as repaired on its placement estimate;
+`2eb0dda` splits such nets, and has been run through an ECO session only (`runs/route-m.rst`). The
+breakdown of 1.0 that led to the 1.1 changes is in `runs/base-j.rst`, and the run to global route
+in `runs/grt-j2.rst`.
 
 | Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 (`route-l` at `6a104a2`, final database; not signed off) | Source |
 |---|---|---|---|---|
@@ -132,12 +132,16 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Release 1.1 is not signed off. `route-l` misses setup by 52.4 ps, shift hold by 12.2 ps and the
-  slew limit on three pins (`runs/route-l.rst`). The setup miss is one net of the picker's select
-  fan-out, 110 um from its driver to the placement buffers of entry 14, where the ECO's estimate of
-  a new buffer's net was half of what is routed. The ECO loop of `bd87338`, run on route-l's
-  databases (`runs/route-l2.rst`), closed it in its third round: sign-off then read +13.9 ps of
-  setup, and failed only on the shift hold path and the same slew pins.
+- Release 1.1 is not signed off. `route-l` missed setup by 52.4 ps, shift hold by 12.2 ps and the
+  slew limit on three pins (`runs/route-l.rst`); `route-m`, with the fixes, reads setup and hold met
+  in every mode in its closing check and one pin over the slew limit, in two make calls
+  (`runs/route-m.rst`). A clean run in one make call at the head, with the slew split of
+  `2eb0dda`, is still to be made.
+- The ECO's setup repair stopped on route-m's routed database in the incremental global router
+  (GRT-0703, no segment of a net's route at a pin) when it removed a buffer, and a placement
+  buffer's net there had a route to 1 of its 8 pins (RSZ-0074). The ECO's setup repair no longer
+  removes buffers; the cause inside the router is not known, and another move on such a net could
+  stop a session again.
 - The shift hold miss is on the register reset input into its synchronizer, timed against the
   port budget that the shift constraints place at the mean clock arrival of the clocked flops.
   Sign-off times shift with the kit's Liberty, in which the timer passes an integrated clock gate's
@@ -158,10 +162,10 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   database (gated hold -2.5 and -13.1 ps, slew -30.8 ps).
 - `make check_views` passes on route-l's views with the check's derate test corrected after the
   run (the derate raised the port's slack in shift at TT and FF, `runs/route-l.rst`).
-- The fixes since `route-l` (`bd87338`, `d1a5a63`) have not been through a clean run: the ECO loop
-  with every mode in each round, slew in the closing check and in the test-mode sessions, and the
-  root muxes put back at their clock pins after the tree is built (seen on a probe of the tree
-  stage only).
+- The fixes since `route-l` (`bd87338`, `d1a5a63`, `4c2fc2a`) went through `route-m`'s two make
+  calls: the root muxes stayed at their clock pins, the loop closed setup in three rounds, and the
+  gated shift session mended the reset path. The slew repair in the test-mode sessions did not
+  reach `place11843/A`, a func data net that `repair_design` judges on its placement estimate.
 - The release 1.1 target of 60,000 standard cells is missed: route-l's final database holds
   63,116, of which 10,588 are flops, 42,784 synthesized logic and 4,878 buffers that placement
   inserts in nets of high fanout (the picker's candidate bits, the flush ROB index, the dispatch
