@@ -334,9 +334,9 @@ without taps. Utilization is the placer's design area over the core.
      - ``4c2fc2a``, then ``2517e44`` from the ECO
      - 24
      - release 1.1, ``make signoff`` in two make calls (the first stopped on GRT-0703 in the ECO); closing check -7.0, +13.8, +15.2 ps after rounds 1 to 3, slew -42.7 ps throughout (``route-m.rst``)
-     - +15.2 (closing check)
+     - +15.4 at sign-off
      -
-     - +6.0 (func FF, closing check)
+     - +6.0 (sign-off); slew: 6 pins over 320 ps
      - 0
      - 0 (detailed route and the ECO routes)
      -

@@ -15,9 +15,14 @@ back at their clock pins after the tree (``d1a5a63``), slew in the closing check
 in the test-mode sessions (``d1a5a63``), the ``shift_gated`` session and check (``4c2fc2a``) and,
 in the second call, setup repair without buffer removal in the func session (``2517e44``).
 
-At the time of this record the loop's fourth round was running (the loop runs up to three rounds
-after the first ECO, and every mode stays listed while the slew miss lasts), and finish, the own
-checks and the sign-off command had not run. Release 1.1 is not signed off.
+The second call ended at 03:15. It gave **SIGNOFF FAIL**: 27 checks passed, ``electrical``
+failed on slew alone, and ``slack`` passed every one of its 45 items (setup +15.4 ps, hold +6.0 ps).
+Of the own checks, every one passed except ``shift_timing``, on the same slew. Release 1.1 is not
+signed off.
+
+.. image:: images/route-m-final.png
+
+The final database, drawn by ``flow/write_floorplan_image.py`` from its DEF.
 
 Run time
 ========
@@ -107,7 +112,72 @@ runs to five placement buffers out to x = 173 um. repair_design judged the net o
 estimate, which the routed wire exceeds, and counted it repaired without a change in every later
 session, so the loop could not close it. ``2eb0dda`` (after this run) splits such a net.
 
+Round 4 (the last that ``ECO_ROUNDS`` = 3 allows) changed nothing that moved a figure, and check 4
+read what check 3 read; the database went on to finish with the slew miss.
+
 Sign-off
 ========
 
-Not yet run when this record was written (see the top of this record).
+::
+
+    SIGNOFF FAIL fennel_ldq (not signed off): 27 passed; failed: electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 6 pins over; worst place11843/A 0.3627 ns (at most 0.32), place11844/A 0.3605 ns
+    (TT and FF 2 pins over; shift and mbist the same)
+    PASS slack 45 of 45 items; setup_slack_ns 0.015438, hold_slack_ns 0.005996
+
+``runs/route-m.signoff.csv`` holds the figures that ``signoff run --record`` wrote.
+``runs/signoff.csv`` stays route-i's. Both over-limit pins are loads of ``net16598``.
+
+Own checks on the final database and netlist: ``check_floorplan``, ``check_slvt`` (63,135 placed
+standard cells, 0.171% SLVT), ``port_skew``, ``scan_shift``, ``reset_four_state``,
+``mbist_netlist`` (5 runs), ``shift_activity``, ``workload_activity`` and ``power_ir`` passed;
+``shift_timing`` failed on slew -42.7 ps in both shift views, with setup and hold met (plain view
+hold +9.2 ps at SS, +6.0 ps at FF; gated view +31.7 and +12.4 ps).
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (route-i)
+     - 1.1 route-l
+     - 1.1 route-m
+   * - standard cells (``check_slvt``)
+     - 66,771
+     - 63,116
+     - 63,135
+   * - synthesized cells (``synth_cells``)
+     - 54,750
+     - 54,059
+     - 54,059
+   * - full-load power of the standard cells at SS (own ``power_ir``)
+     - 24.48 mW
+     - 21.49 mW
+     - 21.49 mW (internal 10.500, switching 10.110, leakage 0.884)
+   * - sign-off ``power`` (with the macros)
+     - 45.95 mW
+     - 43.04 mW
+     - 43.05 mW
+   * - shift power
+     - 2.74 mW
+     - 2.59 mW
+     - 2.59 mW
+   * - static IR drop at 1.25 x full load, VDD and VSS (limit 2%)
+     - 1.47% and 1.40%
+     - 1.42% and 1.32%
+     - 1.42% and 1.33%
+   * - worst setup and hold slack (sign-off)
+     - +12.9 and +5.5 ps
+     - -52.4 and -12.2 ps
+     - +15.4 and +6.0 ps
+   * - pins over the 320 ps slew limit (SS)
+     - 0
+     - 3
+     - 6 (worst 362.7 ps)
+   * - wire length (sign-off)
+     - 772,839 um
+     - 791,438 um
+     - 792,456 um

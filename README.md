@@ -21,7 +21,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
-| 1.1 | none yet (work in progress at the head of main) | `route-m` at `4c2fc2a` and `2517e44` (two make calls) | not signed off: the closing check after three ECO rounds reads every mode met but one pin over the slew limit (362.7 ps); its sign-off had not ended when this was written |
+| 1.1 | none yet (work in progress at the head of main) | `route-m` at `4c2fc2a` and `2517e44` (two make calls) | not signed off: `SIGNOFF FAIL` on slew alone (6 pins over 320 ps, worst 362.7 ps, one net); setup +15.4 ps and hold +6.0 ps met |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
@@ -41,17 +41,19 @@ loop closed setup (+15.2 ps after its third round), the `shift_gated` session fo
 shift hold path, and the root muxes stayed at their clock pins. `route-m` took two make calls: the
 first (`4c2fc2a`) stopped in the ECO's setup repair on an inconsistent route of the incremental
 global router (GRT-0703), and the second (`2517e44`, setup repair without buffer removal) went on
-from the ECO in the same build. One pin stayed over the slew limit through every round
-(`place11843/A`, 362.7 ps), which `repair_design` counted as repaired on its placement estimate;
-`2eb0dda` splits such nets, and has been run through an ECO session only (`runs/route-m.rst`). The
+from the ECO in the same build. Its sign-off gave `SIGNOFF FAIL` with 27 checks passed and
+`electrical` failed on slew alone: six pins of one net over 320 ps (worst `place11843/A`, 362.7
+ps), which `repair_design` counted as repaired on its placement estimate in every round. Setup
+(+15.4 ps) and hold (+6.0 ps) passed in every mode and corner. `2eb0dda` splits such nets, and has
+been run through an ECO session only (`runs/route-m.rst`). The
 breakdown of 1.0 that led to the 1.1 changes is in `runs/base-j.rst`, and the run to global route
 in `runs/grt-j2.rst`.
 
-| Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 (`route-l` at `6a104a2`, final database; not signed off) | Source |
+| Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 (`route-m` at `2517e44`, final database; not signed off) | Source |
 |---|---|---|---|---|
-| Standard cells at sign-off | at most 60,000 | 66,771 | 63,116 (missed) | `check_slvt` |
-| Full-load power of the standard cells at SS | at most 22.0 mW | 24.48 mW (sign-off `power`: 45.95 mW with the macros) | 21.49 mW (sign-off `power`: 43.04 mW with the macros) | own `power_ir`, sign-off `power` |
-| Every bar of 1.0 in every mode and corner | met | met | setup -52.4 ps (func, mbist at SS), hold -12.2 ps (shift at FF), 3 pins over 320 ps of slew; the other bars met | sign-off `slack`, `electrical`; `runs/route-l.rst` |
+| Standard cells at sign-off | at most 60,000 | 66,771 | 63,135 (missed) | `check_slvt` |
+| Full-load power of the standard cells at SS | at most 22.0 mW | 24.48 mW (sign-off `power`: 45.95 mW with the macros) | 21.49 mW (sign-off `power`: 43.05 mW with the macros) | own `power_ir`, sign-off `power` |
+| Every bar of 1.0 in every mode and corner | met | met | setup +15.4 ps, hold +6.0 ps, every other bar met but slew: 6 pins over 320 ps (worst 362.7 ps) | sign-off `slack`, `electrical`; `runs/route-m.rst` |
 
 RTL freeze was declared at `0061843`. Two changes followed, each with its reason and a row in the
 review table: the picker's entry gate enable (`b44945e`, rows P1 to P3 of `doc/design_review.rst`)
@@ -133,9 +135,8 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 ## Open
 
 - Release 1.1 is not signed off. `route-l` missed setup by 52.4 ps, shift hold by 12.2 ps and the
-  slew limit on three pins (`runs/route-l.rst`); `route-m`, with the fixes, reads setup and hold met
-  in every mode in its closing check and one pin over the slew limit, in two make calls
-  (`runs/route-m.rst`). A clean run in one make call at the head, with the slew split of
+  slew limit on three pins (`runs/route-l.rst`); `route-m`, with the fixes, passed setup and hold at sign-off and
+  failed on six pins of one net over the slew limit, in two make calls (`runs/route-m.rst`). A clean run in one make call at the head, with the slew split of
   `2eb0dda`, is still to be made.
 - The ECO's setup repair stopped on route-m's routed database in the incremental global router
   (GRT-0703, no segment of a net's route at a pin) when it removed a buffer, and a placement
