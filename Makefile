@@ -309,6 +309,21 @@ cell_origins:
 	ORIGIN_STAGES="$(ORIGIN_STAGES)" ORIGIN_REPORT=$(FLOW_DIR)/cell_origins.txt \
 		$(OPENROAD) -no_init -no_splash -exit flow/cell_origins.tcl | grep -v '^\[INFO'
 
+# PROBE OF THE INCREMENTAL GLOBAL ROUTER
+# Removes placement buffers one by one from a routed database under the
+# incremental global router, as the ECO's setup repair would, and counts the
+# removals that stop (flow/probe_buffer_removal.tcl; runs/route-m.rst).
+PROBE_IN ?= $(FLOW_DIR)/route.odb
+PROBE_ROUTES ?= stored
+PROBE_COUNT ?= 200
+.PHONY: probe_buffer_removal
+probe_buffer_removal: $(PROBE_IN)
+	@mkdir -p $(LOG_DIR)
+	PROBE_IN=$(PROBE_IN) PROBE_ROUTES=$(PROBE_ROUTES) PROBE_COUNT=$(PROBE_COUNT) \
+		$(OPENROAD) -no_init -no_splash -exit flow/probe_buffer_removal.tcl \
+		> $(LOG_DIR)/probe_buffer_removal_$(PROBE_ROUTES).log 2>&1; \
+		grep '^PROBE' $(LOG_DIR)/probe_buffer_removal_$(PROBE_ROUTES).log
+
 # PROJECT CHECKS
 # The netlist simulations (scan shift, four-state reset, activity for power)
 # and the physical checks that the sign-off command does not make.

@@ -74,7 +74,20 @@ on its own estimate); without the slew repair before it, the same session stoppe
 buffer's net whose route from the incremental global router reached 1 of its 8 pins (RSZ-0074). The
 routes that the incremental mode starts from are therefore not consistent with every net of the
 routed database; the first move that touches such a net stops the session. ``2517e44`` leaves
-buffer removal out of the ECO's setup repair. The cause inside the router was not found.
+buffer removal out of the ECO's setup repair.
+
+Found after the run: ``make probe_buffer_removal`` (``flow/probe_buffer_removal.tcl``) reads
+route-m's ``route.odb`` in func mode, starts the incremental global router as the ECO sessions do,
+and removes the first 200 placement buffers one by one with ``remove_buffers``. Four of the 200
+removals stopped with GRT-0703, always the same four (``place9301``, ``place9308``, ``place9331``,
+``place9413``). The routes that the router starts from did not matter: from the guides that the
+database holds (64,102 of 64,118 signal nets have them), the same four stopped; from a full global
+route made in the session first, the same four stopped; with the guides cleared, three of the first
+five stopped. Both nets of each of the first three buffers have guides over the buffer's pins, and
+the input and output pins of two of them lie in neighbouring GCells. The stop is therefore in the
+router's merge of the two nets' routes when the resizer removes a buffer (the binary holds
+``GlobalRouter::mergeNetsRouting``), on particular buffers, and not in stale routes of the routed
+database. The router's source was not read; the rule that picks those buffers is not known.
 
 ECO
 ===

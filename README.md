@@ -141,8 +141,10 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 - The ECO's setup repair stopped on route-m's routed database in the incremental global router
   (GRT-0703, no segment of a net's route at a pin) when it removed a buffer, and a placement
   buffer's net there had a route to 1 of its 8 pins (RSZ-0074). The ECO's setup repair no longer
-  removes buffers; the cause inside the router is not known, and another move on such a net could
-  stop a session again.
+  removes buffers. `make probe_buffer_removal` showed that the stop is in the router's merge of a
+  removed buffer's two routes, on the same 4 of 200 placement buffers whether the routes come from
+  the stored guides or from a fresh global route (`runs/route-m.rst`); the rule that picks those
+  buffers is not known, and another move on such a net could stop a session again.
 - The shift hold miss is on the register reset input into its synchronizer, timed against the
   port budget that the shift constraints place at the mean clock arrival of the clocked flops.
   Sign-off times shift with the kit's Liberty, in which the timer passes an integrated clock gate's
