@@ -3,52 +3,7 @@
 module mbist_tb;
 
   // PINS
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         reg_clk = 1'b0;
-  logic         reg_rst_n = 1'b0;
-  logic         scan_clk = 1'b0;
-  logic         test_mode = 1'b0;
-  logic         mbist_mode = 1'b0;
-  logic         reg_req = 1'b0;
-  logic         reg_we = 1'b0;
-  logic [7:0]   reg_addr = '0;
-  logic [31:0]  reg_wdata = '0;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
-
-  // Functional and scan inputs stay at 0
-  logic [3:0]   disp_valid = '0;
-  logic         disp_thread = 1'b0;
-  logic [27:0]  disp_lq_id = '0;
-  logic [31:0]  disp_rob_id = '0;
-  logic [35:0]  disp_pc_hash = '0;
-  logic [255:0] disp_uop = '0;
-  logic         flush_valid = 1'b0;
-  logic         flush_thread = 1'b0;
-  logic [7:0]   flush_rob_id = '0;
-  logic [2:0]   l1d_res_valid = '0;
-  logic [5:0]   l1d_res_status = '0;
-  logic [20:0]  l1d_res_lq_id = '0;
-  logic [11:0]  l1d_res_fill_id = '0;
-  logic [5:0]   l1d_res_bank = '0;
-  logic [1:0]   l1d_evt_valid = '0;
-  logic [1:0]   l1d_evt_kind = '0;
-  logic [1:0]   l1d_evt_thread = '0;
-  logic [7:0]   l1d_evt_fill_id = '0;
-  logic [3:0]   l1d_evt_bank = '0;
-  logic [3:0]   l1d_bank_busy = '0;
-  logic         scan_en = 1'b0;
-  logic         scan_phase_clear = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic         disp_ready;
-  logic [2:0]   iss_valid;
-  logic [2:0]   iss_thread;
-  logic [20:0]  iss_lq_id;
-  logic [23:0]  iss_rob_id;
-  logic [191:0] iss_uop;
-  logic [5:0]   iss_bank;
-  logic [15:0]  scan_out;
+  `include "dut_pins.svh"
 
   fennel_ldq dut (.*);
 

@@ -30,8 +30,8 @@ bash "$root/tests/scan_shift/build_cells.sh" "$out/cells.v"
 sources=("$here/mbist_tb.sv" "$out/cells.v" "$netlist" "$root"/tb/models/fakeregfile_*.v)
 options=(--binary --timing -O1 -j "$threads" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
          -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps
-         --top-module mbist_tb -I"$work" --Mdir "$work/obj")
-{ sha256sum "${sources[@]}" "$work/macro_map.svh"; "$verilator" --version; echo "${options[*]}"; } > "$work/inputs.new"
+         --top-module mbist_tb -I"$work" -I"$root/tests/common" --Mdir "$work/obj")
+{ sha256sum "${sources[@]}" "$work/macro_map.svh" "$root/tests/common/dut_pins.svh"; "$verilator" --version; echo "${options[*]}"; } > "$work/inputs.new"
 if ! cmp -s "$work/inputs.new" "$work/inputs" || [ ! -x "$work/obj/Vmbist_tb" ]; then
   rm -rf "$work/obj" "$work/inputs"
   echo "mbist_netlist: building the simulation, log in $work/build.log"

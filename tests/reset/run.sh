@@ -29,7 +29,7 @@ bash "$root/tests/scan_shift/build_cells.sh" "$out/cells.v"
 "$python" "$root/tests/scan_shift/scan_map.py" "$netlist" "$chains" "$work"
 
 # BUILD AND RUN
-"$iverilog" -g2012 -o "$work/reset.vvp" -s reset_tb -I "$work" "$root/tests/reset/reset_tb.sv" "$out/cells.v" \
+"$iverilog" -g2012 -o "$work/reset.vvp" -s reset_tb -I "$work" -I "$root/tests/common" "$root/tests/reset/reset_tb.sv" "$out/cells.v" \
   "$netlist" "$root"/tb/models/fakeregfile_*.v > "$work/build.log" 2>&1 \
   || { grep -v 'warning' "$work/build.log" | tail -n 40; echo "reset_four_state: build failed"; exit 1; }
 status=0

@@ -41,12 +41,12 @@ bash "$here/build_cells.sh" "$out/cells.v"
 sources=("$here/scan_shift_tb.sv" "$out/cells.v" "$netlist" "$root"/tb/models/fakeregfile_*.v)
 options=(--binary --timing -O1 -j "$threads" -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
          -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps
-         --top-module scan_shift_tb -I"$work" --Mdir "$work/obj")
+         --top-module scan_shift_tb -I"$work" -I"$root/tests/common" --Mdir "$work/obj")
 if [ "$mode" = activity ]; then
   sources=("$here/trace.vlt" "${sources[@]}")
   options+=(--trace --trace-underscore)
 fi
-{ sha256sum "${sources[@]}" "$work/scan_map.svh"; "$verilator" --version; echo "${options[*]}"; } > "$work/inputs.new"
+{ sha256sum "${sources[@]}" "$work/scan_map.svh" "$root/tests/common/dut_pins.svh"; "$verilator" --version; echo "${options[*]}"; } > "$work/inputs.new"
 if ! cmp -s "$work/inputs.new" "$work/inputs" || [ ! -x "$work/obj/Vscan_shift_tb" ]; then
   rm -rf "$work/obj" "$work/inputs"
   echo "scan_shift: building the $mode simulation, log in $work/build.log"

@@ -3,74 +3,12 @@
 module scan_shift_tb;
 
   // PINS
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         reg_clk = 1'b0;
-  logic         reg_rst_n = 1'b0;
-  logic         scan_clk = 1'b0;
-  logic         test_mode = 1'b1;
-  logic         scan_en = 1'b1;
-  logic         scan_phase_clear = 1'b0;
-  logic [15:0]  scan_in = '0;
-  logic [15:0]  scan_out;
-  logic         mbist_mode = 1'b0;
-  logic         disp_ready;
-  logic [2:0]   iss_valid;
-  logic [2:0]   iss_thread;
-  logic [20:0]  iss_lq_id;
-  logic [23:0]  iss_rob_id;
-  logic [191:0] iss_uop;
-  logic [5:0]   iss_bank;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
+  // Functional inputs stay at 0, since shift does not look at them.
+  `define TB_TEST_MODE_INIT 1'b1
+  `define TB_SCAN_EN_INIT 1'b1
+  `include "dut_pins.svh"
 
-  // Functional inputs are held at 0, since shift does not look at them
-  fennel_ldq dut (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .disp_valid       (4'd0),
-    .disp_thread      (1'b0),
-    .disp_lq_id       (28'd0),
-    .disp_rob_id      (32'd0),
-    .disp_pc_hash     (36'd0),
-    .disp_uop         (256'd0),
-    .disp_ready       (disp_ready),
-    .flush_valid      (1'b0),
-    .flush_thread     (1'b0),
-    .flush_rob_id     (8'd0),
-    .iss_valid        (iss_valid),
-    .iss_thread       (iss_thread),
-    .iss_lq_id        (iss_lq_id),
-    .iss_rob_id       (iss_rob_id),
-    .iss_uop          (iss_uop),
-    .iss_bank         (iss_bank),
-    .l1d_res_valid    (3'd0),
-    .l1d_res_status   (6'd0),
-    .l1d_res_lq_id    (21'd0),
-    .l1d_res_fill_id  (12'd0),
-    .l1d_res_bank     (6'd0),
-    .l1d_evt_valid    (2'd0),
-    .l1d_evt_kind     (2'd0),
-    .l1d_evt_thread   (2'd0),
-    .l1d_evt_fill_id  (8'd0),
-    .l1d_evt_bank     (4'd0),
-    .l1d_bank_busy    (4'd0),
-    .reg_clk          (reg_clk),
-    .reg_rst_n        (reg_rst_n),
-    .reg_req          (1'b0),
-    .reg_we           (1'b0),
-    .reg_addr         (8'd0),
-    .reg_wdata        (32'd0),
-    .reg_ack          (reg_ack),
-    .reg_rdata        (reg_rdata),
-    .scan_clk         (scan_clk),
-    .test_mode        (test_mode),
-    .scan_en          (scan_en),
-    .scan_phase_clear (scan_phase_clear),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
-    .mbist_mode       (mbist_mode)
-  );
+  fennel_ldq dut (.*);
 
   // CHAIN PROBES
   `include "scan_map.svh"
