@@ -192,4 +192,5 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 - Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
   notes) and 14 (the phase ring, seen only through scan shift on the netlist). The testbench is
   locked for release 1.1, so they stay.
-- The testbenches of the netlist simulations each repeat the block's port list and its instance.
+- The netlist benches share the block's pins (`tests/common/dut_pins.svh`, since `576edc3`); the
+  locked sign-off bench keeps a port list of its own.
