@@ -151,7 +151,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 # touched (flow/eco.tcl says what each session does).
 eco: $(FLOW_DIR)/eco.odb
 
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN SLEW_SPLIT_CELL
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SETUP_PASSES SLEW_SPLIT_CELL
 
 define eco_session
 $(call run,extract_$(1),env EXTRACT_IN=$(2) EXTRACT_SPEF=$(FLOW_DIR)/eco_$(1).spef \
@@ -160,9 +160,9 @@ $(call run,eco_$(1),env ECO_MODE=$(1) ECO_IN=$(2) ECO_OUT=$(FLOW_DIR)/eco_$(1).o
 	ECO_SPEF=$(FLOW_DIR)/eco_$(1).spef $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 endef
 
-$(eval $(call stamp,eco_sessions,flow/eco.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
+$(eval $(call stamp,eco_sessions,flow/eco.tcl flow/footprint.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/route.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_SPLIT_CELL) $(HOLD_CELLS) $(SYNTH_DONT_USE) \
+	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(SLEW_SPLIT_CELL) $(HOLD_CELLS) $(SYNTH_DONT_USE) \
 	$(FLOW_SDC)))
 $(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
 	$(call eco_session,func,$(FLOW_DIR)/route.odb)
@@ -170,7 +170,7 @@ $(FLOW_DIR)/eco_mbist.odb: $(FLOW_DIR)/eco_sessions.inputs
 	$(call eco_session,shift_gated,$(FLOW_DIR)/eco_shift.odb)
 	$(call eco_session,mbist,$(FLOW_DIR)/eco_shift_gated.odb)
 
-$(eval $(call stamp,eco,flow/eco_route.tcl flow/common.tcl $(FLOW_DIR)/eco_mbist.odb $(FLOW_DIR)/route.odb,$(ROUTE_THREADS)))
+$(eval $(call stamp,eco,flow/eco_route.tcl flow/footprint.tcl flow/common.tcl $(FLOW_DIR)/eco_mbist.odb $(FLOW_DIR)/route.odb,$(ROUTE_THREADS)))
 # A session that ends with code 3 found pins without an access point, and the
 # next one strips their cells' nets before routing.
 define eco_route
@@ -204,9 +204,9 @@ ECO_CHECK_MODES := func shift shift_gated mbist
 ECO_ROUNDS ?= 3
 eco_final: $(FLOW_DIR)/eco_final.odb
 
-$(eval $(call stamp,eco_final,flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
+$(eval $(call stamp,eco_final,flow/eco.tcl flow/footprint.tcl flow/eco_route.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/eco.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_SPLIT_CELL) $(HOLD_CELLS) $(SYNTH_DONT_USE) $(FLOW_SDC) $(ECO_ROUNDS)))
+	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(SLEW_SPLIT_CELL) $(HOLD_CELLS) $(SYNTH_DONT_USE) $(FLOW_SDC) $(ECO_ROUNDS)))
 $(FLOW_DIR)/eco_final.odb: $(FLOW_DIR)/eco_final.inputs
 	@mkdir -p $(LOG_DIR); input=$(FLOW_DIR)/eco.odb; \
 	for round in $$(seq 2 $$(( $(ECO_ROUNDS) + 2 ))); do \

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] footprint.tcl]
 set mode $::env(ECO_MODE)
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "eco_$mode"}]
 
@@ -107,6 +108,19 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 lassign [snapshot] cells_before nets_before
+# A copy of every net's wires, kept apart from the nets: the setup repair
+# strips the wires of a cell's nets when it swaps the cell's Vt, and the
+# nets of a cell that only took a master of the same footprint get their
+# wires back below.
+set wire_copies [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set copy [odb::dbWire_create $block 0]
+    $copy append $wire
+    dict set wire_copies [$net getName] $copy
+}
 global_route -start_incremental
 
 # SLEW ON THE EXTRACTED WIRES
@@ -187,8 +201,28 @@ if {$mode eq "func"} {
     # every net: without the slew repair before it, the same session stopped
     # on a placement buffer's net whose route reached 1 of its 8 pins
     # (RSZ-0074).
+    #
+    # The resizer estimates from placement every net whose cell it resizes,
+    # and a long routed net then reads far better than its wires: in
+    # route-n's second round, the net from a repair buffer (wire16599, a
+    # BUFx12 at x = 92 um) to two placement buffers at x = 163 and 167 um
+    # read 15.1 fF and 20 ps of wire delay on the estimate and 32.6 fF and
+    # 83 ps extracted (routed about twice its half perimeter). After each
+    # pass the extracted wires are read again over every net that the SPEF
+    # holds, and the repair goes on while the worst setup slack on them is
+    # negative. A Vt swap keeps its nets' wires (below), so the SPEF still
+    # holds them after the ECO route; the nets of a cell resized to another
+    # footprint are routed again, and the closing check reads them.
     unset_dont_use *_ASAP7_75t_SL
-    repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+    for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
+        repair_timing -setup -skip_buffer_removal -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+        foreach corner {SS FF} {
+            read_spef -corner $corner $::env(ECO_SPEF)
+        }
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        puts [format "setup pass %d: worst %.1f ps with the extracted wires read again" $pass $worst]
+        if {$worst >= 0} break
+    }
     set_dont_use *_ASAP7_75t_SL
     elapsed "setup repair"
 }
@@ -224,12 +258,21 @@ check_supplies 1
 
 # NETS TO ROUTE AGAIN
 # A net is stripped of its wires when its pins changed or one of its cells
-# was added, resized or moved.
+# was added, resized to another footprint or moved. A cell that only took a
+# master of the same footprint (a Vt swap) keeps its nets' wires, and the
+# wires that the setup repair stripped from such nets are put back from the
+# copies after the incremental global route: routed again, such a net can
+# take another way than the one that the session read from the SPEF.
 set touched [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} continue
+    if {[dict exists $cells_before $name]} {
+        set before [dict get $cells_before $name]
+        if {$before eq $now} continue
+        if {[footprint_swap $before $now]} { incr swapped; continue }
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
@@ -253,9 +296,20 @@ foreach name [dict keys $touched] {
     }
 }
 set added_cells [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
-puts "eco $mode: $added_cells cells added, [dict size $touched] nets touched, $stripped stripped of their wires"
+puts "eco $mode: $added_cells cells added, $swapped swapped within their footprint, [dict size $touched] nets touched, $stripped stripped of their wires"
 global_route -end_incremental -congestion_report_file $out_dir/${step}_congestion.rpt
 elapsed "incremental global route"
+set restored 0
+dict for {name copy} $wire_copies {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name] && [$net getWire] eq "NULL"} {
+        $copy attach $net
+        incr restored
+    } else {
+        odb::dbWire_destroy $copy
+    }
+}
+puts "eco $mode: wires of $restored nets put back from their copies"
 
 # The touched nets are estimated from placement until the next extraction,
 # so these figures are a guide only.

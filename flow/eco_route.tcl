@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] footprint.tcl]
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "eco_route"}]
 
 # DETAILED ROUTE OF THE ECO
@@ -29,7 +30,9 @@ proc strip_instance {inst} {
 # lose the point that its old wire ends on, and the router then stops
 # (DRT-1231). The cells that the ECO changed are found against the routed
 # database before it, and the nets of their row neighbours are stripped
-# too, so that the router gives them new access.
+# too, so that the router gives them new access. A cell that only took a
+# master of the same footprint (a Vt swap, flow/common.tcl) changes nothing
+# that the router sees and is not counted.
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $::env(ECO_BASE)
 set before [dict create]
@@ -46,7 +49,9 @@ set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} { lappend changed $inst }
+    if {![dict exists $before $name]} { lappend changed $inst; continue }
+    set was [dict get $before $name]
+    if {$was ne $now && ![footprint_swap $was $now]} { lappend changed $inst }
 }
 set reach [expr {round(0.5 * $dbu)}]
 set neighbours [dict create]

@@ -113,6 +113,9 @@ HOLD_CELLS       := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R 
 # optimistic and hold slightly pessimistic.
 ECO_SETUP_MARGIN := 15
 ECO_HOLD_MARGIN  := 5
+# Passes of the func session's setup repair, each ended by reading the
+# extracted wires again, while setup on them is negative (flow/eco.tcl)
+ECO_SETUP_PASSES := 6
 # Buffer that takes the far loads of a net over the slew limit on its routed
 # wires, which repair_design then sizes (flow/eco.tcl)
 SLEW_SPLIT_CELL  := BUFx4f_ASAP7_75t_R
