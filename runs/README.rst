@@ -18,6 +18,10 @@ A release is named by the commit whose clean ``make signoff`` run signed it off.
      - ``89ba3cf`` (flow and RTL of ``dbd9eac``)
      - route-i
      - ``SIGNOFF PASS``, 27 checks passed; ``--release`` 28 passed
+   * - 1.1
+     - ``e567ede``
+     - route-n
+     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build
 
 Table of runs
 =============
@@ -341,6 +345,17 @@ without taps. Utilization is the placer's design area over the core.
      - 0 (detailed route and the ECO routes)
      -
      -
+   * - route-n
+     - ``e567ede``
+     - 24
+     - release 1.1, clean ``make signoff`` in one make call, 5 h 2 min: ``SIGNOFF PASS``, own checks passed; closing check -65.5, -53.5, +14.4 ps after rounds 1 to 3 (``route-n.rst``)
+     - +14.4 at sign-off
+     -
+     - +5.1 (sign-off)
+     - 0
+     - 0 (detailed route and the three ECO routes)
+     - 63,141
+     -
    * - eco-x4
      - ``89ba3cf`` ECO database, ECO route of ``acc8624``
      - 24
@@ -365,7 +380,8 @@ Records:
   and release run)
 - `Static IR drop, route-i <ir-i.rst>`_ (shift and full-load reports with drop maps)
 - `Hand-off views, route-i <views-i.rst>`_ (the views read as integration would)
-- ``signoff.csv``: the figures that ``signoff run --record`` wrote for route-i
+- ``route-i.signoff.csv``: the figures that ``signoff run --record`` wrote for route-i (release
+  1.0); ``signoff.csv`` holds route-n's (release 1.1)
 - `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
   the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
@@ -375,6 +391,8 @@ Records:
 - `route-l2: route-l's build with the ECO loop <route-l2.rst>`_ (setup closed in three rounds)
 - `route-m: the third make signoff of release 1.1, in two make calls <route-m.rst>`_ (the gated
   shift session, the ECO stop on GRT-0703, the slew pin that the loop could not close)
+- `route-n: release 1.1, signed off in one make call <route-n.rst>`_ (the slew split at work,
+  the long net that took two more setup rounds, cells by origin and power by group against 1.0)
 
 Notes
 =====

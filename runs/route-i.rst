@@ -97,7 +97,7 @@ database, and no mode needed a second round::
 Sign-off
 ========
 
-``make signoff SIGNOFF_ARGS=--record`` wrote ``runs/signoff.csv``::
+``make signoff SIGNOFF_ARGS=--record`` wrote ``runs/signoff.csv`` (kept since release 1.1 as ``runs/route-i.signoff.csv``)::
 
     SIGNOFF PASS fennel_ldq: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
     faults, record

@@ -10,7 +10,7 @@ shift clocks in four groups and memory BIST on all twelve macros.
 
 ![fennel-ldq at hand-off: placed cells coloured by unit, the twelve macros named, pins on the north, south and west edges, M8/M9 straps faint](doc/images/final.png)
 
-The picture is the final database of run `route-i` (`make signoff` in a clean clone, see below),
+The picture is the final database of run `route-n` (release 1.1, `make signoff` in a clean clone, see below),
 drawn by `flow/write_floorplan_image.py` (`make images`) from its DEF: cells coloured by unit, the
 four table copies under the north edge and the eight payload macros in facing pairs across the
 middle, the pin sides, and the M8/M9 power straps as faint lines. `doc/images/place.png` shows the
@@ -21,39 +21,33 @@ placed database of run `place-24b` with flops coloured by scan group.
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
-| 1.1 | none yet (work in progress at the head of main) | `route-m` at `4c2fc2a` and `2517e44` (two make calls) | not signed off: `SIGNOFF FAIL` on slew alone (6 pins over 320 ps, worst 362.7 ps, one net); setup +15.4 ps and hold +6.0 ps met |
+| 1.1 | `e567ede` | `route-n` | signed off: `SIGNOFF PASS` (28 checks passed), own checks passed, one make call from an empty build; the cell target missed (see below) |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
 `ba6363d`, stopped in the ECO's detailed route on a pin without an access point (DRT-1231). The
 same make command was started again in the same build at `dbd9eac`, whose flow differs only in
 the ECO route, and stages whose inputs were unchanged in content were not run again. The run wrote
-`runs/signoff.csv` and is recorded in `runs/route-i.rst`. `signoff run --release` on its final
+`runs/signoff.csv` (now `runs/route-i.signoff.csv`) and is recorded in `runs/route-i.rst`. `signoff run --release` on its final
 database gave `SIGNOFF PASS` with 28 checks passed. Releases and their runs are listed in
 `runs/README.rst`.
 
 Release 1.1 takes cells and power out of the same design at the same size, outline, clocks,
-constraints and targets. Its second clean `make signoff` (`route-l`, at `6a104a2`, one make call
-from an empty `build/` in 3 hours 24 minutes) gave `SIGNOFF FAIL`: 26 checks passed, and `slack`
-and `electrical` failed (`runs/route-l.rst`): setup by 52.4 ps, shift hold by 12.2 ps, and three
-pins over the 320 ps slew limit. The causes were found, and `route-m` carries the fixes: the ECO
-loop closed setup (+15.2 ps after its third round), the `shift_gated` session found and mended the
-shift hold path, and the root muxes stayed at their clock pins. `route-m` took two make calls: the
-first (`4c2fc2a`) stopped in the ECO's setup repair on an inconsistent route of the incremental
-global router (GRT-0703), and the second (`2517e44`, setup repair without buffer removal) went on
-from the ECO in the same build. Its sign-off gave `SIGNOFF FAIL` with 27 checks passed and
-`electrical` failed on slew alone: six pins of one net over 320 ps (worst `place11843/A`, 362.7
-ps), which `repair_design` counted as repaired on its placement estimate in every round. Setup
-(+15.4 ps) and hold (+6.0 ps) passed in every mode and corner. `2eb0dda` splits such nets, and has
-been run through an ECO session only (`runs/route-m.rst`). The
-breakdown of 1.0 that led to the 1.1 changes is in `runs/base-j.rst`, and the run to global route
-in `runs/grt-j2.rst`.
+constraints and targets, and is **signed off** at `e567ede`. `route-n` was `make signoff
+SIGNOFF_ARGS=--record` in a clean clone next to the lock, with an empty `build/`, in one make call
+of 5 hours 2 minutes at four threads (fourteen for detailed route and the ECO routes). It gave
+`SIGNOFF PASS` with 28 checks passed, and every own check passed; the ECO loop closed setup and
+slew in three rounds (`runs/route-n.rst`). `runs/signoff.csv` holds its recorded figures, and
+route-i's are kept in `runs/route-i.signoff.csv`. The runs that failed on the way (`route-k`,
+`route-l`, `route-l2`, `route-m`) and what each found are in `runs/`. The breakdown of 1.0 that
+led to the 1.1 changes is in `runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
+Commits after `e567ede` have not been through a clean run (see Open).
 
-| Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 (`route-m` at `2517e44`, final database; not signed off) | Source |
+| Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 (`route-n` at `e567ede`, sign-off) | Source |
 |---|---|---|---|---|
-| Standard cells at sign-off | at most 60,000 | 66,771 | 63,135 (missed) | `check_slvt` |
-| Full-load power of the standard cells at SS | at most 22.0 mW | 24.48 mW (sign-off `power`: 45.95 mW with the macros) | 21.49 mW (sign-off `power`: 43.05 mW with the macros) | own `power_ir`, sign-off `power` |
-| Every bar of 1.0 in every mode and corner | met | met | setup +15.4 ps, hold +6.0 ps, every other bar met but slew: 6 pins over 320 ps (worst 362.7 ps) | sign-off `slack`, `electrical`; `runs/route-m.rst` |
+| Standard cells at sign-off | at most 60,000 | 66,771 | 63,141: missed, in `signoff/pending` with what limits it | `check_slvt` |
+| Full-load power of the standard cells at SS | at most 22.0 mW | 24.48 mW (sign-off `power`: 45.95 mW with the macros) | 21.50 mW: met (sign-off `power`: 43.05 mW with the macros; leakage 0.885 mW) | own `power_ir`, sign-off `power` |
+| Every bar of 1.0 in every mode and corner | met | met | met: setup +14.4 ps, hold +5.1 ps, worst slew 315.3 ps, clock pin slew 48.6 ps, port skew 32.8 ps, IR 1.42%/1.33% (own), 1.17%/1.12% (sign-off), scan shift hold +5.1 ps at FF across every link (own `shift_timing`; the sign-off command clocks only 10 flops in shift, see Open), SLVT 0.185%, 16 chains in four groups, issue rate 3000, wakeup 6 cycles | sign-off; own checks; `runs/route-n.rst` |
 
 RTL freeze was declared at `0061843`. Two changes followed, each with its reason and a row in the
 review table: the picker's entry gate enable (`b44945e`, rows P1 to P3 of `doc/design_review.rst`)
@@ -134,18 +128,25 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 
 ## Open
 
-- Release 1.1 is not signed off. `route-l` missed setup by 52.4 ps, shift hold by 12.2 ps and the
-  slew limit on three pins (`runs/route-l.rst`); `route-m`, with the fixes, passed setup and hold at sign-off and
-  failed on six pins of one net over the slew limit, in two make calls (`runs/route-m.rst`). A clean run in one make call at the head, with the slew split of
-  `2eb0dda`, is still to be made.
+- Release 1.1 is signed off with one target missed: 63,141 standard cells against at most 60,000
+  (`signoff/pending` lists the attempts and what sets the count). Its power target is met (21.50 mW
+  against 22.0 mW).
+- `059efc0`, after the release, changes the ECO: a Vt swap keeps its nets' wires (the setup repair
+  strips them and the ECO route routed them again), and the func session's setup repair reads the
+  SPEF again after each pass. It answers the two extra setup rounds of `route-n` and was tried in
+  one ECO session on route-n's round-2 database only; it has not been through an ECO route, a
+  clean run or sign-off. `576edc3` (the netlist benches' shared pin list) passed the three netlist
+  benches on route-m's netlist; `97d798c` adds a probe and no flow change.
 - The ECO's setup repair stopped on route-m's routed database in the incremental global router
   (GRT-0703, no segment of a net's route at a pin) when it removed a buffer, and a placement
   buffer's net there had a route to 1 of its 8 pins (RSZ-0074). The ECO's setup repair no longer
   removes buffers. `make probe_buffer_removal` showed that the stop is in the router's merge of a
   removed buffer's two routes, on the same 4 of 200 placement buffers whether the routes come from
   the stored guides or from a fresh global route (`runs/route-m.rst`); the rule that picks those
-  buffers is not known, and another move on such a net could stop a session again.
-- The shift hold miss is on the register reset input into its synchronizer, timed against the
+  buffers is not known, and another move on such a net could stop a session again. Estimating the
+  func session's nets from global routes instead of placement was tried once and stopped at
+  RSZ-0074 on another net, also after a fresh global route.
+- route-l's shift hold miss was on the register reset input into its synchronizer, timed against the
   port budget that the shift constraints place at the mean clock arrival of the clocked flops.
   Sign-off times shift with the kit's Liberty, in which the timer passes an integrated clock gate's
   output as CLK and ENA alone; ENA is held at 0 in shift, so only the ten flops before the gates
@@ -162,18 +163,19 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   only; its scan paths were repaired and read in the flow's plain-gate view. This is listed in
   `signoff/pending` as a `tool:` row, and the own check `shift_timing` (both shift views at SS and
   FF on the final database, failing on any negative slack) stands in; it failed on route-l2's final
-  database (gated hold -2.5 and -13.1 ps, slew -30.8 ps).
+  database (gated hold -2.5 and -13.1 ps, slew -30.8 ps) and passed on route-n's (hold +10.0 ps at
+  SS, +5.1 ps at FF). Sign-off's shift view of route-n again clocked 10 pins (`tree/shift`).
 - `make check_views` passes on route-l's views with the check's derate test corrected after the
   run (the derate raised the port's slack in shift at TT and FF, `runs/route-l.rst`).
-- The fixes since `route-l` (`bd87338`, `d1a5a63`, `4c2fc2a`) went through `route-m`'s two make
-  calls: the root muxes stayed at their clock pins, the loop closed setup in three rounds, and the
-  gated shift session mended the reset path. The slew repair in the test-mode sessions did not
-  reach `place11843/A`, a func data net that `repair_design` judges on its placement estimate.
-- The release 1.1 target of 60,000 standard cells is missed: route-l's final database holds
-  63,116, of which 10,588 are flops, 42,784 synthesized logic and 4,878 buffers that placement
+- The fixes since `route-l` (`bd87338`, `d1a5a63`, `4c2fc2a`, `2517e44`, `2eb0dda`) went through
+  `route-n`'s one make call: the root muxes stayed at their clock pins, the gated shift session
+  mended the reset path, the slew split closed the kind of net that `repair_design` had judged
+  on its placement estimate (route-m's `place11843/A`), and the loop closed setup in three rounds.
+- The release 1.1 target of 60,000 standard cells is missed: route-n's final database holds
+  63,141, of which 10,588 are flops, 42,784 synthesized logic and 4,882 buffers that placement
   inserts in nets of high fanout (the picker's candidate bits, the flush ROB index, the dispatch
-  and payload write data); hold buffers fell from 3,133 to 1,311. The attempts and what each gave
-  are in `runs/base-j.rst`.
+  and payload write data); hold buffers fell from 3,162 in 1.0 to 1,325 (`runs/route-n.rst`). The
+  attempts and what each gave are in `runs/base-j.rst`.
 - Placed cells are above the planned 50,000 even at 24 entries, the smallest size the
   specification accepts (specification, Size). Nothing is padded or cut.
 - The ECO route stopped on pins without an access point (DRT-1231) in route-i and base-j. The
@@ -181,12 +183,12 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   cut point lies on the net's own M2 pin bar with the pin's access point across the line, the ECO
   route finds no access point for it (`runs/base-j.rst`, ECO route stop). The ECO route now strips
   the 42 nets of that kind first, and base-j's ECO then routed in one session with no stop
-  (attempt x4). The clean 1.1 runs' ECO routes (`route-k`, `route-l`) and every round of
-  `route-l2` also ran in one session each, with no stop. The retry stays as a guard.
+  (attempt x4). The clean 1.1 runs' ECO routes (`route-k`, `route-l`, `route-m`, `route-n`) and
+  every round of `route-l2` also ran in one session each, with no stop. The retry stays as a guard.
 - The ECO's sessions see the nets that they add or change without extracted wires, and read setup
   optimistic there. The closing check reads every mode on extracted wires after the ECO route and,
   since `bd87338`, runs up to three more rounds while a mode misses (`route-h` needed one,
-  `route-i` none, `route-l2` needed three).
+  `route-i` none, `route-l2` and `route-m` three, `route-n` two more after the first).
 - Timing and power figures on paths through the macros are estimates, because the macros have
   typical-only models.
 - Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
