@@ -165,8 +165,8 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   FF on the final database, failing on any negative slack) stands in; it failed on route-l2's final
   database (gated hold -2.5 and -13.1 ps, slew -30.8 ps) and passed on route-n's (hold +10.0 ps at
   SS, +5.1 ps at FF). Sign-off's shift view of route-n again clocked 10 pins (`tree/shift`).
-- `make check_views` passes on route-l's views with the check's derate test corrected after the
-  run (the derate raised the port's slack in shift at TT and FF, `runs/route-l.rst`).
+- `make check_views` passed on route-n's nine hand-off views, run after the make call in its build
+  (`runs/route-n.rst`).
 - The fixes since `route-l` (`bd87338`, `d1a5a63`, `4c2fc2a`, `2517e44`, `2eb0dda`) went through
   `route-n`'s one make call: the root muxes stayed at their clock pins, the gated shift session
   mended the reset path, the slew split closed the kind of net that `repair_design` had judged
