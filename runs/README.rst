@@ -21,7 +21,7 @@ A release is named by the commit whose clean ``make signoff`` run signed it off.
    * - 1.1
      - ``e567ede``
      - route-n
-     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build
+     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; ``--release`` 29 passed
 
 Table of runs
 =============

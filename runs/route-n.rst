@@ -116,6 +116,10 @@ standard cells, 117 SLVT, 0.185%), ``port_skew``, ``scan_shift`` (16 chains of 6
 ``workload_activity``, ``power_ir`` and ``shift_timing`` (plain view hold +10.0 ps at SS, +5.1 ps
 at FF; gated view +31.7 and +12.4 ps; slew +4.7 ps) passed.
 
+After the run, ``signoff run --release`` on the same build (its own ``--out``) gave **SIGNOFF PASS**
+with 29 checks passed: the 28 above and ``record``, which compared all 19 items with the figures
+that route-n recorded.
+
 After the run, ``make check_views`` in the same build read the nine hand-off views (func, shift
 and mbist at SS, TT and FF) as integration would, and passed.
 

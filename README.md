@@ -37,7 +37,8 @@ constraints and targets, and is **signed off** at `e567ede`. `route-n` was `make
 SIGNOFF_ARGS=--record` in a clean clone next to the lock, with an empty `build/`, in one make call
 of 5 hours 2 minutes at four threads (fourteen for detailed route and the ECO routes). It gave
 `SIGNOFF PASS` with 28 checks passed, and every own check passed; the ECO loop closed setup and
-slew in three rounds (`runs/route-n.rst`). `runs/signoff.csv` holds its recorded figures, and
+slew in three rounds (`runs/route-n.rst`). `signoff run --release` on its build then gave
+`SIGNOFF PASS` with 29 checks passed (`record` compared all 19 recorded figures). `runs/signoff.csv` holds its recorded figures, and
 route-i's are kept in `runs/route-i.signoff.csv`. The runs that failed on the way (`route-k`,
 `route-l`, `route-l2`, `route-m`) and what each found are in `runs/`. The breakdown of 1.0 that
 led to the 1.1 changes is in `runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
