@@ -89,6 +89,28 @@ after the run: the setup repair strips the wires of a swapped cell's nets (a bar
 keeps them), so the ECO route routed them again. ``059efc0``, after the run, keeps such wires and
 reads the SPEF again after each setup pass; it has not been through an ECO route or sign-off.
 
+One round with ``059efc0``, after the run
+-----------------------------------------
+
+``059efc0`` copies every wire before a session's edits and puts back the wires of nets whose cells
+only took a master of the same footprint, and ends each setup pass of the func session by reading
+the SPEF again. One round of it was run by hand (the four sessions, the ECO route and the closing
+check, with the flow's scripts and settings at ``059efc0``) from route-n's round-1 routed database
+(``eco.odb``) and check 1's SPEF, the inputs of route-n's round 2::
+
+    func     slew split the same 4 nets; setup passes read -49.7, -27.9 and +15.3 ps with the SPEF
+             read again; 5 cells added, 10 swapped within their footprint, 7 nets stripped, wires
+             of 24 nets put back
+    shift, shift_gated, mbist: no change
+    ECO route: 6 cells changed, 71 nets routed (route-n's round 2: 12 and 114), 0 violations
+    check:   func/mbist setup SS +15.1, hold FF +5.1; shift hold +10.0/+5.1; shift_gated
+             +31.8/+12.6; slew +3.0 ps: every mode met
+
+The session's last pass read +15.3 ps and the check on the routed result +15.1 ps, where route-n's
+round 2 read +15.3 and -53.5. With it, route-n would have closed in round 2 instead of round 3.
+This round was not followed by finish or sign-off, and ``059efc0`` has not been through a clean
+``make signoff``.
+
 Sign-off
 ========
 

@@ -134,9 +134,11 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   against 22.0 mW).
 - `059efc0`, after the release, changes the ECO: a Vt swap keeps its nets' wires (the setup repair
   strips them and the ECO route routed them again), and the func session's setup repair reads the
-  SPEF again after each pass. It answers the two extra setup rounds of `route-n` and was tried in
-  one ECO session on route-n's round-2 database only; it has not been through an ECO route, a
-  clean run or sign-off. `576edc3` (the netlist benches' shared pin list) passed the three netlist
+  SPEF again after each pass. It answers the two extra setup rounds of `route-n`: one round of it
+  by hand from route-n's round-1 database (the inputs of route-n's round 2, which read -53.5 ps
+  after its ECO route) read +15.3 ps in the session and +15.1 ps at the closing check on the
+  routed result, every mode met (`runs/route-n.rst`). It has not been through a clean run or
+  sign-off. `576edc3` (the netlist benches' shared pin list) passed the three netlist
   benches on route-m's netlist; `97d798c` adds a probe and no flow change.
 - The ECO's setup repair stopped on route-m's routed database in the incremental global router
   (GRT-0703, no segment of a net's route at a pin) when it removed a buffer, and a placement
