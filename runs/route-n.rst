@@ -107,7 +107,7 @@ check, with the flow's scripts and settings at ``059efc0``) from route-n's round
              +31.8/+12.6; slew +3.0 ps: every mode met
 
 The session's last pass read +15.3 ps and the check on the routed result +15.1 ps, where route-n's
-round 2 read +15.3 and -53.5. With it, route-n would have closed in round 2 instead of round 3.
+round 2 read +15.3 and -53.5: from the inputs of route-n's round 2, the round closed every mode.
 This round was not followed by finish or sign-off, and ``059efc0`` has not been through a clean
 ``make signoff``.
 
