@@ -810,7 +810,11 @@ state is unknown until ``scan_phase_clear`` has been 1 at one edge. With
 ``test_mode`` at 1, group *g* is clocked at a rising edge of ``scan_clk``
 when ``scan_en`` is 0 at that edge, or when the ring was in state *g* during
 the cycle that the edge ends. With ``scan_en`` at 0 every group is clocked,
-so capture happens on one edge for the whole block.
+so capture happens on one edge for the whole block. The block's own clock
+enables play no part in test mode. While ``scan_en`` is 1 they are forced
+off, so a group takes only the edges of its phase, and at an edge with
+``scan_en`` at 0 every group is clocked whatever they are. The macros are
+not clocked in test mode.
 
 If ``scan_phase_clear`` is 1 at edge *n* and 0 afterwards, group *g* shifts at
 edges *n* + 1 + *g* + 4\ *j*, for *j* = 0, 1, 2 and so on. Bit *j* of the load

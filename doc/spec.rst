@@ -494,11 +494,59 @@ Clocks
 Each clock root has a mux (``ldq_clock_mux``) that selects ``scan_clk`` in
 test mode, so ``clk_root`` and ``reg_clk_root`` carry ``scan_clk`` in shift.
 Every flop except the phase ring and the reset synchronizers sits behind a
-leaf clock gate (``ldq_icg``). The wrapper forces its functional enable low in
-test mode and passes the test enable of its group to the kit cell
+leaf clock gate (``ldq_icg``). The wrapper forces its functional enable low
+while the chains shift and passes the test enable of its group to the kit cell
 ``ICGx1_ASAP7_75t_R``, which the flow resizes. Each gate has a ``GROUP``
 parameter that selects one of four test enables. The RTL sets a first value
 and the flow reassigns gates to groups by location.
+
+The force comes from one signal, ``scan_shift = test_mode & scan_en``, formed
+in ``ldq_clocks`` and routed to every leaf gate. The gate cell opens when its
+functional enable or its test enable is high, so the clock each gate passes
+is as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_shift``
+     - Gate opens when
+   * - func, mbist
+     - 0
+     - 0
+     - the functional enable is high (test enable 0)
+   * - shift, capture
+     - 0
+     - 0
+     - always (test enable 1), whatever the functional enable is
+   * - shift, shifting
+     - 1
+     - 1
+     - the ring is in the gate's group state (functional enable forced low)
+
+Forcing on ``test_mode`` alone would give the same gated clocks, because the
+test enable opens every gate in capture. We force on ``scan_shift`` for the
+static timer. With the kit's Liberty, OpenSTA passes no clock edge through
+``ICGx*`` when either input is held constant: ``ENA`` at 0, and also ``SE``
+at 1, stop the clock at the flops, and only with both free is it passed. The
+shift constraints hold ``test_mode`` at 1, so a force on ``test_mode`` gave
+every gate a constant 0 on ``ENA`` and left the 10,578 flops behind the gates
+unclocked there. With ``scan_en`` free both inputs stay free and every flop is
+clocked. The shift constraints must therefore leave ``scan_en`` free. Held at
+1, it forces ``ENA`` to 0. Held at 0, it holds every test enable at 1. Either
+way the timer would stop the clock again.
+
+``scan_shift`` makes a new path from ``scan_en`` to every gate enable. At the
+step from capture to shift a gate outside the first phase must see
+``scan_shift`` high before its test enable falls at the next edge, or it
+passes one more pulse. The path is timed in shift like the test enable path,
+from the ``scan_en`` input budget to the clock gating checks of the gates,
+with no exception on it.
+
+The macro clock gates keep their enables forced low for the whole of test
+mode, through the macro deselect, and take a test enable of 0.
 
 The phase ring is four flops on ``scan_clk``, one-hot, advancing on every
 rising edge and set to state 0 by ``scan_phase_clear``. The group test enables
@@ -506,7 +554,7 @@ are ``test_mode & (~scan_en | ring[g])``, formed beside the gates, so case
 analysis on ``test_mode`` removes the ring's paths from func and mbist.
 ``scan_clk`` is declared in all modes, asynchronous to the others, and the
 ring is therefore never an unclocked register. The macro clock gates take a
-test enable of 0, which keeps the macros unclocked in shift.
+test enable of 0, which keeps the macros unclocked in test mode.
 
 We chose the gated ring over delay lines for the stagger because the group
 offsets are whole ``scan_clk`` periods at all corners. With ``scan_en`` low,

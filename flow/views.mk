@@ -3,7 +3,7 @@
 # final database, and a timing model with its port constraints for each mode
 # at each corner, one session a model. ASAP7 has one set of extraction rules,
 # so one SPEF serves every corner.
-VIEW_DIR := build/handoff
+VIEW_DIR ?= build/handoff
 VIEW_MODES := func shift mbist
 VIEW_CORNERS := SS TT FF
 

@@ -1,0 +1,22 @@
+include = "signoff/fennel_ldq_block.toml"
+name = "fennel_ldq-eco"
+design = "build/eco/design.json"
+
+# Release 1.2: the scan shift gating ECO on release 1.1's routed database.
+# files.synth is the patched RTL synthesized again, which equiv compares with
+# the ECO's netlist.
+[vars]
+flow = "build/eco/flow"
+
+[files]
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
+
+# FROZEN
+# Release 1.1's final database, built by the flow in build/flow from the same
+# sources in the same make call
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the ECO adds one gate, clones of enable logic and their repair buffers in free sites, and reroutes only the touched nets"
