@@ -386,13 +386,20 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(EC
 	SHIFT_VCD=$(ECO_DIR)/netlist_sim/shift_activity.vcd WORKLOAD_VCD=$(ECO_DIR)/netlist_sim/workload_activity.vcd \
 	CHECK_START_DB=$(FLOW_DIR)/pdn.odb CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt
 
+# Both flows share build/lib. The ECO's flow folder starts with release
+# 1.1's library stamp, whose inputs are the same, so that the libraries are
+# not written again under a sign-off run that reads them.
+$(ECO_FLOW_DIR)/lib.inputs: | $(FLOW_DIR)/lib.inputs
+	@mkdir -p $(@D)
+	cp -p $(FLOW_DIR)/lib.inputs $@
+
 .PHONY: eco_synth eco_gds eco_handoff eco_own_checks eco_signoff_run eco_signoff
-eco_synth: $(ECO_DIR)/src.done
+eco_synth: $(ECO_DIR)/src.done $(ECO_FLOW_DIR)/lib.inputs
 	$(ECO_MAKE) synth
 
 # The final database and its parasitics come first, since the views, the
 # own checks and sign-off read them side by side.
-eco_gds: $(ECO_DIR)/src.done $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
+eco_gds: $(ECO_DIR)/src.done $(ECO_FLOW_DIR)/lib.inputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 	$(ECO_MAKE) $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.spef
 
 eco_handoff: eco_gds

@@ -13,7 +13,9 @@ by the reference model. Rows P1 to P3 come from a review of the entry gate
 enable of the picker, a change made after RTL freeze, against the requirements
 and the changed part of the specification only. Rows T1 to T4 come from the
 same kind of review of the second change after freeze, the tracker line of
-five slots written in turn. Testbench runs are named by
+five slots written in turn. Rows G1 to G7 come from the same kind of review
+of release 1.2's change, the leaf gate force on ``scan_shift`` in place of
+``test_mode``, against the first text of that change. Testbench runs are named by
 their ``+test=`` argument.
 
 .. list-table::
@@ -277,3 +279,71 @@ their ``+test=`` argument.
      - Not a fault. Such a result is ignored (Decisions from the protocol
        models), and the tag error counts only tracked loads.
      - ``+test=flush``, ``+test=resets``
+   * - G1
+     - With the shift constraints (``test_mode`` held at 1, ``scan_en``
+       free) and the force on ``test_mode``, each leaf gate's ``ENA`` is a
+       constant 0 while its ``SE`` still changes. A timer that propagates
+       constants through the gate's function would still pass the clock, so
+       the reason for the change rests on a claim about the kit's gate model
+       that the text did not show.
+     - low
+     - Measured and stated in the specification (Clock gates). A plain
+       OpenSTA session with the kit's Liberty and the shift constraints
+       clocks 10 of 10,588 registers on the synthesized release 1.1
+       netlist and all 10,588 on the patched RTL's. The ECO stage repeats
+       the count on the routed database before and after its edit.
+     - ECO stage register count in shift (``flow/scan_shift_eco.tcl``);
+       sign-off ``slack`` in shift
+   * - G2
+     - The text said that holding ``scan_en`` at 0 stops the clock in the
+       timer. With ``scan_en`` at 0 every test enable is 1 and the gate
+       opens. Holding it at 1, the usual case analysis for shift, gives a
+       constant 0 on ``ENA`` and leaves the scan flops untimed again.
+     - medium
+     - Text corrected. OpenSTA passes no edge through the kit's gate when
+       either input is held constant, ``SE`` at 1 included, so both held
+       values of ``scan_en`` stop the clock in the timer. The specification
+       now says so, and the shift constraints keep ``scan_en`` free.
+     - ECO stage register count in shift, which fails on any unclocked
+       register; sign-off ``slack`` in shift
+   * - G3
+     - From capture to shift, a gate outside the first phase sees its test
+       enable fall at the first shift edge. If ``scan_shift`` reaches its
+       ``ENA`` after that edge, the gate passes one more pulse and its
+       group's chains shift one bit too far. The path is new with this
+       change.
+     - low
+     - The path from ``scan_en`` through ``scan_shift`` to every gate enable
+       is timed in shift from the ``scan_en`` input budget to the gates'
+       clock gating checks, with no exception. The specification says so.
+     - sign-off ``slack`` in shift; netlist scan shift run, whose captures
+       are followed by loads
+   * - G4
+     - Glitches on a gate enable while ``scan_en``, ``scan_shift`` and the
+       test enables settle.
+     - none
+     - Not a fault. The gate latches its enable while the clock is low, so
+       only the value at the rising edge counts, which the clock gating
+       checks cover.
+     - sign-off ``slack`` in shift
+   * - G5
+     - Function mode with ``scan_en`` toggling or unknown.
+     - none
+     - Not a fault. ``scan_shift`` is ``test_mode & scan_en`` and stays 0,
+       so the functional enable always reaches the gate. The test enables
+       also hold ``test_mode`` (Clock gates).
+     - ``+test=modes``
+   * - G6
+     - Capture, where the functional enable is no longer forced and can be
+       unknown in a netlist simulation before the first load.
+     - none
+     - Not a fault. The test enable is 1 in capture and opens the gate
+       whatever the functional enable is.
+     - netlist scan shift run (captures in all four ring states)
+   * - G7
+     - The macros in shift and capture.
+     - none
+     - Not a fault. Their gates keep the force on ``test_mode`` through the
+       macro deselect and take a test enable of 0, so the macros get no
+       clock in test mode, as before.
+     - sign-off ``slack`` in shift; ``+test=modes``

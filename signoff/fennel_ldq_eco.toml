@@ -13,10 +13,20 @@ synth = "$flow/synth.v"
 odb = "$flow/final.odb"
 gds = "$flow/final.gds"
 
+# TEST MODE BENCH
+# Runs of the block in shift and capture at RTL, checked through the ports:
+# the phase ring, one group per shift edge whatever the functional enables
+# do, capture with every gate open, and restarts by scan_phase_clear
+[[extra_bench]]
+top = "fennel_ldq_scan_tb"
+files = ["eco/tb/fennel_ldq_scan_tb.sv"]
+plusargs = ["+test=rotation +seed=1", "+test=traffic +seed=2"]
+
 # FROZEN
 # Release 1.1's final database, built by the flow in build/flow from the same
 # sources in the same make call
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the ECO adds one gate, clones of enable logic and their repair buffers in free sites, and reroutes only the touched nets"
+except = ["FILLER_*"]
+reason = "the ECO adds one gate, clones of enable logic and repair buffers in free sites and reroutes only the touched nets; it takes the fill out before placing them and the finish stage fills the rows again, so the fill cells beside the new cells change"

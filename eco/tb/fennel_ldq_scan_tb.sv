@@ -201,13 +201,14 @@ module fennel_ldq_scan_tb;
   int edges_since_clear = 0;
 
   // REGISTER MODEL
-  // The register port's read path is a command register in group 0, the
-  // read hold register and the control registers in group 1, and reg_rdata
-  // in group 0 (RTL). In test mode their gates open at their group's edges
-  // whatever the handshake does, so the command register takes reg_addr and
-  // reg_wdata, read_hold the register that the command address selects,
-  // reg_rdata the read_hold, and a control register the command data
-  // whenever the command address selects it. Every reset follows rst_n.
+  // The read path and its groups are taken from the RTL: the command
+  // registers in group 0, read_hold and the control registers in group 1,
+  // reg_rdata in group 0. In test mode their gates open at their group's
+  // edges whatever the handshake does. The command registers then take
+  // reg_addr and reg_wdata, read_hold the register that the command address
+  // selects, and reg_rdata the read_hold. A control register takes the
+  // command data whenever the command address selects it, because its D
+  // input has no write strobe. Every reset follows the rst_n pin.
   typedef struct {
     bit        command_known;
     bit [7:0]  command_address;
@@ -310,7 +311,7 @@ module fennel_ldq_scan_tb;
     return next;
   endfunction
 
-  // COUNTS OF WHAT THE CHECKS SAW
+  // WHAT THE CHECKS SAW
   int shift_edges [4];
   int shift_changes [4];      // shift edges at which a modelled value of the group changed
   int later_changes [4];      // the same, four or more edges after the last clear
@@ -375,7 +376,7 @@ module fennel_ldq_scan_tb;
     edge_count++;
     model = next;
 
-    // values
+    // Values
     if (model.rdata_known && reg_rdata !== model.rdata)
       fail($sformatf("reg_rdata is %08x, expected %08x (%s)", reg_rdata, model.rdata, edge_text(clocked)));
     if (model.ready_known && disp_ready !== model.ready)
@@ -383,7 +384,7 @@ module fennel_ldq_scan_tb;
     if (model.quiet && iss_valid !== 3'd0) fail($sformatf("iss_valid is %b with no load offered", iss_valid));
     if (scan_out !== '0) fail($sformatf("scan_out is %04x, expected 0 in the RTL", scan_out));
 
-    // stillness
+    // Stillness
     if (!clocked[0] && group0_pins() !== group0_before)
       fail($sformatf("a group 0 output changed (%s)", edge_text(clocked)));
     if (!clocked[1] && group1_pins() !== group1_before)
@@ -391,7 +392,7 @@ module fennel_ldq_scan_tb;
     if (!clocked[3] && disp_ready !== ready_before)
       fail($sformatf("disp_ready changed (%s)", edge_text(clocked)));
 
-    // counts
+    // Counts
     if (scan_en) begin
       for (int g = 0; g < 4; g++) begin
         if (!clocked[g]) continue;
@@ -412,7 +413,7 @@ module fennel_ldq_scan_tb;
       if (changed[1]) quiet_capture_changes[1]++;
     end
 
-    // ring
+    // Ring
     if (scan_phase_clear) begin
       if (ring_known && ring_state != 3) begin
         restarts++;
@@ -436,8 +437,8 @@ module fennel_ldq_scan_tb;
     return scan_en ? 4'b0001 << ring_state : 4'b1111;
   endfunction
 
-  // Reads only: reg_we stays 0, so no access in flight clears a counter or
-  // starts the BIST engine, and the model above stays exact.
+  // Every access is a read, so that none clears a counter or starts the
+  // BIST engine behind the model's back.
   task automatic drive_register_pins(bit requests);
     bit [7:0] addr;
     do addr = READ_ADDRESSES[urand(0, 9)];
@@ -490,8 +491,9 @@ module fennel_ldq_scan_tb;
     #0.5;
   endtask
 
-  // Reset by rst_n in capture, then the table clear with every enable of
-  // the read path low: no request, no access in flight, no reset.
+  // A reset in capture, then the table clear in capture. With no request
+  // and no access in flight, every gate of the read path has its functional
+  // enable low.
   task automatic capture_restart();
     traffic = 0;
     traffic_off();
@@ -566,7 +568,7 @@ module fennel_ldq_scan_tb;
     #(8 * scan_period);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     wait_ready(128, 136, "after power-on");
     reg_access(1'b0, A_ID, '0, data);
@@ -582,7 +584,9 @@ module fennel_ldq_scan_tb;
       #0.05;
       cycles++;
     end
-    if (cycles < earliest || cycles > latest)
+    if (!disp_ready || cycles > latest)
+      fail($sformatf("%s disp_ready did not rise within %0d clk cycles after rst_n", what, latest));
+    else if (cycles < earliest)
       fail($sformatf("%s disp_ready rose %0d clk cycles after rst_n, expected %0d to %0d", what, cycles, earliest,
                      latest));
   endtask
@@ -607,7 +611,7 @@ module fennel_ldq_scan_tb;
     #(5 * scan_period);
     @(negedge reg_clk);
     reg_rst_n = 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     rst_n = 1'b1;
     wait_ready(128, 136, "after scan test");
     reg_expect(A_CTRL, 32'h0000_0000, "CTRL after scan test");
@@ -649,9 +653,12 @@ module fennel_ldq_scan_tb;
     enter_test_mode();
     for (int r = 0; r < rounds; r++) begin
       capture_restart();
+
+      // CTRL.force_fast, so that loads go to the fast picker
       reg_addr = A_CTRL;
       reg_wdata = 32'h0000_0002;
       repeat (2) scan_edge();
+
       traffic_window(urand(400, 700));
     end
     capture_restart();
@@ -680,8 +687,8 @@ module fennel_ldq_scan_tb;
 
   // WATCHDOG
   initial begin
-    #2000000;
-    fail("watchdog: run exceeded 2 ms of simulated time");
+    #1000000;
+    fail("watchdog: run exceeded 1 ms of simulated time");
     $display("BENCH FAIL watchdog");
     $finish;
   end
