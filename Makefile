@@ -389,9 +389,11 @@ ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(EC
 # Both flows share build/lib. The ECO's flow folder starts with release
 # 1.1's library stamp, whose inputs are the same, so that the libraries are
 # not written again under a sign-off run that reads them.
+ifneq ($(ECO_FLOW_DIR),$(FLOW_DIR))
 $(ECO_FLOW_DIR)/lib.inputs: | $(FLOW_DIR)/lib.inputs
 	@mkdir -p $(@D)
 	cp -p $(FLOW_DIR)/lib.inputs $@
+endif
 
 .PHONY: eco_synth eco_gds eco_handoff eco_own_checks eco_signoff_run eco_signoff
 eco_synth: $(ECO_DIR)/src.done $(ECO_FLOW_DIR)/lib.inputs
