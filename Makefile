@@ -395,7 +395,7 @@ $(ECO_FLOW_DIR)/lib.inputs: | $(FLOW_DIR)/lib.inputs
 	cp -p $(FLOW_DIR)/lib.inputs $@
 endif
 
-.PHONY: eco_synth eco_gds eco_handoff eco_own_checks eco_signoff_run eco_signoff
+.PHONY: eco_synth eco_gds eco_handoff eco_own_checks eco_views_checks eco_signoff_run eco_signoff
 eco_synth: $(ECO_DIR)/src.done $(ECO_FLOW_DIR)/lib.inputs
 	$(ECO_MAKE) synth
 
@@ -410,13 +410,18 @@ eco_handoff: eco_gds
 eco_own_checks: eco_gds
 	$(ECO_MAKE) own_checks
 
+# The views and the own checks run in one make, since two makes on one flow
+# folder would write the same content stamps at once.
+eco_views_checks: eco_gds
+	$(ECO_MAKE) -k -j2 handoff own_checks
+
 eco_signoff_run: eco_gds eco_synth $(ECO_DIR)/design.json
 	@mkdir -p build/signoff
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco \
 		> build/signoff/eco.log 2>&1; status=$$?; tail -n 60 build/signoff/eco.log; exit $$status
 
 eco_signoff:
-	$(MAKE) --no-print-directory -k -j3 eco_handoff eco_own_checks eco_signoff_run
+	$(MAKE) --no-print-directory -k -j2 eco_views_checks eco_signoff_run
 
 # SIGN-OFF AND CI
 # The function checks need only the sources. CI runs them beside the flow up
