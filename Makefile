@@ -399,9 +399,9 @@ endif
 eco_synth: $(ECO_DIR)/src.done $(ECO_FLOW_DIR)/lib.inputs
 	$(ECO_MAKE) synth
 
-# The final database and its parasitics come first, since the views, the
-# own checks and sign-off read them side by side.
-eco_gds: $(ECO_DIR)/src.done $(ECO_FLOW_DIR)/lib.inputs $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
+# Synthesis, then the final database and its parasitics come first, one make
+# at a time, since the views, the own checks and sign-off read them side by side.
+eco_gds: eco_synth $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
 	$(ECO_MAKE) $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.spef
 
 eco_handoff: eco_gds
@@ -415,7 +415,7 @@ eco_own_checks: eco_gds
 eco_views_checks: eco_gds
 	$(ECO_MAKE) -k -j2 handoff own_checks
 
-eco_signoff_run: eco_gds eco_synth $(ECO_DIR)/design.json
+eco_signoff_run: eco_gds $(ECO_DIR)/design.json
 	@mkdir -p build/signoff
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco \
 		> build/signoff/eco.log 2>&1; status=$$?; tail -n 60 build/signoff/eco.log; exit $$status
