@@ -326,7 +326,17 @@ puts "test_mode tree: [llength $removed] buffers left without loads removed: $re
 # REPAIR
 # scan_shift now drives every edited cell. repair_design buffers it and the
 # clones' nets for slew, capacitance and fanout, on placement estimates for
-# the new nets and the extracted wires elsewhere.
+# the new nets and the extracted wires elsewhere. Every cell of the start
+# database is held as it is, so that repair only adds cells: a resized port
+# buffer was moved one site by the legalizer in eco-o, which the frozen
+# placement forbids.
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
 set cells_before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 foreach corner {SS FF} {
@@ -342,6 +352,7 @@ puts "repair_design: [expr {[llength [$block getInsts]] - $cells_before_repair}]
 set cells_before_repair [llength [$block getInsts]]
 repair_hold $::env(ECO_HOLD_MARGIN)
 puts "hold repair: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells added"
+foreach inst $held { $inst setDoNotTouch 0 }
 elapsed "edits and repair"
 
 # LEGALIZATION
@@ -359,6 +370,14 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 check_supplies 1
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set before [dict get $cells_before $name]
+    if {[lrange $before 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $name }
+}
+if {[llength $moved] > 0} { fail "[llength $moved] cells of the start database moved: [lrange $moved 0 9]" }
 
 # NETS TO ROUTE AGAIN
 set touched [dict create]

@@ -28,5 +28,4 @@ plusargs = ["+test=rotation +seed=1", "+test=traffic +seed=2"]
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the ECO adds one gate, clones of enable logic and repair buffers in free sites and reroutes only the touched nets; it takes the fill out before placing them and the finish stage fills the rows again, so the fill cells beside the new cells change"
+reason = "the ECO adds one gate, clones of enable logic and repair buffers in free sites and reroutes only the touched nets"
