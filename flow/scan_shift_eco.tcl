@@ -326,17 +326,7 @@ puts "test_mode tree: [llength $removed] buffers left without loads removed: $re
 # REPAIR
 # scan_shift now drives every edited cell. repair_design buffers it and the
 # clones' nets for slew, capacitance and fanout, on placement estimates for
-# the new nets and the extracted wires elsewhere. Every cell of the start
-# database is held as it is, so that repair only adds cells: a resized port
-# buffer was moved one site by the legalizer in eco-o, which the frozen
-# placement forbids.
-set held {}
-foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-    }
-}
+# the new nets and the extracted wires elsewhere.
 set cells_before_repair [llength [$block getInsts]]
 estimate_parasitics -placement
 foreach corner {SS FF} {
@@ -352,7 +342,27 @@ puts "repair_design: [expr {[llength [$block getInsts]] - $cells_before_repair}]
 set cells_before_repair [llength [$block getInsts]]
 repair_hold $::env(ECO_HOLD_MARGIN)
 puts "hold repair: [expr {[llength [$block getInsts]] - $cells_before_repair}] cells added"
-foreach inst $held { $inst setDoNotTouch 0 }
+
+# A start cell that the repair resized to another footprint takes its old
+# master back, so that the legalizer need not move it: in eco-o a port
+# buffer resized from HB4xp67 to BUFx2 moved one site, which the frozen
+# placement forbids. A swap within the footprint (a Vt swap) stays. Holding
+# the start cells dont_touch instead stopped repair_design, which cannot
+# buffer a net in front of a dont_touch load (RSZ-3006). The closing check
+# reads the result.
+set restored {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    set before [dict get $cells_before $name]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$before eq $now || [footprint_swap $before $now]} continue
+    lappend restored "$name ([lindex $now 0] to [lindex $before 0])"
+    $inst swapMaster [[ord::get_db] findMaster [lindex $before 0]]
+    $inst setLocation [lindex $before 1] [lindex $before 2]
+    $inst setOrient [lindex $before 3]
+}
+puts "start cells resized by the repair and put back: [llength $restored] $restored"
 elapsed "edits and repair"
 
 # LEGALIZATION
@@ -361,7 +371,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-        && [dict get $cells_before $name] eq $now} {
+        && [lrange [dict get $cells_before $name] 1 end] eq [lrange $now 1 end]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
