@@ -356,6 +356,28 @@ without taps. Utilization is the placer's design area over the core.
      - 0 (detailed route and the three ECO routes)
      - 63,141
      -
+   * - route-o
+     - ``178a81c``
+     - 24
+     - release 1.1's sources with the flow of ``059efc0``, clean ``make signoff`` in one make call, 2 h 58 min: ``SIGNOFF PASS``, own checks passed; closing check met every mode after round 1 (``eco-o.rst``)
+     - +12.4 at sign-off
+     -
+     - +5.0 (sign-off)
+     - 0
+     - 0 (detailed route and the ECO route)
+     - 63,132
+     -
+   * - eco-o
+     - ``6b6aaae`` on route-o's build
+     - 24
+     - release 1.2's scan shift gating ECO, ``make eco_signoff``: ``SIGNOFF FAIL`` on ``frozen`` alone (a start cell moved one site), 28 checks passed, own checks passed; sign-off clocks 10,588 registers in shift (``eco-o.rst``)
+     - +15.2 at sign-off
+     -
+     - +5.0 (sign-off, every mode, shift on every flop)
+     - 0
+     - 0 (both ECO routes)
+     - 63,380
+     -
    * - eco-x4
      - ``89ba3cf`` ECO database, ECO route of ``acc8624``
      - 24
@@ -393,6 +415,10 @@ Records:
   shift session, the ECO stop on GRT-0703, the slew pin that the loop could not close)
 - `route-n: release 1.1, signed off in one make call <route-n.rst>`_ (the slew split at work,
   the long net that took two more setup rounds, cells by origin and power by group against 1.0)
+- `route-o and eco-o: release 1.2, the scan shift gating ECO <eco-o.rst>`_ (route-o's clean run
+  with ``059efc0``, repeatability of the stages, the ECO stage and its hold repair, sign-off of
+  the ECO, the test-mode bench and the mutants); ``route-o.signoff.csv``: route-o's recorded
+  figures
 
 Notes
 =====

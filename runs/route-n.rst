@@ -45,8 +45,9 @@ Run time
 Up to global route the run repeats route-m: 54,059 synthesized cells, -29.1 ps of setup at SS
 and +0.8 ps of hold at FF after the global-route repair, no overflow. Detailed route passes:
 54,984, 21,900, 20,028, 2,401, 580, 208, 86, 31, 26, 26, 14, 14 and 0 violations (route-m's
-first pass read 54,739: the router's result at fourteen threads differed between the two runs
-from the same global route).
+first pass read 54,739). The two global routes were not the same: route-n's clock tree stage
+gave another database than route-o's from equal inputs, and route-o's global and detailed
+routes then equalled route-m's byte for byte (``eco-o.rst``, Repeatability).
 
 ECO
 ===

@@ -22,6 +22,44 @@ placed database of run `place-24b` with flops coloured by scan group.
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
 | 1.1 | `e567ede` | `route-n` | signed off: `SIGNOFF PASS` (28 checks passed), own checks passed, one make call from an empty build; the cell target missed (see below) |
+| 1.2 | not yet | `route-o`, `eco-o` (`eco-o2` running) | **not signed off**: the ECO's `SIGNOFF FAIL` on `frozen` alone (one start cell moved one site), 28 checks passed, own checks passed |
+
+Release 1.2 changes the leaf clock gates' test-mode force from `test_mode` to `scan_shift =
+test_mode & scan_en` (specification, Clock gates), so that sign-off times every scan path in
+shift, and brings the change into release 1.1's routed database as a scripted ECO. Release 1.1's
+RTL, constraints and flow stay in `rtl/`, `constraints/` and `flow/` and build the ECO's start
+database in `build/flow`; the RTL change and the netlist test change are `eco/scan_shift.patch`,
+which make applies to a copy in `build/eco/src`. `flow/scan_shift_eco.tcl` edits the routed
+database (one `AND2x2` beside the `test_mode` and `scan_en` port buffers, the 640 cells between
+`test_mode` and the 1,623 flop gate enables moved to `scan_shift`, 28 of them cloned because they
+also feed other logic, and the hold repair that timing every flop in shift asks for), the touched
+nets are routed again, and the ECO's closing check and rounds, fill, GDS, views and own checks
+run in `build/eco/flow`. `signoff/fennel_ldq_eco.toml` signs the ECO off with the same limits, a
+`[frozen]` table (ports, pins, pin order, outline, clock tree and placement of the start) and the
+test-mode bench as an extra bench; `equiv` compares the ECO's netlist with the patched RTL
+synthesized again. `make signoff` runs both: release 1.1's database, then the ECO.
+
+`route-o` was `make signoff SIGNOFF_ARGS=--record` at `178a81c` in a clean clone next to the lock
+with an empty `build/` (11:50 to 14:48): `SIGNOFF PASS` with 28 checks passed and every own check
+passed, the first clean run with `059efc0`, whose closing check met every mode after the first
+ECO round. `eco-o` was `make eco_signoff SIGNOFF_ARGS=--record` at `6b6aaae` in the same build
+(14:58 to 16:59), which ran no stage of route-o again. Sign-off then clocked all 10,588
+registers in shift (10 on route-o) and timed 83,394 endpoints (49,743), and passed every check
+but `frozen`: the ECO stage's repair had resized a port buffer to another footprint, which the
+legalizer moved one site. `667c33f` puts such a cell's master back, and `eco-o2` runs the ECO
+again with it. Figures and causes are in `runs/eco-o.rst`.
+
+| Release 1.2 bar | Limit | route-o (1.1 database, sign-off) | eco-o (sign-off) |
+|---|---|---|---|
+| Registers clocked in sign-off's shift view | every register | 10 of 10,588 | 10,588 of 10,588 |
+| Setup, hold, every mode and corner | met | +12.4 ps, +5.0 ps | +15.2 ps, +5.0 ps; shift hold +5.0 ps at FF on a scan link |
+| Worst slew (320 ps) | no pin over | 310.4 ps | 301.5 ps |
+| Standard cells (check_slvt) | at most 60,000 | 63,132 | 63,380: missed (pending) |
+| Standard-cell power at SS (own `power_ir`) | at most 22.0 mW | 21.49 mW | 21.53 mW |
+| IR drop, sign-off and own (VDD, VSS) | 2% (block) | 1.17%; 1.42%, 1.33% | 1.17%; 1.42%, 1.33% |
+| Clock pin slew at TT, port skew | 60 ps, 5% | 48.5 ps, 69.4 ps of 500 in shift | 48.5 ps, 38.1 ps in shift; 0 of 10,585 port registers over |
+| Frozen start (ports, pins, pin order, outline, clock tree, placement) | unchanged | | **failed**: one start cell moved one site; fixed in `667c33f`, not yet run to sign-off |
+| Mutants (with the test-mode bench) | 26 of 30, 14 of 20 | | 29 of 30, 20 of 20 (`make ci-eco-function`, and eco-o's sign-off) |
 
 Release 1.0 is **signed off**. `route-i` was `make signoff SIGNOFF_ARGS=--record` in a clean clone
 with an empty `build/`, at four threads (ten for detailed route), in two make calls. The first, at
@@ -42,7 +80,7 @@ slew in three rounds (`runs/route-n.rst`). `signoff run --release` on its build 
 route-i's are kept in `runs/route-i.signoff.csv`. The runs that failed on the way (`route-k`,
 `route-l`, `route-l2`, `route-m`) and what each found are in `runs/`. The breakdown of 1.0 that
 led to the 1.1 changes is in `runs/base-j.rst`, and the run to global route in `runs/grt-j2.rst`.
-Commits after `e567ede` have not been through a clean run (see Open).
+Commits after `e567ede` up to `178a81c` went through `route-o` (release 1.2 above).
 
 | Target of release 1.1 | Limit | 1.0 (`route-i`, sign-off) | 1.1 (`route-n` at `e567ede`, sign-off) | Source |
 |---|---|---|---|---|
@@ -92,7 +130,8 @@ database and netlist) unless the row says otherwise.
 | `doc/` | specification, interface, integration notes, plan review (reStructuredText) |
 | `constraints/` | SDC for the `func`, `shift` and `mbist` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the floorplan check |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configurations (`fennel_ldq_block.toml` shared, `fennel_ldq.toml` for release 1.1's database, `fennel_ldq_eco.toml` for the release 1.2 ECO), the locked limits and the open items |
+| `eco/` | the release 1.2 change: `scan_shift.patch` (RTL and netlist scan shift test) and the test-mode bench `tb/fennel_ldq_scan_tb.sv` |
 | `tests/` | netlist simulations (scan shift, four-state reset, MBIST March test, activity for power) and the entries runner |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -113,7 +152,9 @@ minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minu
 | `make finish`, `make gds` | fill, final database, DEF and netlists, then the GDS |
 | `make handoff` | GDS, LEF with the M8/M9 bump pins, netlists with and without supply pins, SPEF, and a Liberty model and port SDC for each mode and corner in `build/handoff/` |
 | `make check_views` | reads the hand-off views as integration would and reports one port-to-register path per mode and corner |
-| `make signoff` | everything above, then the project's own checks beside the sign-off command on the final database (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | everything above, then the project's own checks beside the sign-off command on the final database, then the same for the release 1.2 ECO (`SIGNOFF_ARGS=--record` records the ECO's figures) |
+| `make eco_signoff` | the release 1.2 ECO on `build/flow/final.odb`: the patched copy, its synthesis, the ECO stage and routes, closing check, fill, GDS, views and own checks in `build/eco/`, and the sign-off command on `signoff/fennel_ldq_eco.toml` |
+| `make ci-eco-function` | the ECO configuration's function checks (lock, design, bench, mutants, coverage), as CI runs them |
 | `make scan_shift`, `make reset_four_state`, `make mbist_netlist` | scan shift through every chain, the four-state reset run, and the March test with injected faults, on `build/flow/final.v` |
 | `make power_ir`, `make port_skew`, `make check_slvt` | shift and full-load power with static IR drop per rail and drop maps, power by cell origin and leakage by Vt, port-register skew, SLVT share |
 | `make shift_timing` | both shift views (plain clock gates, and the gated view that sign-off reads) at SS and FF on the final database and its extracted wires; fails on negative setup, hold or slew slack |
@@ -132,14 +173,25 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 - Release 1.1 is signed off with one target missed: 63,141 standard cells against at most 60,000
   (`signoff/pending` lists the attempts and what sets the count). Its power target is met (21.50 mW
   against 22.0 mW).
-- `059efc0`, after the release, changes the ECO: a Vt swap keeps its nets' wires (the setup repair
-  strips them and the ECO route routed them again), and the func session's setup repair reads the
-  SPEF again after each pass. It answers the two extra setup rounds of `route-n`: one round of it
-  by hand from route-n's round-1 database (the inputs of route-n's round 2, which read -53.5 ps
-  after its ECO route) read +15.3 ps in the session and +15.1 ps at the closing check on the
-  routed result, every mode met (`runs/route-n.rst`). It has not been through a clean run or
-  sign-off. `576edc3` (the netlist benches' shared pin list) passed the three netlist
-  benches on route-m's netlist; `97d798c` adds a probe and no flow change.
+- Release 1.2 is not signed off yet. eco-o failed `frozen` alone, on one start cell that the ECO
+  stage's repair resized and the legalizer moved one site (`runs/eco-o.rst`). `667c33f` gives such
+  a cell its old master back in its place; `eco-o2` (`make eco_signoff SIGNOFF_ARGS=--record` at
+  `667c33f` in route-o's build) was started at 17:12 and had not ended when these lines were
+  written. `make check_views` and `signoff run --release` have not been run on the ECO.
+- Timing every flop in shift showed 354 hold misses on port-to-register paths (the shift port
+  budgets sit at the mean arrival of the registers, and the kit's Liberty counts the 1,647 clock
+  gates among them). The ECO stage's 215 hold buffers mended them, and three of them cost func
+  setup on inputs near their budget (-50.2 ps), which the ECO's second round closed with six Vt
+  swaps (+15.3 ps at the closing check).
+- `059efc0` (a Vt swap keeps its nets' wires, and the func session's setup repair reads the SPEF
+  again after each pass) went through `route-o`'s clean run: its first ECO round read +15.0 ps in
+  the session and the closing check met every mode, where route-n needed two more rounds.
+- Repeatability: at fixed thread counts synthesis, floorplan, global placement and placement
+  repeated exactly, and so did detailed route at fourteen threads on an equal global route
+  (route-o's global-route and routed databases equal route-m's byte for byte, 54,739 violations
+  in the first pass of both). The clock tree stage did not: route-n and route-o gave different
+  databases from equal inputs, which is why route-n's first pass read 54,984. The ECO stages were
+  not compared.
 - The ECO's setup repair stopped on route-m's routed database in the incremental global router
   (GRT-0703, no segment of a net's route at a pin) when it removed a buffer, and a placement
   buffer's net there had a route to 1 of its 8 pins (RSZ-0074). The ECO's setup repair no longer
@@ -149,25 +201,13 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   buffers is not known, and another move on such a net could stop a session again. Estimating the
   func session's nets from global routes instead of placement was tried once and stopped at
   RSZ-0074 on another net, also after a fresh global route.
-- route-l's shift hold miss was on the register reset input into its synchronizer, timed against the
-  port budget that the shift constraints place at the mean clock arrival of the clocked flops.
-  Sign-off times shift with the kit's Liberty, in which the timer passes an integrated clock gate's
-  output as CLK and ENA alone; ENA is held at 0 in shift, so only the ten flops before the gates
-  are clocked, and their mean at FF is 240.5 ps. The flow's shift sessions read Liberty copies
-  with plain gates, which clock every flop (mean 277.5 ps), so the budget was placed 36 ps later
-  there and the path read +23.2 ps instead of -13.1 ps. Since `4c2fc2a` the ECO and its closing
-  check also run a `shift_gated` session on the kit's Liberty, which reads route-l2's final
-  database exactly as sign-off does (hold -2.5 ps at SS, -13.1 ps at FF) and mends it with one hold
-  buffer (+32.0 and +11.8 ps before the ECO route).
-- Sign-off's shift views therefore do not time the scan flops' shift and capture paths, hold
-  across group boundaries among them: route-l2's shift views clock 10 of 10,600 registers and
-  check 1,633 hold endpoints (the ten flops' D pins and 1,623 clock gate SE pins). The same holds
-  for release 1.0, whose row "hold in shift" below gives sign-off's figures for those ten flops
-  only; its scan paths were repaired and read in the flow's plain-gate view. This is listed in
-  `signoff/pending` as a `tool:` row, and the own check `shift_timing` (both shift views at SS and
-  FF on the final database, failing on any negative slack) stands in; it failed on route-l2's final
-  database (gated hold -2.5 and -13.1 ps, slew -30.8 ps) and passed on route-n's (hold +10.0 ps at
-  SS, +5.1 ps at FF). Sign-off's shift view of route-n again clocked 10 pins (`tree/shift`).
+- Release 1.1's sign-off times shift with the kit's Liberty, through which OpenSTA passes no clock
+  edge of an integrated clock gate with an enable held constant (`ENA` at 0, or `SE` at 1), and
+  release 1.1 forces `ENA` to 0 for the whole of test mode. Its shift views therefore clock 10 of
+  10,588 registers (route-o: `tree/shift` 10 clock pins), and the scan paths are read only by the
+  own check `shift_timing` (plain-gate and gated views at SS and FF; it passed on route-n and
+  route-o). This stays in `signoff/pending` as a `tool:` row for release 1.1's database. Release
+  1.2 removes the cause (the force on `scan_shift`), and eco-o's sign-off clocked all 10,588.
 - `make check_views` passed on route-n's nine hand-off views, run after the make call in its build
   (`runs/route-n.rst`).
 - The fixes since `route-l` (`bd87338`, `d1a5a63`, `4c2fc2a`, `2517e44`, `2eb0dda`) went through
@@ -194,8 +234,11 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   `route-i` none, `route-l2` and `route-m` three, `route-n` two more after the first).
 - Timing and power figures on paths through the macros are estimates, because the macros have
   typical-only models.
-- Mutant survivors: 2 (the skid register's pointer, which no port can tell apart, see the bench
-  notes) and 14 (the phase ring, seen only through scan shift on the netlist). The testbench is
-  locked for release 1.1, so they stay.
+- Mutant survivors: release 1.1's bench leaves 2 (the skid register's pointer) and 14 (the phase
+  ring). Release 1.2's test-mode bench catches 14 and the new gate's mutant 94, and the ECO's
+  sign-off counted 29 of 30 with it; at a release only the design's own bench binds (93.3% and
+  95.0% there). Mutant 2 no port can tell apart: the argument from the RTL and a co-simulation
+  are in `runs/eco-o.rst`. The test-mode bench cannot see a fault in the capture enable of groups
+  2 or 3 alone, or a missing force on the dispatch input gates alone.
 - The netlist benches share the block's pins (`tests/common/dut_pins.svh`, since `576edc3`); the
   locked sign-off bench keeps a port list of its own.
