@@ -186,6 +186,9 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 - `059efc0` (a Vt swap keeps its nets' wires, and the func session's setup repair reads the SPEF
   again after each pass) went through `route-o`'s clean run: its first ECO round read +15.0 ps in
   the session and the closing check met every mode, where route-n needed two more rounds.
+- `flow/scan_shift_eco.tcl` repeats about 26 lines of `flow/eco.tcl` (the nets to route again).
+  Sharing them would change `flow/eco.tcl`, an input of release 1.1's stages, and rebuild the
+  ECO's start database, so the copy stays while release 1.1's scripts are frozen.
 - Repeatability: at fixed thread counts synthesis, floorplan, global placement and placement
   repeated exactly, and so did detailed route at fourteen threads on an equal global route
   (route-o's global-route and routed databases equal route-m's byte for byte, 54,739 violations
