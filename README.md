@@ -138,9 +138,9 @@ database and netlist) unless the row says otherwise.
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on the design
-description, the bench, coverage and the mutants, beside the flow up to global placement, then the
+description, the bench, coverage and the mutants (for release 1.1's configuration and for the ECO's), beside the flow up to global placement, then the
 early constraint check on the placed database and the floorplan check. A clean clone took 12 and 14
-minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minutes (`ci-10`), 15.1 minutes (`ci-11`) and 13.5 minutes (`ci-12`, at `dbd9eac`), 18.6 minutes (`ci-13`, at `6c1cb1f`), 23.6 minutes (`ci-14`, at `5cd9851`) and 20.9 minutes (`ci-15`, at `61a93f3`).
+minutes (runs `ci-4`, `ci-5`), 12.6 and 13.1 minutes (`ci-7`, `ci-8`), 12.9 minutes (`ci-10`), 15.1 minutes (`ci-11`) and 13.5 minutes (`ci-12`, at `dbd9eac`), 18.6 minutes (`ci-13`, at `6c1cb1f`), 23.6 minutes (`ci-14`, at `5cd9851`) 20.9 minutes (`ci-15`, at `61a93f3`) and 22.6 minutes (`ci-16`, at `e605cd8`, with the ECO configuration's function checks added, beside an ECO route at fourteen threads).
 
 | Command | What it does |
 |---|---|
