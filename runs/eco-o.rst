@@ -274,3 +274,17 @@ netlist failed it: one leaf gate's ``SE`` tied low (flush and capture fail), and
 ``SE`` on a ring bit instead of its group test enable (flush passes, capture fails in three of
 the four ring states). 1,426 flops never changed value over the four captures, so for them the
 check rests on the clock pin.
+
+eco-o2
+======
+
+eco-o2 is ``make eco_signoff SIGNOFF_ARGS=--record`` at ``667c33f`` in route-o's build, from
+17:12. Its ECO stage put one resized start cell back (``input14065 (BUFx2_ASAP7_75t_R to
+HB4xp67_ASAP7_75t_R)``) and otherwise made the same edit as eco-o (247 cells added, every
+register clocked in shift). The closing check read func setup -50.8 ps after the first ECO route
+and +15.2 ps after the second round (five Vt swaps), with every mode met. The views were built,
+every own check passed (``own checks passed``), and by 19:28 sign-off had passed 24 checks, among
+them ``frozen`` (6 of 6 items), ``equiv``, ``rtl``, ``slack``, ``electrical``, ``drc``, ``lvs``,
+``gatesim`` and ``mutants``, and failed none. ``clocks``, ``exceptions``, ``constrained``,
+``sdc`` and ``goals`` had not ended when this was written, so eco-o2 has no verdict here.
+

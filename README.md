@@ -22,7 +22,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
 | 1.1 | `e567ede` | `route-n` | signed off: `SIGNOFF PASS` (28 checks passed), own checks passed, one make call from an empty build; the cell target missed (see below) |
-| 1.2 | not yet | `route-o`, `eco-o` (`eco-o2` running) | **not signed off**: the ECO's `SIGNOFF FAIL` on `frozen` alone (one start cell moved one site), 28 checks passed, own checks passed |
+| 1.2 | `667c33f` (not yet declared) | `route-o`, `eco-o2` | **not signed off yet**: eco-o failed `frozen` alone; eco-o2 passed `frozen` and every check that had ended at 19:28 (24 of 29), and every own check; its `clocks`, `exceptions`, `constrained`, `sdc` and `goals` had not ended when this was written |
 
 Release 1.2 changes the leaf clock gates' test-mode force from `test_mode` to `scan_shift =
 test_mode & scan_en` (specification, Clock gates), so that sign-off times every scan path in
@@ -175,9 +175,13 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
   against 22.0 mW).
 - Release 1.2 is not signed off yet. eco-o failed `frozen` alone, on one start cell that the ECO
   stage's repair resized and the legalizer moved one site (`runs/eco-o.rst`). `667c33f` gives such
-  a cell its old master back in its place; `eco-o2` (`make eco_signoff SIGNOFF_ARGS=--record` at
-  `667c33f` in route-o's build) was started at 17:12 and had not ended when these lines were
-  written. `make check_views` and `signoff run --release` have not been run on the ECO.
+  a cell its old master back in its place (one cell, `input14065`, in eco-o2). `eco-o2` (`make
+  eco_signoff SIGNOFF_ARGS=--record` at `667c33f` in route-o's build, from 17:12) needed one more
+  ECO round, as eco-o did (func setup -50.8 ps after the first ECO route, +15.2 ps after the
+  second), built the views, passed every own check, and by 19:28 had passed 24 sign-off checks,
+  `frozen` among them, with none failed; the last five were still running. Its verdict, `make
+  check_views` and `signoff run --release` on the ECO are the next steps, and `runs/signoff.csv`
+  still holds route-n's figures.
 - Timing every flop in shift showed 354 hold misses on port-to-register paths (the shift port
   budgets sit at the mean arrival of the registers, and the kit's Liberty counts the 1,647 clock
   gates among them). The ECO stage's 215 hold buffers mended them, and three of them cost func
