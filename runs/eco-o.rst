@@ -283,8 +283,11 @@ eco-o2 is ``make eco_signoff SIGNOFF_ARGS=--record`` at ``667c33f`` in route-o's
 HB4xp67_ASAP7_75t_R)``) and otherwise made the same edit as eco-o (247 cells added, every
 register clocked in shift). The closing check read func setup -50.8 ps after the first ECO route
 and +15.2 ps after the second round (five Vt swaps), with every mode met. The views were built,
-every own check passed (``own checks passed``), and by 19:28 sign-off had passed 24 checks, among
-them ``frozen`` (6 of 6 items), ``equiv``, ``rtl``, ``slack``, ``electrical``, ``drc``, ``lvs``,
-``gatesim`` and ``mutants``, and failed none. ``clocks``, ``exceptions``, ``constrained``,
-``sdc`` and ``goals`` had not ended when this was written, so eco-o2 has no verdict here.
+every own check passed (``own checks passed``), and sign-off ended at 19:33 with::
 
+    SIGNOFF PASS fennel_ldq-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` passed 6 of 6 items. Figures: setup +14.5 ps, hold +5.0 ps (every mode, shift at FF
+included), ``tree/shift`` 10,588 clock pins, 83,394 timed endpoints, worst slew 301.5 ps
+(``_81784_/A1``), 63,380 placed cells, power 43.08 mW, IR drop 1.17%. ``--record`` wrote
+``runs/signoff.csv``.

@@ -22,7 +22,7 @@ placed database of run `place-24b` with flops coloured by scan group.
 |---|---|---|---|
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
 | 1.1 | `e567ede` | `route-n` | signed off: `SIGNOFF PASS` (28 checks passed), own checks passed, one make call from an empty build; the cell target missed (see below) |
-| 1.2 | `667c33f` (not yet declared) | `route-o`, `eco-o2` | **not signed off yet**: eco-o failed `frozen` alone; eco-o2 passed `frozen` and every check that had ended at 19:28 (24 of 29), and every own check; its `clocks`, `exceptions`, `constrained`, `sdc` and `goals` had not ended when this was written |
+| 1.2 | `667c33f` | `route-o` + `eco-o2` | **ECO signed off**: `SIGNOFF PASS` with 29 checks passed (`frozen` included), own checks passed; two make calls in one build (release 1.1's database at `178a81c`, then the ECO); `--release` and `check_views` not yet run |
 
 Release 1.2 changes the leaf clock gates' test-mode force from `test_mode` to `scan_shift =
 test_mode & scan_en` (specification, Clock gates), so that sign-off times every scan path in
@@ -173,15 +173,14 @@ is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out of the repositor
 - Release 1.1 is signed off with one target missed: 63,141 standard cells against at most 60,000
   (`signoff/pending` lists the attempts and what sets the count). Its power target is met (21.50 mW
   against 22.0 mW).
-- Release 1.2 is not signed off yet. eco-o failed `frozen` alone, on one start cell that the ECO
-  stage's repair resized and the legalizer moved one site (`runs/eco-o.rst`). `667c33f` gives such
-  a cell its old master back in its place (one cell, `input14065`, in eco-o2). `eco-o2` (`make
-  eco_signoff SIGNOFF_ARGS=--record` at `667c33f` in route-o's build, from 17:12) needed one more
-  ECO round, as eco-o did (func setup -50.8 ps after the first ECO route, +15.2 ps after the
-  second), built the views, passed every own check, and by 19:28 had passed 24 sign-off checks,
-  `frozen` among them, with none failed; the last five were still running. Its verdict, `make
-  check_views` and `signoff run --release` on the ECO are the next steps, and `runs/signoff.csv`
-  still holds route-n's figures.
+- Release 1.2's ECO is signed off by eco-o2 (`make eco_signoff SIGNOFF_ARGS=--record` at
+  `667c33f` in route-o's build, 17:12 to 19:33): `SIGNOFF PASS`, 29 checks passed, `frozen`
+  included, every own check passed, views built. Setup +14.5 ps, hold +5.0 ps (shift at FF too),
+  10,588 clock pins in shift, worst slew 301.5 ps, 63,380 cells. eco-o before it failed `frozen`
+  alone (`runs/eco-o.rst`). `runs/signoff.csv` now holds eco-o2's figures (route-n's are in
+  `runs/route-n.signoff.csv`). Not yet run: `signoff run --release` and `make check_views` on the
+  ECO, and one `make signoff` from an empty build at the head (route-o and eco-o2 were two make
+  calls, at `178a81c` and `667c33f`, whose release 1.1 stages had equal inputs).
 - Timing every flop in shift showed 354 hold misses on port-to-register paths (the shift port
   budgets sit at the mean arrival of the registers, and the kit's Liberty counts the 1,647 clock
   gates among them). The ECO stage's 215 hold buffers mended them, and three of them cost func
