@@ -403,7 +403,8 @@ Records:
 - `Static IR drop, route-i <ir-i.rst>`_ (shift and full-load reports with drop maps)
 - `Hand-off views, route-i <views-i.rst>`_ (the views read as integration would)
 - ``route-i.signoff.csv``: the figures that ``signoff run --record`` wrote for route-i (release
-  1.0); ``signoff.csv`` holds route-n's (release 1.1)
+  1.0); ``route-n.signoff.csv`` route-n's (release 1.1); ``signoff.csv`` holds eco-o2's (the
+  release 1.2 ECO)
 - `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
   the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
