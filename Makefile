@@ -176,7 +176,6 @@ done; \
 echo "$(1): pins without access point after 4 sessions"; exit 1
 endef
 
-ifeq ($(ECO_START_DB),)
 $(eval $(call stamp,eco_sessions,flow/eco.tcl flow/footprint.tcl flow/extract.tcl flow/parasitics.tcl flow/common.tcl \
 	$(FLOW_DIR)/route.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
 	$(THREADS) $(GRT_ADJUSTMENTS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SETUP_PASSES) $(SLEW_SPLIT_CELL) $(HOLD_CELLS) $(SYNTH_DONT_USE) \
@@ -191,19 +190,6 @@ $(eval $(call stamp,eco,flow/eco_route.tcl flow/footprint.tcl flow/common.tcl $(
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
 	@mkdir -p $(LOG_DIR)
 	@$(call eco_route,eco_route,$(FLOW_DIR)/eco_mbist.odb,$(FLOW_DIR)/route.odb,$@)
-else
-# A database and its parasitics from another flow folder are the start: the
-# scan shift gating ECO edits them (flow/scan_shift_eco.tcl) and the touched
-# nets are routed again (RELEASE 1.2 below).
-$(eval $(call stamp,eco,flow/scan_shift_eco.tcl flow/eco_route.tcl flow/footprint.tcl flow/common.tcl \
-	$(ECO_START_DB) $(ECO_START_SPEF) $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
-	$(THREADS) $(ROUTE_THREADS) $(GRT_ADJUSTMENTS) $(ECO_HOLD_MARGIN) $(HOLD_CELLS) $(SYNTH_DONT_USE)))
-$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.inputs
-	$(call run,scan_shift_eco,env ECO_IN=$(ECO_START_DB) ECO_SPEF=$(ECO_START_SPEF) ECO_OUT=$(FLOW_DIR)/scan_shift_eco.odb \
-		$(OPENROAD) -no_init -no_splash -exit flow/scan_shift_eco.tcl)
-	@cat $(FLOW_DIR)/scan_shift_eco_summary.txt
-	@$(call eco_route,eco_route,$(FLOW_DIR)/scan_shift_eco.odb,$(ECO_START_DB),$@)
-endif
 
 # CLOSING CHECK OF THE ECO
 # One mode's buffers can cost another mode slack, and the sessions see the
@@ -345,84 +331,6 @@ probe_buffer_removal: $(PROBE_IN)
 include tests/netlist.mk
 include flow/checks.mk
 
-# RELEASE 1.2: SCAN SHIFT GATING ECO
-# Release 1.1's sources (rtl/, flow/, constraints/) build build/flow, whose
-# final database starts the ECO. The ECO's RTL and netlist tests are a copy
-# with eco/scan_shift.patch applied. The flow runs again in build/eco/flow
-# with the copy's RTL: synthesis for the equivalence check, then from the ECO
-# stage on (flow/scan_shift_eco.tcl and the route of the touched nets), the
-# closing check and its rounds, fill, GDS, hand-off views and own checks.
-ECO_DIR := build/eco
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/scan_shift.patch
-ECO_SIGNOFF_CONFIG := signoff/fennel_ldq_eco.toml
-ECO_COPIED := $(shell find rtl tests tb -type f | sort)
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-
-$(ECO_DIR)/src.inputs: $(ECO_PATCH) $(ECO_COPIED) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_PATCH) $(ECO_COPIED) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_DIR)/src.done: $(ECO_DIR)/src.inputs
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tests tb $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	@touch $@
-
-$(ECO_RTL_FILES): $(ECO_DIR)/src.done ;
-
-# The ECO's design file names the patched RTL. Its bench is release 1.1's.
-$(ECO_DIR)/design.json: design.json $(ECO_DIR)/src.done
-	$(PYTHON_EXE) -c 'import json, sys; d = json.load(open("design.json")); \
-		d["files"] = [f.replace("rtl/", "$(ECO_SRC)/rtl/", 1) for f in d["files"]]; \
-		json.dump(d, open(sys.argv[1], "w"), indent=2)' $@
-
-ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-	ECO_START_DB=$(FLOW_DIR)/final.odb ECO_START_SPEF=$(FLOW_DIR)/final.spef \
-	VIEW_DIR=$(ECO_DIR)/handoff CHECKS_DIR=$(ECO_DIR) TESTS_DIR=$(ECO_SRC)/tests \
-	NETLIST=$(ECO_FLOW_DIR)/final.v CHAINS=$(FLOW_DIR)/scan_chains.json NETLIST_SIM_DIR=$(ECO_DIR)/netlist_sim \
-	SHIFT_VCD=$(ECO_DIR)/netlist_sim/shift_activity.vcd WORKLOAD_VCD=$(ECO_DIR)/netlist_sim/workload_activity.vcd \
-	CHECK_START_DB=$(FLOW_DIR)/pdn.odb CHECK_CHAINS=$(FLOW_DIR)/scan_chains.txt
-
-# Both flows share build/lib. The ECO's flow folder starts with release
-# 1.1's library stamp, whose inputs are the same, so that the libraries are
-# not written again under a sign-off run that reads them.
-ifneq ($(ECO_FLOW_DIR),$(FLOW_DIR))
-$(ECO_FLOW_DIR)/lib.inputs: | $(FLOW_DIR)/lib.inputs
-	@mkdir -p $(@D)
-	cp -p $(FLOW_DIR)/lib.inputs $@
-endif
-
-.PHONY: eco_synth eco_gds eco_handoff eco_own_checks eco_views_checks eco_signoff_run eco_signoff
-eco_synth: $(ECO_DIR)/src.done $(ECO_FLOW_DIR)/lib.inputs
-	$(ECO_MAKE) synth
-
-# Synthesis, then the final database and its parasitics come first, one make
-# at a time, since the views, the own checks and sign-off read them side by side.
-eco_gds: eco_synth $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
-	$(ECO_MAKE) $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.spef
-
-eco_handoff: eco_gds
-	$(ECO_MAKE) handoff
-
-eco_own_checks: eco_gds
-	$(ECO_MAKE) own_checks
-
-# The views and the own checks run in one make, since two makes on one flow
-# folder would write the same content stamps at once.
-eco_views_checks: eco_gds
-	$(ECO_MAKE) -k -j2 handoff own_checks
-
-eco_signoff_run: eco_gds $(ECO_DIR)/design.json
-	@mkdir -p build/signoff
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco \
-		> build/signoff/eco.log 2>&1; status=$$?; tail -n 60 build/signoff/eco.log; exit $$status
-
-eco_signoff:
-	$(MAKE) --no-print-directory -k -j2 eco_views_checks eco_signoff_run
-
 # SIGN-OFF AND CI
 # The function checks need only the sources. CI runs them beside the flow up
 # to global placement, then the early constraint check on that database.
@@ -434,13 +342,10 @@ SIGNOFF_JOBS ?= 6
 # project's own checks on the final database and netlist beside the sign-off
 # command. Every check runs even when another fails, and the target fails if
 # any did.
-# SIGNOFF_ARGS passes more options to the command, such as --record. The
-# release is the ECO of release 1.2, so only its run is held to the record;
-# release 1.1's database, the ECO's start, is signed off beside it.
+# SIGNOFF_ARGS passes more options to the command, such as --record.
 OWN_CHECKS := check_floorplan check_slvt port_skew scan_shift reset_four_state mbist_netlist \
 	shift_activity workload_activity power_ir shift_timing
 SIGNOFF_ARGS ?=
-BASE_SIGNOFF_ARGS ?= $(filter-out --record,$(SIGNOFF_ARGS))
 
 .PHONY: signoff own_checks signoff_run
 own_checks: $(FLOW_DIR)/final.spef
@@ -456,16 +361,13 @@ own_checks: $(FLOW_DIR)/final.spef
 # The command's output goes to a log beside its folder, which it empties
 signoff_run: $(FLOW_DIR)/final.gds
 	@mkdir -p build/signoff
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(BASE_SIGNOFF_ARGS) --out build/signoff/full \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/full \
 		> build/signoff/full.log 2>&1; status=$$?; tail -n 60 build/signoff/full.log; exit $$status
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j3 handoff own_checks signoff_run || status=1; \
-	$(MAKE) --no-print-directory eco_signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j3 handoff own_checks signoff_run
 
-.PHONY: model bench entries ci ci-function ci-eco-function ci-flow
+.PHONY: model bench entries ci ci-function ci-flow
 
 model:
 	bash model/run_models.sh
@@ -480,13 +382,10 @@ entries:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
 
-ci-eco-function: $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/eco-function
-
 ci-flow: $(FLOW_DIR)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/global_place.odb -j 2 --out build/ci/early
 	$(MAKE) check_floorplan CHECK_DB=$(FLOW_DIR)/global_place.odb
 
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-function ci-eco-function ci-flow
-	@echo "3 passed, 0 failed"
+	$(MAKE) -j 2 --output-sync=target ci-function ci-flow
+	@echo "2 passed, 0 failed"

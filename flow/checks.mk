@@ -41,13 +41,10 @@ SKEW_CORNERS ?= SS FF
 .PHONY: power_ir port_skew check_slvt shift_timing
 
 # SHIFT TIMING
-# Sign-off times shift with the kit's Liberty, in which an integrated clock
-# gate passes CLK and ENA alone; ENA is held at 0 in shift, so only the ten
-# flops before the gates are clocked there and the scan flops' shift and
-# capture paths are not timed. This check reads the final database on its
-# extracted wires in both shift views of the flow (flow/common.tcl, MODE
-# SESSIONS), at SS and FF, and fails on any negative setup, hold or slew
-# slack, or on a report that is missing or unread.
+# Reads the final database on its extracted wires in both shift views of the
+# flow (flow/common.tcl, MODE SESSIONS), at SS and FF, and fails on any
+# negative setup, hold or slew slack, or on a report that is missing or
+# unread.
 SHIFT_TIMING_VIEWS ?= shift shift_gated
 shift_timing:
 	@mkdir -p $(CHECKS_DIR)/shift_timing

@@ -170,15 +170,11 @@ proc report_slack {path label} {
 
 # MODE SESSIONS
 # A session after the clock tree that reads one mode at both corners. Shift
-# reads the Liberty copies with plain clock gates, so that the scan flops
-# behind the gates are clocked and their shift and capture paths timed.
-# shift_gated reads the shift constraints with the kit's Liberty, as sign-off
-# times shift: the gates stop scan_clk, and only the ten flops before them
-# (the phase ring and the reset synchronizers) are clocked. The mean clock
-# arrival that places the shift port budgets is then taken over those ten
-# flops alone; on route-l2's final database it is 240.5 ps at FF against
-# 277.5 ps over every flop in the plain view, which read the reset input's
-# hold path at +23.2 ps where sign-off read -13.1 ps.
+# reads the Liberty copies with plain clock gates, and shift_gated reads the
+# kit's Liberty, as sign-off times shift. The gates' ENA follows scan_en,
+# which the shift constraints leave free, so both views clock every flop,
+# but the gated view also holds the gates' own enable checks and places the
+# port budgets at the mean arrival that sign-off measures.
 # A parasitics script, when given, runs before the constraints, so that a
 # clock arrival that the constraints ask for is measured on the same wires
 # as the paths, as sign-off reads the parasitics before its constraints.

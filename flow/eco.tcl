@@ -9,9 +9,8 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "eco_$mode"}]
 #   func   repairs slew, setup and hold
 #   shift  repairs hold in shift, with the Liberty copies that have plain
 #          clock gates, as the mode repair stage does
-#   shift_gated  repairs hold in shift with the kit's Liberty, where only
-#          the flops before the clock gates are clocked, as sign-off times
-#          shift (flow/common.tcl, MODE SESSIONS)
+#   shift_gated  repairs hold in shift with the kit's Liberty, as
+#          sign-off times shift (flow/common.tcl, MODE SESSIONS)
 #   mbist  repairs hold in mbist
 # The sessions read the wires extracted from their input database
 # and take one mode each, because a mode's constraints cannot be unloaded.
@@ -49,8 +48,7 @@ read_parasitics
 foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# In shift_gated the flops behind the clock gates have no clock by design of
-# that view; the plain shift session checks them.
+# The plain shift session checks the shift constraints' coverage.
 if {$mode ne "shift_gated"} {
     check_timing_setup
 }

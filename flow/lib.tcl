@@ -88,11 +88,11 @@ proc open_clock_gates {text} {
 }
 
 # CLOCK GATES IN SHIFT
-# OpenSTA takes an integrated clock gate's output as CLK and ENA alone, so
-# in shift mode, where case analysis holds ENA at 0 and only the group test
-# enable SE toggles, every shift clock stops at the gates. The flow's timing
-# sessions in test modes read copies in which the gates are plain cells; their
-# setup and hold arcs on ENA and SE stay, so the enables are still checked.
+# OpenSTA passes no clock edge through an integrated clock gate whose ENA or
+# SE is held constant. The flow's shift session reads copies in which the
+# gates are plain cells, so that a constant enable can never leave flops
+# untimed there; their setup and hold arcs on ENA and SE stay, so the enables
+# are still checked. The shift_gated session reads the kit's cells.
 proc plain_clock_gates {text} {
     return [regsub -all -line {^\s*(clock_gating_integrated_cell|clock_gate_\w+_pin)\s*:.*$\n} $text {}]
 }

@@ -21,8 +21,7 @@ set interfaces {
 source [file join [file dirname [info script]] check_common.tcl]
 
 # Shift is timed with the flow's test-mode libraries, whose clock gates are
-# plain cells, because the timer stops a shift clock at a gate held off by
-# case analysis.
+# plain cells (flow/lib.tcl, CLOCK GATES IN SHIFT).
 proc library_list {mode corner} {
     set suffix [expr {$mode eq "shift" && [info exists ::env(SHIFT_LIB_SUFFIX)] ? $::env(SHIFT_LIB_SUFFIX) : ""}]
     return $::env(LIB_DIR)/$corner$suffix.list

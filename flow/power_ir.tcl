@@ -159,7 +159,7 @@ if {$scenario ne ""} {
     set settings [dict get $scenarios $scenario]
 
     # Shift uses the flow's test-mode libraries, whose clock gates are plain
-    # cells, so that the timer carries the shift clock through the gates.
+    # cells (flow/lib.tcl, CLOCK GATES IN SHIFT).
     source $platform/liberty_suppressions.tcl
     set suffix [expr {$scenario eq "shift" && [info exists ::env(SHIFT_LIB_SUFFIX)] ? $::env(SHIFT_LIB_SUFFIX) : ""}]
     set library_list $::env(LIB_DIR)/SS$suffix.list

@@ -61,6 +61,7 @@ module fennel_ldq
   logic       clk_root;
   logic       reg_clk_root;
   logic [3:0] group_te;
+  logic       scan_shift;
   logic       rst_core;
   logic       rst_reg;
   logic       rst_reg_core;
@@ -77,6 +78,7 @@ module fennel_ldq
     .clk_root         (clk_root),
     .reg_clk_root     (reg_clk_root),
     .group_te         (group_te),
+    .scan_shift       (scan_shift),
     .rst_core         (rst_core),
     .rst_reg          (rst_reg),
     .rst_reg_core     (rst_reg_core)
@@ -103,7 +105,7 @@ module fennel_ldq
   ldq_icg #(.GROUP(2)) u_port_gate (
     .clk         (clk_root),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[2]),
     .gclk        (port_clk)
   );
@@ -212,7 +214,7 @@ module fennel_ldq
   ldq_dispatch u_dispatch (
     .clk                (clk_root),
     .rst                (rst_core),
-    .test_mode          (test_mode),
+    .scan_shift         (scan_shift),
     .group_te           (group_te),
     .disp_valid         (disp_valid),
     .disp_thread        (disp_thread),
@@ -262,6 +264,7 @@ module fennel_ldq
     ldq_table_ram #(.GROUP(s)) u_table_ram (
       .clk        (clk_root),
       .test_mode  (test_mode),
+      .scan_shift (scan_shift),
       .mbist_mode (mbist_mode_q),
       .ren        (table_ren[s]),
       .raddr      (table_raddr[s]),
@@ -281,7 +284,7 @@ module fennel_ldq
   ldq_fast_picker #(.FAST_ENTRIES(FAST_ENTRIES)) u_fast_picker (
     .clk            (clk_root),
     .rst            (rst_core),
-    .test_mode      (test_mode),
+    .scan_shift     (scan_shift),
     .group_te       (group_te),
     .bank_busy      (bank_busy_q),
     .flush_valid    (flush_valid_q),
@@ -316,7 +319,7 @@ module fennel_ldq
   ldq_tracker u_tracker (
     .clk          (clk_root),
     .rst          (rst_core),
-    .test_mode    (test_mode),
+    .scan_shift   (scan_shift),
     .group_te     (group_te),
     .iss_valid    (pick_valid),
     .iss_load     (pick_load),
@@ -347,7 +350,7 @@ module fennel_ldq
   ldq_slow_queue u_slow_queue (
     .clk            (clk_root),
     .rst            (rst_core),
-    .test_mode      (test_mode),
+    .scan_shift     (scan_shift),
     .group_te       (group_te),
     .flush_valid    (flush_valid_q),
     .flush_thread   (flush_thread_q),
@@ -383,6 +386,7 @@ module fennel_ldq
     ldq_payload_ram u_payload_ram (
       .clk        (clk_root),
       .test_mode  (test_mode),
+      .scan_shift (scan_shift),
       .mbist_mode (mbist_mode_q),
       .ren        (payload_ren[m]),
       .raddr      (payload_raddr[m]),
@@ -401,7 +405,7 @@ module fennel_ldq
   ldq_trainer u_trainer (
     .clk          (clk_root),
     .rst          (rst_core),
-    .test_mode    (test_mode),
+    .scan_shift   (scan_shift),
     .group_te     (group_te),
     .mbist_mode   (mbist_mode_q),
     .train_valid  (train_valid),
@@ -428,7 +432,7 @@ module fennel_ldq
   ldq_regs #(.FAST_ENTRIES(FAST_ENTRIES)) u_regs (
     .clk              (clk_root),
     .reg_clk          (reg_clk_root),
-    .test_mode        (test_mode),
+    .scan_shift       (scan_shift),
     .group_te         (group_te),
     .rst_core         (rst_core),
     .rst_reg          (rst_reg),
@@ -465,7 +469,7 @@ module fennel_ldq
   // MEMORY BIST
   ldq_mbist u_mbist (
     .clk           (clk_root),
-    .test_mode     (test_mode),
+    .scan_shift    (scan_shift),
     .group_te      (group_te),
     .rst_core      (rst_core),
     .mbist_mode    (mbist_mode_q),

@@ -11,6 +11,7 @@ module ldq_clocks (
   output logic       clk_root,
   output logic       reg_clk_root,
   output logic [3:0] group_te,
+  output logic       scan_shift,    // test_mode & scan_en: the chains shift
   output logic       rst_core,      // clk_root domain
   output logic       rst_reg,       // reg_clk_root domain
   output logic       rst_reg_core   // register port reset in the clk_root domain
@@ -46,6 +47,11 @@ module ldq_clocks (
   end
 
   assign group_te = {4{test_mode}} & ({4{~scan_en}} | phase);
+
+  // One signal forces every leaf gate's functional enable off while the
+  // chains shift. In capture (scan_en low) group_te opens every gate whatever
+  // the functional enables are, and outside test mode it is low.
+  assign scan_shift = test_mode & scan_en;
 
   // RESET SYNCHRONIZERS
   logic core_rst_n_sync;

@@ -4,7 +4,7 @@ module ldq_dispatch
 (
   input  logic                                        clk,
   input  logic                                        rst,
-  input  logic                                        test_mode,
+  input  logic                                        scan_shift,
   input  logic [3:0]                                  group_te,
 
   input  logic [DISPATCH_WIDTH-1:0]                   disp_valid,
@@ -210,7 +210,7 @@ module ldq_dispatch
       ldq_icg #(.GROUP(s)) u_input_gate (
         .clk         (clk),
         .enable      (port_accept & (in_tail == e[0])),
-        .test_mode   (test_mode),
+        .scan_shift  (scan_shift),
         .test_enable (group_te[s]),
         .gclk        (input_clk)
       );
@@ -251,7 +251,7 @@ module ldq_dispatch
   ldq_icg #(.GROUP(0)) u_d1_field_gate (
     .clk         (clk),
     .enable      (d1_read_q & ~d1_have_field_q),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[0]),
     .gclk        (d1_field_clk)
   );
@@ -272,7 +272,7 @@ module ldq_dispatch
     ldq_icg #(.GROUP(s)) u_d2_gate (
       .clk         (clk),
       .enable      (d1_leave & d1_slot_valid[s]),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[s]),
       .gclk        (d2_clk)
     );
@@ -291,7 +291,7 @@ module ldq_dispatch
   ldq_icg #(.GROUP(1)) u_d2_field_gate (
     .clk         (clk),
     .enable      (d1_leave | d2_ram_q),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[1]),
     .gclk        (d2_field_clk)
   );
@@ -312,7 +312,7 @@ module ldq_dispatch
     ldq_icg #(.GROUP(s)) u_d3_gate (
       .clk         (clk),
       .enable      (d2_leave & d2_valid_q[s]),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[s]),
       .gclk        (d3_clk)
     );
@@ -384,7 +384,7 @@ module ldq_dispatch
   ldq_icg #(.GROUP(3)) u_control_gate (
     .clk         (clk),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[3]),
     .gclk        (control_clk)
   );

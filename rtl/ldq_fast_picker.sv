@@ -6,7 +6,7 @@ module ldq_fast_picker
 ) (
   input  logic                                        clk,
   input  logic                                        rst,
-  input  logic                                        test_mode,
+  input  logic                                        scan_shift,
   input  logic [3:0]                                  group_te,
 
   input  logic [SLOW_BANKS-1:0]                       bank_busy,         // registered port
@@ -335,7 +335,7 @@ module ldq_fast_picker
   ldq_icg #(.GROUP(0)) u_control_gate (
     .clk         (clk),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[0]),
     .gclk        (control_clk)
   );
@@ -376,7 +376,7 @@ module ldq_fast_picker
     ldq_icg #(.GROUP(i % 4)) u_entry_gate (
       .clk         (clk),
       .enable      (entry_open[i]),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[i % 4]),
       .gclk        (entry_clk)
     );
@@ -399,7 +399,7 @@ module ldq_fast_picker
     ldq_icg #(.GROUP(j % 4)) u_age_gate (
       .clk         (clk),
       .enable      (any_write),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[j % 4]),
       .gclk        (column_clk)
     );
@@ -430,7 +430,7 @@ module ldq_fast_picker
   ldq_icg #(.GROUP(1)) u_issue_gate (
     .clk         (clk),
     .enable      (|candidate_valid_q),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[1]),
     .gclk        (issue_clk)
   );

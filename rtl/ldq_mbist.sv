@@ -1,7 +1,7 @@
 // March C- engine for the four table copies and the eight payload macros.
 module ldq_mbist (
   input  logic         clk,
-  input  logic         test_mode,
+  input  logic         scan_shift,
   input  logic [3:0]   group_te,
   input  logic         rst_core,
   input  logic         mbist_mode,
@@ -90,7 +90,7 @@ module ldq_mbist (
   ) u_gate (
     .clk         (clk),
     .enable      (accept | busy | rst_core),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[GROUP]),
     .gclk        (gclk)
   );

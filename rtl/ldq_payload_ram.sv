@@ -2,6 +2,7 @@
 module ldq_payload_ram (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_shift,
   input  logic        mbist_mode,
   input  logic        ren,
   input  logic [4:0]  raddr,
@@ -36,7 +37,7 @@ module ldq_payload_ram (
   ldq_icg u_read_gate (
     .clk         (clk),
     .enable      (read_enable),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (1'b0),
     .gclk        (rclk)
   );
@@ -44,7 +45,7 @@ module ldq_payload_ram (
   ldq_icg u_write_gate (
     .clk         (clk),
     .enable      (write_enable),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (1'b0),
     .gclk        (wclk)
   );

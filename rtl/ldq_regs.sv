@@ -4,7 +4,7 @@ module ldq_regs #(
 ) (
   input  logic        clk,
   input  logic        reg_clk,
-  input  logic        test_mode,
+  input  logic        scan_shift,
   input  logic [3:0]  group_te,
   input  logic        rst_core,
   input  logic        rst_reg,
@@ -101,7 +101,7 @@ module ldq_regs #(
   ) u_reg_gate (
     .clk         (reg_clk),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[REG_GROUP]),
     .gclk        (reg_gclk)
   );
@@ -111,7 +111,7 @@ module ldq_regs #(
   ) u_command_gate (
     .clk         (reg_clk),
     .enable      (start_access),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[REG_GROUP]),
     .gclk        (command_gclk)
   );
@@ -121,7 +121,7 @@ module ldq_regs #(
   ) u_reply_gate (
     .clk         (reg_clk),
     .enable      (finish_access | rst_reg),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[REG_GROUP]),
     .gclk        (reply_gclk)
   );
@@ -178,7 +178,7 @@ module ldq_regs #(
   ) u_core_gate (
     .clk         (clk),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[CORE_GROUP]),
     .gclk        (core_gclk)
   );
@@ -188,7 +188,7 @@ module ldq_regs #(
   ) u_read_gate (
     .clk         (clk),
     .enable      (perform),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[CORE_GROUP]),
     .gclk        (read_gclk)
   );
@@ -227,7 +227,7 @@ module ldq_regs #(
   ) u_config_gate (
     .clk         (clk),
     .enable      (config_write | rst_core),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[CORE_GROUP]),
     .gclk        (config_gclk)
   );
@@ -296,7 +296,7 @@ module ldq_regs #(
     ) u_counter_gate (
       .clk         (clk),
       .enable      ((|increment[c]) | count_clear[c] | rst_core),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[COUNTER_GROUP]),
       .gclk        (counter_gclk)
     );

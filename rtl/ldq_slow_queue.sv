@@ -4,7 +4,7 @@ module ldq_slow_queue
 (
   input  logic                                        clk,
   input  logic                                        rst,
-  input  logic                                        test_mode,
+  input  logic                                        scan_shift,
   input  logic [3:0]                                  group_te,
 
   input  logic                                        flush_valid,       // registered port
@@ -137,7 +137,7 @@ module ldq_slow_queue
   ldq_icg #(.GROUP(0)) u_control_gate (
     .clk         (clk),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[0]),
     .gclk        (control_clk)
   );
@@ -155,7 +155,7 @@ module ldq_slow_queue
   ldq_icg #(.GROUP(1)) u_tick_gate (
     .clk         (clk),
     .enable      (rst | timeout_write | tick_q | (timeout_period != '0)),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[1]),
     .gclk        (tick_clk)
   );
@@ -312,7 +312,7 @@ module ldq_slow_queue
       ldq_icg #(.GROUP(b)) u_key_gate (
         .clk         (clk),
         .enable      (write_select[i]),
-        .test_mode   (test_mode),
+        .scan_shift  (scan_shift),
         .test_enable (group_te[b]),
         .gclk        (key_clk)
       );
@@ -361,7 +361,7 @@ module ldq_slow_queue
     ldq_icg #(.GROUP(b)) u_bank_gate (
       .clk         (clk),
       .enable      (rst | bank_write[b] | (|valid_q)),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[b]),
       .gclk        (bank_clk)
     );
@@ -424,7 +424,7 @@ module ldq_slow_queue
   ldq_icg #(.GROUP(2)) u_select_gate (
     .clk         (clk),
     .enable      (|slot_valid),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[2]),
     .gclk        (select_clk)
   );
@@ -460,7 +460,7 @@ module ldq_slow_queue
   ldq_icg #(.GROUP(3)) u_front_gate (
     .clk         (clk),
     .enable      (front_refill),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[3]),
     .gclk        (front_clk)
   );
@@ -468,7 +468,7 @@ module ldq_slow_queue
   ldq_icg #(.GROUP(3)) u_back_gate (
     .clk         (clk),
     .enable      (stage_holds),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[3]),
     .gclk        (back_clk)
   );

@@ -4,6 +4,7 @@ module ldq_table_ram #(
 ) (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_shift,
   input  logic        mbist_mode,
   input  logic        ren,
   input  logic [6:0]  raddr,
@@ -41,7 +42,7 @@ module ldq_table_ram #(
   ldq_icg #(.GROUP(GROUP)) u_read_gate (
     .clk         (clk),
     .enable      (read_enable),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (1'b0),
     .gclk        (rclk)
   );
@@ -49,7 +50,7 @@ module ldq_table_ram #(
   ldq_icg #(.GROUP(GROUP)) u_write_gate (
     .clk         (clk),
     .enable      (write_enable),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (1'b0),
     .gclk        (wclk)
   );

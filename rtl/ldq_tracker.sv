@@ -4,7 +4,7 @@ module ldq_tracker
 (
   input  logic                                        clk,
   input  logic                                        rst,
-  input  logic                                        test_mode,
+  input  logic                                        scan_shift,
   input  logic [3:0]                                  group_te,
 
   input  logic [LOAD_PIPES-1:0]                       iss_valid,         // picker issue registers
@@ -50,7 +50,7 @@ module ldq_tracker
   ldq_icg #(.GROUP(3)) u_control_gate (
     .clk         (clk),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[3]),
     .gclk        (control_clk)
   );
@@ -83,7 +83,7 @@ module ldq_tracker
       ldq_icg #(.GROUP((k + s) % 4)) u_slot_gate (
         .clk         (clk),
         .enable      (write_slot_q[s] & iss_valid[k]),
-        .test_mode   (test_mode),
+        .scan_shift  (scan_shift),
         .test_enable (group_te[(k + s) % 4]),
         .gclk        (slot_clk)
       );
@@ -196,7 +196,7 @@ module ldq_tracker
     ldq_icg #(.GROUP(b)) u_move_gate (
       .clk         (clk),
       .enable      (|move_source[b]),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[b]),
       .gclk        (move_clk)
     );
@@ -218,7 +218,7 @@ module ldq_tracker
   ldq_icg #(.GROUP(2)) u_train_gate (
     .clk         (clk),
     .enable      (|answered),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[2]),
     .gclk        (train_clk)
   );

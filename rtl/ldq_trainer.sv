@@ -4,7 +4,7 @@ module ldq_trainer
 (
   input  logic                          clk,
   input  logic                          rst,
-  input  logic                          test_mode,
+  input  logic                          scan_shift,
   input  logic [3:0]                    group_te,
   input  logic                          mbist_mode,
 
@@ -146,7 +146,7 @@ module ldq_trainer
     ldq_icg #(.GROUP(i % 4)) u_slot_gate (
       .clk         (clk),
       .enable      (slot_write[i]),
-      .test_mode   (test_mode),
+      .scan_shift  (scan_shift),
       .test_enable (group_te[i % 4]),
       .gclk        (slot_clk)
     );
@@ -172,7 +172,7 @@ module ldq_trainer
   ldq_icg #(.GROUP(1)) u_write_gate (
     .clk         (clk),
     .enable      (write_next),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[1]),
     .gclk        (write_clk)
   );
@@ -195,7 +195,7 @@ module ldq_trainer
   ldq_icg #(.GROUP(2)) u_control_gate (
     .clk         (clk),
     .enable      (1'b1),
-    .test_mode   (test_mode),
+    .scan_shift  (scan_shift),
     .test_enable (group_te[2]),
     .gclk        (control_clk)
   );

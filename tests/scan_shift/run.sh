@@ -46,7 +46,7 @@ if [ "$mode" = activity ]; then
   sources=("$here/trace.vlt" "${sources[@]}")
   options+=(--trace --trace-underscore)
 fi
-{ sha256sum "${sources[@]}" "$work/scan_map.svh" "$root/tests/common/dut_pins.svh"; "$verilator" --version; echo "${options[*]}"; } > "$work/inputs.new"
+{ sha256sum "${sources[@]}" "$work/scan_map.svh" "$work/capture_map.svh" "$root/tests/common/dut_pins.svh"; "$verilator" --version; echo "${options[*]}"; } > "$work/inputs.new"
 if ! cmp -s "$work/inputs.new" "$work/inputs" || [ ! -x "$work/obj/Vscan_shift_tb" ]; then
   rm -rf "$work/obj" "$work/inputs"
   echo "scan_shift: building the $mode simulation, log in $work/build.log"
@@ -69,6 +69,11 @@ grep -v '^- ' "$work/run.log" || true
 
 if [ "$status" -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' "$work/run.log" || grep -q 'SCAN SHIFT FAIL' "$work/run.log"; then
   echo "scan_shift: FAIL ($mode, exit status $status, $((SECONDS - start)) s), see $work/run.log"
+  exit 1
+fi
+# The activity run takes no capture
+if [ "$mode" = check ] && { ! grep -q '^SCAN CAPTURE PASS' "$work/run.log" || grep -q 'SCAN CAPTURE FAIL' "$work/run.log"; }; then
+  echo "scan_shift: FAIL (capture, $((SECONDS - start)) s), see $work/run.log"
   exit 1
 fi
 
