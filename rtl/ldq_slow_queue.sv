@@ -336,13 +336,27 @@ module ldq_slow_queue
     end
 
     // REQUEUE SELECT
+    // The select takes the lowest ready entry above the one it took last, and
+    // wraps to the lowest ready entry when none is above. Lowest-first alone
+    // let ready inserts into the low entries, which it frees, hold back the
+    // ready entries above them for as long as another thread kept inserting.
+    logic [ENTRIES-1:0]     ready_entries;
+    logic [ENTRIES-1:0]     above_last;
+    logic [ENTRIES-1:0]     ready_above;
     logic [ENTRIES-1:0]     select_onehot;
     logic [INDEX_WIDTH-1:0] select_index;
+    logic [INDEX_WIDTH-1:0] last_taken_q;
     logic [ENTRIES-1:0]     taken;
 
-    assign select_onehot = lowest(valid_q & ready_q);
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_above
+      assign above_last[i] = INDEX_WIDTH'(i) > last_taken_q;
+    end
+
+    assign ready_entries = valid_q & ready_q;
+    assign ready_above = ready_entries & above_last;
+    assign select_onehot = (|ready_above) ? lowest(ready_above) : lowest(ready_entries);
     assign select_index = encode(select_onehot);
-    assign has_ready[b] = |(valid_q & ready_q);
+    assign has_ready[b] = |ready_entries;
     assign taken = select_onehot & {ENTRIES{chosen[b] & select_room}};
 
     always_comb begin
@@ -371,6 +385,14 @@ module ldq_slow_queue
         valid_q <= '0;
       end else begin
         valid_q <= write_select | (valid_q & ~killed & ~taken);
+      end
+    end
+
+    always_ff @(posedge bank_clk) begin
+      if (rst) begin
+        last_taken_q <= '0;
+      end else if (chosen[b] & select_room) begin
+        last_taken_q <= select_index;
       end
     end
 
