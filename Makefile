@@ -115,7 +115,9 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 
 # CLOCK TREE
 # The tree and the function mode's repair come first, then hold repair in the
-# shift and mbist modes, each in a session of its own.
+# shift modes (the plain-gate view, then the kit's view, whose port budgets
+# sit at the mean arrival over every clock pin) and in mbist, each in a
+# session of its own.
 cts: $(FLOW_DIR)/cts_modes.odb
 
 $(eval $(call stamp,cts,flow/cts.tcl flow/common.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(FLOW_DIR)/lib.inputs,\
@@ -128,7 +130,9 @@ $(eval $(call stamp,cts_modes,flow/mode_repair.tcl flow/common.tcl $(FLOW_DIR)/c
 $(FLOW_DIR)/cts_modes.odb: $(FLOW_DIR)/cts_modes.inputs
 	$(call run,repair_shift,env REPAIR_MODE=shift REPAIR_IN=$(FLOW_DIR)/cts.odb REPAIR_OUT=$(FLOW_DIR)/cts_shift.odb \
 		$(OPENROAD) -no_init -no_splash -exit flow/mode_repair.tcl)
-	$(call run,repair_mbist,env REPAIR_MODE=mbist REPAIR_IN=$(FLOW_DIR)/cts_shift.odb REPAIR_OUT=$@ \
+	$(call run,repair_shift_gated,env REPAIR_MODE=shift_gated REPAIR_IN=$(FLOW_DIR)/cts_shift.odb REPAIR_OUT=$(FLOW_DIR)/cts_shift_gated.odb \
+		$(OPENROAD) -no_init -no_splash -exit flow/mode_repair.tcl)
+	$(call run,repair_mbist,env REPAIR_MODE=mbist REPAIR_IN=$(FLOW_DIR)/cts_shift_gated.odb REPAIR_OUT=$@ \
 		$(OPENROAD) -no_init -no_splash -exit flow/mode_repair.tcl)
 
 # ROUTING
@@ -302,7 +306,7 @@ $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/write_floorplan_image.py
 # CELLS BY ORIGIN
 # Standard cells of each stage's database, by the stage that added them
 ORIGIN_STAGES ?= synth $(FLOW_DIR)/floorplan.odb gplace $(FLOW_DIR)/global_place.odb place $(FLOW_DIR)/place.odb \
-	cts $(FLOW_DIR)/cts.odb shift $(FLOW_DIR)/cts_shift.odb mbist $(FLOW_DIR)/cts_modes.odb grt $(FLOW_DIR)/grt.odb \
+	cts $(FLOW_DIR)/cts.odb shift $(FLOW_DIR)/cts_shift.odb shift_gated $(FLOW_DIR)/cts_shift_gated.odb mbist $(FLOW_DIR)/cts_modes.odb grt $(FLOW_DIR)/grt.odb \
 	eco_func $(FLOW_DIR)/eco_func.odb eco_shift $(FLOW_DIR)/eco_shift.odb eco_shift_gated $(FLOW_DIR)/eco_shift_gated.odb eco_mbist $(FLOW_DIR)/eco_mbist.odb \
 	eco_final $(FLOW_DIR)/eco_final.odb final $(FLOW_DIR)/final.odb
 .PHONY: cell_origins
