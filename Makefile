@@ -371,10 +371,13 @@ signoff_run: $(FLOW_DIR)/final.gds
 signoff:
 	$(MAKE) --no-print-directory -k -j3 handoff own_checks signoff_run
 
-.PHONY: model bench entries ci ci-function ci-flow
+.PHONY: model model_rotating bench entries ci ci-function ci-flow
 
 model:
 	bash model/run_models.sh
+
+model_rotating:
+	bash model/run_models.sh rotating
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench

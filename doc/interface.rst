@@ -45,7 +45,7 @@ Parameters
      - Value
      - Meaning
    * - ``FAST_ENTRIES``
-     - 32
+     - 24
      - fast-picker entries, legal from 24 to 40, read back in register ID
    * - ``DISPATCH_WIDTH``
      - 4
@@ -382,11 +382,12 @@ ROB index *r* is at or after flush index *f* of the same thread when::
 
     (r[7] == f[7]) ? (r[6:0] >= f[6:0]) : (r[6:0] < f[6:0])
 
-The loads of one thread in flight must span fewer than 128 ROB entries for
-this comparison to be exact. Load-queue indices are per thread. Within a
-thread, a load-queue index is unique among the loads in flight, where a load
-is in flight from its acceptance until the cycle of its hit result, or until
-the flush that kills it.
+The loads of one thread in flight, and any flush index for that thread, must
+span fewer than 128 ROB entries for this comparison to be exact. Load-queue
+indices are per thread. Within a thread, a load-queue index is unique among
+the loads in flight, where a load is in flight from its acceptance until the
+cycle of its hit result, or until the flush that kills it, and the index may
+be given to a new load from that cycle on.
 
 
 Dispatch
@@ -404,6 +405,11 @@ because nothing is taken. ``disp_ready`` is 0 during core reset and during the
 table clear that follows it, always in mbist mode, and whenever the block
 cannot take another group. The block does not drop an accepted load, and it
 does not issue a load that it did not accept.
+
+Without contention a confident load reaches the issue port 5 cycles after
+the cycle in which it is accepted. An uncertain load is written into the
+slow queue 3 cycles after acceptance and, with its bank free, reaches the
+issue port 8 cycles after acceptance. A stall delays both.
 
 
 Issue and results
@@ -425,9 +431,9 @@ reports the figure as ``FIGURE issue_per_kcycle N``.
 
 A load issued on pipe *k* in cycle *I* gets its result on pipe *k* in cycle
 *I* + 4, with ``l1d_res_lq_id`` equal to the load's ``iss_lq_id``. The L1D
-side must send exactly one result for every issued load, except for loads in
-a flushed range that the load pipe drops (see Flush), for which it may send
-a result or none.
+side must send exactly one result for every issued load, except for covered
+loads whose result is due in cycle *F* of the flush or later (see Flush),
+for which it may send a result or none.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +592,9 @@ carries unchanged through every reissue.
 "Same bank" means that ``l1d_res_bank`` equals the predicted bank. Counts
 saturate at 0 and 7. The training queue holds 8 requests, takes up to three
 a cycle and writes one a cycle. A request that finds the queue full is
-dropped and counted in ``CNT_TRAIN_DROP``.
+dropped and counted in ``CNT_TRAIN_DROP``. With the training queue empty,
+loads accepted 4 or more cycles after a result read the field that it
+trained, and earlier ones the old value.
 
 After a core reset the table is cleared to 0 in every field, one row a cycle
 for 128 cycles, with ``disp_ready`` held at 0. ``STATUS.init_done`` is set
@@ -614,7 +622,7 @@ acknowledged.
      - ``ID``
      - RO
      - 0x4C44_0000 + ``FAST_ENTRIES``
-     - [31:16] 0x4C44, [15:0] ``FAST_ENTRIES`` (0x4C44_0020 at 32)
+     - [31:16] 0x4C44, [15:0] ``FAST_ENTRIES`` (0x4C44_0018 at 24)
    * - 0x01
      - ``CTRL``
      - RW
@@ -649,7 +657,8 @@ acknowledged.
      - ``CNT_MOVED``
      - RW, clear
      - 0
-     - miss and conflict results moved to the slow queue
+     - miss and conflict results moved to the slow queue, counted when the
+       result arrives, also if a later flush kills the load
    * - 0x0B
      - ``CNT_REQUEUED``
      - RW, clear
@@ -686,8 +695,8 @@ sticky and is cleared by writing 1 to bit 1.
 
 The counters are 32 bits wide, count in the core clock and wrap. A write of
 any value to a counter clears it. The counters are meant to be read while
-the block is idle, and a read in traffic returns the count at the cycle in
-which the core performed it.
+the block is idle. A read in traffic may leave out the events of the 5
+cycles before it is performed.
 
 Macro select bits 0 to 3 are the table copies of dispatch slots 0 to 3. Bits
 4 to 11 are payload macros 0 to 7, where macros 2\ *b* and 2\ *b* + 1 hold
@@ -708,9 +717,9 @@ An access is a four-phase handshake on ``reg_clk``:
 4. The block lowers ``reg_ack``. The master raises ``reg_req`` for the next
    access only after it has seen ``reg_ack`` at 0.
 
-Outside reset, ``reg_ack`` rises within 12 ``reg_clk`` cycles after
-``reg_req`` rises and falls within 12 ``reg_clk`` cycles after ``reg_req``
-falls. The testbench treats a longer wait as an error. A write takes effect
+Outside reset, and while ``clk`` runs at least as fast as ``reg_clk``,
+``reg_ack`` rises within 12 ``reg_clk`` cycles after ``reg_req`` rises and
+falls within 12 ``reg_clk`` cycles after ``reg_req`` falls. The testbench treats a longer wait as an error. A write takes effect
 in the core before ``reg_ack`` rises. ``reg_rdata`` carries no meaning after
 a write.
 
@@ -738,7 +747,8 @@ within 3 cycles of their clock after the reset pin falls.
        and ``l1d_bank_busy`` are ignored while it is held. A register access
        that the core has already performed completes with its normal
        acknowledge. A request that arrives during the core reset is
-       performed after the reset ends, on the reset values.
+       performed after the reset ends, on the reset values, and
+       acknowledged within 12 ``reg_clk`` cycles after ``rst_n`` rises.
    * - ``reg_rst_n``
      - Abandons the access in progress and holds ``reg_ack`` at 0. Core
        registers and counters keep their values. A write that was in
@@ -897,8 +907,8 @@ testbench must accept any choice.
      - The set wins and the bit stays 1.
    * - ``CTRL`` or ``THRESH`` write and loads being steered
      - A load accepted after ``reg_ack`` rose for the write uses the new
-       value and a load accepted before ``reg_req`` rose uses the old one.
-       Loads in between may use either.
+       value. A load accepted earlier is steered when it leaves dispatch,
+       which a stall can delay past the write, so it may use either.
    * - ``TIMEOUT`` write and waiting entries
      - The tick counter restarts at the write with the new period. Entries
        keep their tick count, so a waiting entry is ready at most three new
@@ -961,7 +971,9 @@ testbench must accept any choice.
        Picker age is insertion order, not program order, so a younger load
        can issue ahead of an older one.
    * - choice among ready slow-queue entries
-     - Free. Up to two entries of different banks are requeued a cycle.
+     - Free, with a bound. Up to two entries of different banks are
+       requeued a cycle, and a ready entry is requeued before its bank
+       requeues 31 other loads.
    * - choice of pipe for a picked load
      - Free.
    * - ``l1d_bank_busy`` change and pick or write

@@ -62,7 +62,7 @@ Units
      - leaf clock gate, root clock mux and two-flop synchronizer wrappers
 
 Shared types and widths live in the package ``ldq_pkg``. ``FAST_ENTRIES`` is
-the only parameter (32, legal 24 to 40).
+the only parameter (24, legal 24 to 40).
 
 Size
 ----
@@ -290,9 +290,20 @@ counts up its 2-bit age and becomes ready when the age reaches 3.
 Requeue
 -------
 
-The requeue select reads the ready bits, takes the lowest-indexed ready entry
-of each bank, and picks up to two of those banks by a rotating priority. The
-pointer moves one past the last bank served. The key of a selected entry is
+The requeue select reads the ready bits and takes one ready entry in each
+bank. A bank keeps the index of the entry that it took last and takes the
+lowest ready entry above it, or the lowest ready entry when none is above.
+Up to two of those banks are then picked by a rotating priority, whose
+pointer moves one past the last bank served.
+
+The start index makes the order within a bank fair. Each index is taken at
+most once in a sweep up to a waiting entry, so a ready entry is requeued
+before its bank requeues 31 other loads. With the lowest ready entry alone,
+an entry that the select freed was the lowest free one, took the next
+insert, and was taken again, so a thread that kept inserting ready loads on
+a bank could hold back the other thread's ready entries for as long as it
+went on. The index is held in flops and compared beside the ready bits, so
+the select gains one multiplexer level. The key of a selected entry is
 cleared in the select cycle, and its read address goes to the macro pair.
 Because writes go only to entries that were free at the start of the cycle, a
 selected entry is not written in the same cycle, and the read does not depend
@@ -1131,7 +1142,12 @@ Decisions taken in the models
   partly written pair stays in the register.
 * The requeue select takes the lowest ready entry of each bank and up to one
   pair a cycle, and clears the key on selection. The macro is read in the
-  select cycle.
+  select cycle. The block starts each bank's select above the entry taken
+  last (see Requeue). The pipeline model with that select
+  (``make model_rotating``) also found no error, in 9,124,186 states and
+  491 s, which is past the five-minute limit, so ``make model`` keeps the
+  lowest-first select. The message model chooses any ready entry and so
+  covers both orders.
 * An event matched while the key is in the result or move register sets a
   ready bit that travels with the key. A BANK key is also ready at write if
   the registered busy of its bank is low. D3 writes are not compared with the
