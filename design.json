@@ -58,7 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=wakeup +seed=2",
+      "+test=wakeup,starve +seed=2",
       "+test=miss_storm +seed=3",
       "+test=conflict +seed=4",
       "+test=timeout +seed=5",

@@ -972,8 +972,8 @@ testbench must accept any choice.
        can issue ahead of an older one.
    * - choice among ready slow-queue entries
      - Free, with a bound. Up to two entries of different banks are
-       requeued a cycle, and a ready entry is requeued before its bank
-       requeues 31 other loads.
+       requeued a cycle, and at most 31 other loads of its bank are
+       requeued ahead of a ready entry.
    * - choice of pipe for a picked load
      - Free.
    * - ``l1d_bank_busy`` change and pick or write

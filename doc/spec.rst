@@ -297,8 +297,8 @@ Up to two of those banks are then picked by a rotating priority, whose
 pointer moves one past the last bank served.
 
 The start index makes the order within a bank fair. Each index is taken at
-most once in a sweep up to a waiting entry, so a ready entry is requeued
-before its bank requeues 31 other loads. With the lowest ready entry alone,
+most once in a sweep up to a waiting entry, so at most 31 other loads of
+its bank are requeued ahead of a ready entry. With the lowest ready entry alone,
 an entry that the select freed was the lowest free one, took the next
 insert, and was taken again, so a thread that kept inserting ready loads on
 a bank could hold back the other thread's ready entries for as long as it

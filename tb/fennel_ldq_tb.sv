@@ -304,6 +304,7 @@ module fennel_ldq_tb;
 
   // SCOREBOARD
   int  issued_live[4];        // loads in flight that have issued, by bank
+  int  bank_issues[4];        // loads at the issue port, by bank
   Load by_tag[256];
   Load killed_q[$];
   Load pipe_rec[8][3];
@@ -716,6 +717,7 @@ module fennel_ldq_tb;
       tag = {iss_thread[k], iss_lq_id[7*k +: 7]};
       if (banks[bank]) fail($sformatf("two loads of bank %0d issued in one cycle", bank));
       banks[bank] = 1'b1;
+      bank_issues[bank]++;
       if (rst_rise_cyc >= 0 && cyc - 2 > rst_rise_cyc && busy_hist[(cyc - 2) % HIST][bank])
         fail($sformatf("pipe %0d issued a load of bank %0d two cycles after the bank was busy", k, bank));
 
@@ -1967,6 +1969,128 @@ module fennel_ldq_tb;
     if (worst_wakeup > 7) fail($sformatf("wakeup latency %0d is above the bound of 7", worst_wakeup));
     drain(2000);
     check_counters("wakeup");
+  endtask
+
+  // REQUEUE FAIRNESS
+  // Thread 0 leaves a backlog of uncertain loads in slow-queue bank 0 while
+  // the bank is busy. From lead cycles before the bank falls free, thread 1
+  // offers a full group of bank-0 loads whenever disp_ready is high, so the
+  // bank takes a new ready key nearly every cycle once it is free.
+  //
+  // At most 31 other loads of a bank are requeued ahead of a ready entry. Here
+  // no bank-0 key is ready before the bank-free event, every bank-0 load
+  // reaches the picker through the requeue (force_slow, every result a hit),
+  // and the picker issues one bank's loads in the order they were written.
+  // The bank-0 loads at the issue port ahead of a held load are therefore
+  // loads that the bank requeued before it, and there can be at most 31.
+  localparam int FAIR_OTHERS = 31;
+  localparam int FAIR_WINDOW = 300;
+
+  task automatic starve_case(int backlog, int lead);
+    Load held[$];
+    int others[$];
+    int free_at;
+    int served_from;
+    int waiting;
+    int worst_wait;
+    int worst_others;
+    bit over;
+    core_reset_pulse(6);
+    set_ctrl(1, 0);
+    reg_write(A_TIMEOUT, 0);
+    k_one_bank = 0;
+    pc_pool[1].delete();
+    for (int i = 0; i < 16; i++) pc_pool[1].push_back(fresh_pc(1'b1));
+
+    // Backlog written not ready
+    for (int b = 0; b < 4; b++) busy_force[b] = b == 0;
+    cycles(3);
+    for (int i = 0; i < backlog; i++) begin
+      Load l;
+      l = new_load(1'b0, fresh_pc(1'b0), urand(0, 3));
+      l.plan_status.push_back(RES_HIT);
+      send_group(one_load_group(l));
+      held.push_back(l);
+      others.push_back(-1);
+    end
+    cycles(8);
+
+    // Thread 1 stream, then bank 0 free
+    free_at = cyc + lead + 2;
+    while (cyc < free_at - lead - 1) cycles(1);
+    k_threads = 2;
+    k_rob_gap = 0;
+    k_group_min = 4;
+    k_group_max = 4;
+    k_contiguous = 1;
+    k_offer = 100;
+    while (cyc < free_at - 1) cycles(1);
+    busy_force[0] = 0;
+    cycles(1);
+    served_from = bank_issues[0];
+
+    // Bank-0 issues ahead of each held load
+    over = 0;
+    do begin
+      cycles(1);
+      waiting = 0;
+      foreach (held[i]) begin
+        if (held[i].issues == 0) waiting++;
+        else if (others[i] < 0) others[i] = bank_issues[0] - served_from - 1;
+      end
+      if (waiting > 0 && bank_issues[0] - served_from > FAIR_OTHERS) begin
+        string list;
+        list = "";
+        foreach (held[i]) if (held[i].issues == 0) list = {list, $sformatf(" %0d", held[i].lq)};
+        fail($sformatf("backlog %0d, stream from %0d cycles before the bank-free event of cycle %0d: %0d of %0d ready thread 0 loads (lq%s) still wait after bank 0 issued %0d other loads, bound %0d",
+                       backlog, lead, free_at, waiting, backlog, list, bank_issues[0] - served_from, FAIR_OTHERS));
+        over = 1;
+      end
+    end while (waiting > 0 && !over && cyc < free_at + FAIR_WINDOW);
+    if (waiting > 0 && !over)
+      fail($sformatf("backlog %0d, stream from %0d cycles before the bank-free event of cycle %0d: %0d ready thread 0 loads not issued within %0d cycles",
+                     backlog, lead, free_at, waiting, FAIR_WINDOW));
+    k_offer = 0;
+
+    worst_wait = 0;
+    worst_others = 0;
+    foreach (held[i]) begin
+      if (others[i] < 0) continue;
+      if (held[i].issue_cyc[0] - free_at > worst_wait) worst_wait = held[i].issue_cyc[0] - free_at;
+      if (others[i] > worst_others) worst_others = others[i];
+    end
+    if (waiting == 0)
+      note($sformatf("requeue fairness, backlog %0d, lead %0d: longest wait %0d cycles after the bank-free event, at most %0d other bank-0 issues ahead",
+                     backlog, lead, worst_wait, worst_others));
+    drain(3000);
+    check_counters($sformatf("requeue fairness, backlog %0d, lead %0d", backlog, lead));
+    k_threads = 3;
+    k_rob_gap = 2;
+    k_group_min = 1;
+    k_contiguous = 0;
+    k_one_bank = -1;
+  endtask
+
+  task automatic test_starve();
+    bit model_was;
+    if (!k_checks) begin
+      idle_defaults();
+      pcs_setup(16);
+      power_on(0);
+    end
+    if (test_mode || mbist_mode) begin
+      fail("starve must start in func mode");
+      return;
+    end
+    idle_defaults();
+    model_was = steer_model;
+    steer_model = 1;
+    starve_case(6, 6);
+    starve_case(5, 4);
+    starve_case(8, 2);
+    steer_model = model_was;
+    set_ctrl(0, 0);
+    reg_write(A_TIMEOUT, 32'h0000_0400);
   endtask
 
   // STEERING AND TRAINING
@@ -3399,6 +3523,26 @@ module fennel_ldq_tb;
   // MAIN
   bit started = 0;
 
+  // A run may name several tests, separated by commas, which run in turn.
+  string test_list[$];
+  int    test_turn = 0;
+
+  function automatic void split_tests(string names);
+    int from;
+    from = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.substr(i, i) == ",") begin
+        test_list.push_back(names.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic int test_turn_of(string name);
+    foreach (test_list[i]) if (test_list[i] == name) return i;
+    return -1;
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3412,6 +3556,7 @@ module fennel_ldq_tb;
       busy_force[b] = -1;
       busy_end[b] = 0;
       issued_live[b] = 0;
+      bank_issues[b] = 0;
     end
     for (int i = 0; i < HIST; i++) begin
       busy_hist[i] = 4'd0;
@@ -3436,10 +3581,22 @@ module fennel_ldq_tb;
     rst_low_since = 0;
     reg_rst_low_since = 0;
     note($sformatf("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period));
-    if (!(test_name inside {"workload", "wakeup", "miss_storm", "conflict", "timeout", "flush", "resets", "regs", "steer",
-                            "mbist", "modes"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      $finish;
+    split_tests(test_name);
+    foreach (test_list[i]) begin
+      if (!(test_list[i] inside {"workload", "wakeup", "miss_storm", "conflict", "timeout", "flush", "resets", "regs", "steer",
+                                 "mbist", "modes", "starve"})) begin
+        fail($sformatf("unknown test %s", test_list[i]));
+        $finish;
+      end
+      if (test_turn_of(test_list[i]) != i) begin
+        fail($sformatf("test %s named twice", test_list[i]));
+        $finish;
+      end
+      // Only starve starts from a block that an earlier test left running.
+      if (i > 0 && !(test_list[i] inside {"starve"})) begin
+        fail($sformatf("test %s cannot follow another test", test_list[i]));
+        $finish;
+      end
     end
     started = 1;
   end
@@ -3451,18 +3608,24 @@ module fennel_ldq_tb;
     $finish;
   endtask
 
+  task automatic next_test();
+    test_turn++;
+    if (test_turn >= test_list.size()) finish_run();
+  endtask
+
   // One process per test keeps each compiled coroutine to a single test.
-  initial begin wait (started); if (test_name == "workload") begin test_workload(); finish_run(); end end
-  initial begin wait (started); if (test_name == "wakeup") begin test_wakeup(); finish_run(); end end
-  initial begin wait (started); if (test_name == "miss_storm") begin test_miss_storm(); finish_run(); end end
-  initial begin wait (started); if (test_name == "conflict") begin test_conflict(); finish_run(); end end
-  initial begin wait (started); if (test_name == "timeout") begin test_timeout(); finish_run(); end end
-  initial begin wait (started); if (test_name == "flush") begin test_flush(); finish_run(); end end
-  initial begin wait (started); if (test_name == "resets") begin test_resets(); finish_run(); end end
-  initial begin wait (started); if (test_name == "regs") begin test_regs(); finish_run(); end end
-  initial begin wait (started); if (test_name == "steer") begin test_steer(); finish_run(); end end
-  initial begin wait (started); if (test_name == "mbist") begin test_mbist(); finish_run(); end end
-  initial begin wait (started); if (test_name == "modes") begin test_modes(); finish_run(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("workload"); if (turn >= 0) begin wait (test_turn == turn); test_workload(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("wakeup"); if (turn >= 0) begin wait (test_turn == turn); test_wakeup(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("miss_storm"); if (turn >= 0) begin wait (test_turn == turn); test_miss_storm(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("conflict"); if (turn >= 0) begin wait (test_turn == turn); test_conflict(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("timeout"); if (turn >= 0) begin wait (test_turn == turn); test_timeout(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("flush"); if (turn >= 0) begin wait (test_turn == turn); test_flush(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("resets"); if (turn >= 0) begin wait (test_turn == turn); test_resets(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("regs"); if (turn >= 0) begin wait (test_turn == turn); test_regs(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("steer"); if (turn >= 0) begin wait (test_turn == turn); test_steer(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("mbist"); if (turn >= 0) begin wait (test_turn == turn); test_mbist(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("modes"); if (turn >= 0) begin wait (test_turn == turn); test_modes(); next_test(); end end
+  initial begin int turn; wait (started); turn = test_turn_of("starve"); if (turn >= 0) begin wait (test_turn == turn); test_starve(); next_test(); end end
 
   // WATCHDOG
   initial begin
