@@ -15,7 +15,9 @@ and the changed part of the specification only. Rows T1 to T4 come from the
 same kind of review of the second change after freeze, the tracker line of
 five slots written in turn. Rows G1 to G7 come from the same kind of review
 of release 1.2's change, the leaf gate force on ``scan_shift`` in place of
-``test_mode``, against the first text of that change. Testbench runs are named by
+``test_mode``, against the first text of that change. Rows Q1 to Q7 come
+from the same kind of review of release 1.3's change, the requeue select's
+start index per bank, against the first text of that change. Testbench runs are named by
 their ``+test=`` argument.
 
 .. list-table::
@@ -290,10 +292,9 @@ their ``+test=`` argument.
      - Measured and stated in the specification (Clock gates). A plain
        OpenSTA session with the kit's Liberty and the shift constraints
        clocks 10 of 10,588 registers on the synthesized release 1.1
-       netlist and all 10,588 on the patched RTL's. The ECO stage repeats
-       the count on the routed database before and after its edit.
-     - ECO stage register count in shift (``flow/scan_shift_eco.tcl``);
-       sign-off ``slack`` in shift
+       netlist and all 10,588 on the patched RTL's.
+     - sign-off ``slack`` and the clock tree count of ``clocks`` in shift,
+       which clock every register since release 1.2
    * - G2
      - The text said that holding ``scan_en`` at 0 stops the clock in the
        timer. With ``scan_en`` at 0 every test enable is 1 and the gate
@@ -304,8 +305,7 @@ their ``+test=`` argument.
        either input is held constant, ``SE`` at 1 included, so both held
        values of ``scan_en`` stop the clock in the timer. The specification
        now says so, and the shift constraints keep ``scan_en`` free.
-     - ECO stage register count in shift, which fails on any unclocked
-       register; sign-off ``slack`` in shift
+     - sign-off ``slack`` and ``clocks`` in shift
    * - G3
      - From capture to shift, a gate outside the first phase sees its test
        enable fall at the first shift edge. If ``scan_shift`` reaches its
@@ -347,3 +347,64 @@ their ``+test=`` argument.
        macro deselect and take a test enable of 0, so the macros get no
        clock in test mode, as before.
      - sign-off ``slack`` in shift; ``+test=modes``
+   * - Q1
+     - The text let the start index move with the choice inside the bank,
+       before the rotation picks the banks. Bank 1, served every other
+       cycle, would take entry 10 in a served cycle, wrap to a ready entry
+       3 in the next one, and take entry 10 again, refilled meanwhile, so
+       entry 3 would wait for as long as the other thread inserted.
+     - high
+     - Text made exact. The index moves only in a cycle in which the bank's
+       entry is selected (rotation and room rule), as the select's key
+       clear does. The RTL gives both the same enable.
+     - ``+test=wakeup,starve`` (rotation with several banks ready not
+       covered there)
+   * - Q2
+     - The bound was given in slow-queue terms only, which the ports do not
+       show: a load's ready cycle, and loads of the bank already in the
+       requeue stages or the picker, move the count seen at the issue port.
+     - medium
+     - The interface row adds a port form: with ``CTRL.force_slow`` and none
+       of the bank's loads in the requeue stages or the picker when the
+       entry becomes ready, at most 31 other loads of the bank reach the
+       issue port ahead of it.
+     - ``+test=wakeup,starve``
+   * - Q3
+     - "Requeued before its bank requeues 31 other loads" allows 30, but 31
+       are reached: a full bank with only entry 5 ready, then entry 5
+       rewritten ready and the other 31 made ready in one cycle.
+     - low
+     - Worded as at most 31 others, counted from the cycle in which the
+       ready bit is set.
+     - ``+test=wakeup,starve`` (limit 31)
+   * - Q4
+     - Neither Murphi model checks the bound. The pipeline model of
+       ``make model`` keeps lowest-first, and its deadlock check passes
+       because the stream ends.
+     - low
+     - None yet. ``make model_rotating`` runs the pipeline model with the
+       block's select (no error, 491 s, past the five-minute limit), with
+       no invariant on the wait. The bench's directed test checks the
+       bound.
+     - ``+test=wakeup,starve``; ``make model_rotating``
+   * - Q5
+     - "At or above" in place of "above" lets the entry just freed be
+       taken again every time.
+     - none
+     - Not a fault of the text, which says "above". Stated as a rule in
+       the specification.
+     - ``+test=wakeup,starve``
+   * - Q6
+     - A flush kills the entry selected in its apply cycle, and reset.
+     - none
+     - Not a fault. Any start value keeps the bound, so the index moves on
+       every select, killed or not, and resets to 0. Both are stated.
+     - ``+test=flush``, ``+test=resets``
+   * - Q7
+     - D3 inserts lose the bank write port to tracker moves, so an insert
+       waits for as long as the bank returns a miss or conflict every
+       cycle. Whether the L1D can keep that up was not settled.
+     - none
+     - Not changed here: the rule predates the change and no failing case
+       was shown.
+     - ``+test=miss_storm``

@@ -973,7 +973,12 @@ testbench must accept any choice.
    * - choice among ready slow-queue entries
      - Free, with a bound. Up to two entries of different banks are
        requeued a cycle, and at most 31 other loads of its bank are
-       requeued ahead of a ready entry.
+       requeued ahead of a ready entry, counted from the cycle in which it
+       becomes ready. A bank's requeued loads reach the issue port in the
+       order of their requeue, so with ``CTRL.force_slow`` set, and no load
+       of the bank in the requeue stages or the picker when the entry becomes
+       ready, at most 31 other loads of the bank reach the issue port ahead
+       of it.
    * - choice of pipe for a picked load
      - Free.
    * - ``l1d_bank_busy`` change and pick or write

@@ -296,9 +296,16 @@ lowest ready entry above it, or the lowest ready entry when none is above.
 Up to two of those banks are then picked by a rotating priority, whose
 pointer moves one past the last bank served.
 
-The start index makes the order within a bank fair. Each index is taken at
-most once in a sweep up to a waiting entry, so at most 31 other loads of
-its bank are requeued ahead of a ready entry. With the lowest ready entry alone,
+The index moves only in a cycle in which the bank's entry is selected, that
+is, the rotation picks the bank and the room rule lets the pair go, and it
+moves also when the selected load is killed by a flush in that cycle. Reset
+sets it to 0. An entry must lie strictly above the index, because with "at
+or above" the entry just freed, refilled by the next insert, would be taken
+again every time. The start index makes the order within a bank fair. Each
+index is taken at most once in a sweep up to a waiting entry, so at most 31
+other loads of its bank are requeued ahead of a ready entry, counted from the
+cycle in which its ready bit is set, a ready bit that travels with a key
+from the result stage or the move register included. With the lowest ready entry alone,
 an entry that the select freed was the lowest free one, took the next
 insert, and was taken again, so a thread that kept inserting ready loads on
 a bank could hold back the other thread's ready entries for as long as it
