@@ -383,7 +383,7 @@ their ``+test=`` argument.
        because the stream ends.
      - low
      - None yet. ``make model_rotating`` runs the pipeline model with the
-       block's select (no error, 491 s, past the five-minute limit), with
+       block's select (no error, 486 s, past the five-minute limit), with
        no invariant on the wait. The bench's directed test checks the
        bound.
      - ``+test=wakeup,starve``; ``make model_rotating``

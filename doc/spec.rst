@@ -1152,7 +1152,7 @@ Decisions taken in the models
   select cycle. The block starts each bank's select above the entry taken
   last (see Requeue). The pipeline model with that select
   (``make model_rotating``) also found no error, in 9,124,186 states and
-  491 s, which is past the five-minute limit, so ``make model`` keeps the
+  486 s, which is past the five-minute limit, so ``make model`` keeps the
   lowest-first select. The message model chooses any ready entry and so
   covers both orders.
 * An event matched while the key is in the result or move register sets a
