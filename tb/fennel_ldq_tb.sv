@@ -1972,42 +1972,77 @@ module fennel_ldq_tb;
   endtask
 
   // REQUEUE FAIRNESS
-  // Thread 0 leaves a backlog of uncertain loads in slow-queue bank 0 while
-  // the bank is busy. From lead cycles before the bank falls free, thread 1
-  // offers a full group of bank-0 loads whenever disp_ready is high, so the
-  // bank takes a new ready key nearly every cycle once it is free.
+  // Thread 0 leaves a backlog of uncertain loads in one slow-queue bank while
+  // that bank is busy. From lead cycles before the bank falls free, thread 1
+  // offers a full group of loads of the same bank whenever disp_ready is
+  // high, so the bank takes a new ready key nearly every cycle once it is free.
   //
   // At most 31 other loads of a bank are requeued ahead of a ready entry. Here
-  // no bank-0 key is ready before the bank-free event, every bank-0 load
-  // reaches the picker through the requeue (force_slow, every result a hit),
-  // and the picker issues one bank's loads in the order they were written.
-  // The bank-0 loads at the issue port ahead of a held load are therefore
-  // loads that the bank requeued before it, and there can be at most 31.
+  // no key of the bank is ready before the bank-free event, every load of the
+  // bank reaches the picker through the requeue (force_slow, every result a
+  // hit), and the picker issues one bank's loads in the order they were
+  // written. The loads of the bank at the issue port ahead of a held load are
+  // therefore loads that the bank requeued before it, and there can be at
+  // most 31.
   localparam int FAIR_OTHERS = 31;
   localparam int FAIR_WINDOW = 300;
 
-  task automatic starve_case(int backlog, int lead);
+  int fair_worst_wait[4];
+  int fair_worst_others[4];
+  int fair_cases[4];
+
+  // One hit per PC in the given bank. The loads read cleared fields, which
+  // predict bank 0, so the hit moves each field to the new bank, and loads
+  // accepted after the drain are predicted on it.
+  task automatic train_fields(bit thread, int pcs[$], int bank);
+    for (int i = 0; i < pcs.size(); i += 4) begin
+      Group g;
+      g = new();
+      g.thread = thread;
+      for (int s = 0; s < 4 && i + s < pcs.size(); s++) begin
+        Load l;
+        l = new_load(thread, pcs[i + s], s);
+        l.plan_status.push_back(RES_HIT);
+        l.plan_bank.push_back(bank);
+        g.slot_load[s] = l;
+      end
+      send_group(g);
+    end
+  endtask
+
+  task automatic starve_case(int bank, int backlog, int lead);
     Load held[$];
     int others[$];
+    int backlog_pcs[$];
     int free_at;
     int served_from;
     int waiting;
     int worst_wait;
     int worst_others;
     bit over;
+    string what;
+    what = $sformatf("bank %0d, backlog %0d, stream from %0d cycles before the bank-free event", bank, backlog, lead);
     core_reset_pulse(6);
     set_ctrl(1, 0);
     reg_write(A_TIMEOUT, 0);
-    k_one_bank = 0;
+    k_one_bank = bank;
     pc_pool[1].delete();
     for (int i = 0; i < 16; i++) pc_pool[1].push_back(fresh_pc(1'b1));
+    for (int i = 0; i < backlog; i++) backlog_pcs.push_back(fresh_pc(1'b0));
+
+    // Fields trained to the bank
+    if (bank != 0) begin
+      train_fields(1'b0, backlog_pcs, bank);
+      train_fields(1'b1, pc_pool[1], bank);
+      drain(2000);
+    end
 
     // Backlog written not ready
-    for (int b = 0; b < 4; b++) busy_force[b] = b == 0;
+    for (int b = 0; b < 4; b++) busy_force[b] = b == bank;
     cycles(3);
-    for (int i = 0; i < backlog; i++) begin
+    foreach (backlog_pcs[i]) begin
       Load l;
-      l = new_load(1'b0, fresh_pc(1'b0), urand(0, 3));
+      l = new_load(1'b0, backlog_pcs[i], urand(0, 3));
       l.plan_status.push_back(RES_HIT);
       send_group(one_load_group(l));
       held.push_back(l);
@@ -2015,7 +2050,7 @@ module fennel_ldq_tb;
     end
     cycles(8);
 
-    // Thread 1 stream, then bank 0 free
+    // Thread 1 stream, then the bank free
     free_at = cyc + lead + 2;
     while (cyc < free_at - lead - 1) cycles(1);
     k_threads = 2;
@@ -2025,31 +2060,30 @@ module fennel_ldq_tb;
     k_contiguous = 1;
     k_offer = 100;
     while (cyc < free_at - 1) cycles(1);
-    busy_force[0] = 0;
+    busy_force[bank] = 0;
     cycles(1);
-    served_from = bank_issues[0];
+    served_from = bank_issues[bank];
 
-    // Bank-0 issues ahead of each held load
+    // Issues of the bank ahead of each held load
     over = 0;
     do begin
       cycles(1);
       waiting = 0;
       foreach (held[i]) begin
         if (held[i].issues == 0) waiting++;
-        else if (others[i] < 0) others[i] = bank_issues[0] - served_from - 1;
+        else if (others[i] < 0) others[i] = bank_issues[bank] - served_from - 1;
       end
-      if (waiting > 0 && bank_issues[0] - served_from > FAIR_OTHERS) begin
+      if (waiting > 0 && bank_issues[bank] - served_from > FAIR_OTHERS) begin
         string list;
         list = "";
         foreach (held[i]) if (held[i].issues == 0) list = {list, $sformatf(" %0d", held[i].lq)};
-        fail($sformatf("backlog %0d, stream from %0d cycles before the bank-free event of cycle %0d: %0d of %0d ready thread 0 loads (lq%s) still wait after bank 0 issued %0d other loads, bound %0d",
-                       backlog, lead, free_at, waiting, backlog, list, bank_issues[0] - served_from, FAIR_OTHERS));
+        fail($sformatf("%s of cycle %0d: %0d of %0d ready thread 0 loads (lq%s) still wait after bank %0d issued %0d other loads, bound %0d",
+                       what, free_at, waiting, backlog, list, bank, bank_issues[bank] - served_from, FAIR_OTHERS));
         over = 1;
       end
     end while (waiting > 0 && !over && cyc < free_at + FAIR_WINDOW);
     if (waiting > 0 && !over)
-      fail($sformatf("backlog %0d, stream from %0d cycles before the bank-free event of cycle %0d: %0d ready thread 0 loads not issued within %0d cycles",
-                     backlog, lead, free_at, waiting, FAIR_WINDOW));
+      fail($sformatf("%s of cycle %0d: %0d ready thread 0 loads not issued within %0d cycles", what, free_at, waiting, FAIR_WINDOW));
     k_offer = 0;
 
     worst_wait = 0;
@@ -2059,11 +2093,15 @@ module fennel_ldq_tb;
       if (held[i].issue_cyc[0] - free_at > worst_wait) worst_wait = held[i].issue_cyc[0] - free_at;
       if (others[i] > worst_others) worst_others = others[i];
     end
-    if (waiting == 0)
-      note($sformatf("requeue fairness, backlog %0d, lead %0d: longest wait %0d cycles after the bank-free event, at most %0d other bank-0 issues ahead",
-                     backlog, lead, worst_wait, worst_others));
+    if (waiting == 0) begin
+      note($sformatf("requeue fairness, %s: longest wait %0d cycles after the event, at most %0d other bank-%0d issues ahead",
+                     what, worst_wait, worst_others, bank));
+      if (worst_wait > fair_worst_wait[bank]) fair_worst_wait[bank] = worst_wait;
+      if (worst_others > fair_worst_others[bank]) fair_worst_others[bank] = worst_others;
+      fair_cases[bank]++;
+    end
     drain(3000);
-    check_counters($sformatf("requeue fairness, backlog %0d, lead %0d", backlog, lead));
+    check_counters($sformatf("requeue fairness, bank %0d, backlog %0d, lead %0d", bank, backlog, lead));
     k_threads = 3;
     k_rob_gap = 2;
     k_group_min = 1;
@@ -2085,9 +2123,27 @@ module fennel_ldq_tb;
     idle_defaults();
     model_was = steer_model;
     steer_model = 1;
-    starve_case(6, 6);
-    starve_case(5, 4);
-    starve_case(8, 2);
+    for (int b = 0; b < 4; b++) begin
+      fair_worst_wait[b] = 0;
+      fair_worst_others[b] = 0;
+      fair_cases[b] = 0;
+    end
+
+    // Every bank, held loads up to entry 7
+    for (int b = 0; b < 4; b++) begin
+      starve_case(b, 6, 6);
+      starve_case(b, 5, 4);
+      starve_case(b, 8, 2);
+    end
+
+    // A backlog of 32 fills the bank, so a held load sits in every entry. The
+    // in-flight count keeps the stream out until the first of them retires.
+    for (int b = 0; b < 4; b++) starve_case(b, 32, 2);
+
+    for (int b = 0; b < 4; b++)
+      if (fair_cases[b] > 0)
+        note($sformatf("requeue fairness, bank %0d over %0d cases: longest wait %0d cycles, at most %0d other issues ahead",
+                       b, fair_cases[b], fair_worst_wait[b], fair_worst_others[b]));
     steer_model = model_was;
     set_ctrl(0, 0);
     reg_write(A_TIMEOUT, 32'h0000_0400);
