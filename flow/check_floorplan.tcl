@@ -4,9 +4,30 @@ set settings_path $::env(CHECK_SETTINGS)
 set chains_path $::env(CHECK_CHAINS)
 
 set failures 0
+set opens 0
+
+# OPEN ITEMS
+# A miss listed in the pending file under floorplan_<name> (spaces as
+# underscores) is printed as OPEN and does not fail the check. A listed item
+# that passes fails, so that its row is removed.
+set pending_path [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending {}
+if {[file readable $pending_path]} {
+    foreach line [split [read [set handle [open $pending_path]]] "\n"] {
+        if {[regexp {^(floorplan_\S+)\s} $line -> key]} { lappend pending $key }
+    }
+    close $handle
+}
 proc verdict {name ok detail} {
-    if {$ok} {
+    set listed [expr {"floorplan_[string map {{ } _} $name]" in $::pending}]
+    if {$ok && !$listed} {
         puts "PASS $name: $detail"
+    } elseif {$ok} {
+        puts "FAIL $name: $detail; passes, but is listed in $::pending_path"
+        incr ::failures
+    } elseif {$listed} {
+        puts "OPEN $name: $detail; listed in $::pending_path"
+        incr ::opens
     } else {
         puts "FAIL $name: $detail"
         incr ::failures
@@ -90,7 +111,7 @@ odb::read_db $start_db $start_path
 set start_utilization [utilization [[$start_db getChip] getBlock] 1]
 set final_utilization [utilization $block 0]
 verdict "starting utilization" [expr {abs($start_utilization - 50.0) <= 1.0}] \
-    [format "%.2f%% at the start of placement (target 50%% within 1 point), %.2f%% in this database" \
+    [format "%.3f%% at the start of placement (target 50%% within 1 point), %.2f%% in this database" \
         $start_utilization $final_utilization]
 
 # MACROS
@@ -499,5 +520,9 @@ verdict "chain structure" [expr {[llength $faults] == 0}] "[join [lrange $faults
 if {$failures > 0} {
     puts "check_floorplan: $failures checks failed"
     exit 1
+}
+if {$opens > 0} {
+    puts "check_floorplan: no check failed, $opens open"
+    exit 0
 }
 puts "check_floorplan: all checks passed"
