@@ -354,8 +354,8 @@ Each model is written from the constraints of its mode without their driving
 cell, because the timer would otherwise count the driver of the constraints on
 the clock port into every arc. The chip drives the ports with its own cells.
 The shift models are written from Liberty copies in which the clock gates are
-plain cells, because the timer otherwise stops the shift clocks at gates whose
-functional enable is held at 0. The gate enables keep their checks.
+plain cells, as the flow's shift sessions read them. The gate enables keep
+their checks.
 
 The SDC beside each model holds the clocks, uncertainties, case analysis,
 output loads and the port budgets of the table under Port budgets. A parent
