@@ -22,6 +22,14 @@ A release is named by the commit whose clean ``make signoff`` run signed it off.
      - ``e567ede``
      - route-n
      - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; ``--release`` 29 passed
+   * - 1.2
+     - ``667c33f``
+     - route-o and eco-o2
+     - ECO: ``SIGNOFF PASS``, 29 checks passed (``frozen`` included), own checks passed, two make calls in one build
+   * - 1.3
+     - ``a621b2e`` (flow inputs of ``4b11133``)
+     - route-p
+     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; cell target and starting utilization missed (pending)
 
 Table of runs
 =============
@@ -378,6 +386,50 @@ without taps. Utilization is the placer's design area over the core.
      - 0 (both ECO routes)
      - 63,380
      -
+   * - route-p
+     - ``4b11133`` to ``67b48c1``
+     - 24
+     - release 1.3 (requeue select's start index, scan shift gating in ``rtl/``), clean ``make signoff`` in one make call: 5 h 14 min, ``SIGNOFF PASS``, own checks passed (the starting utilization open); closing check -41.7, +14.7 ps after rounds 1 and 2 (``route-p.rst``)
+     - +14.7 at sign-off
+     -
+     - +5.9 (sign-off)
+     - 0
+     - 0 (detailed route and the ECO routes)
+     - 63,677
+     -
+   * - place-q
+     - ``67b48c1`` with one search on the chosen request (scratch copy)
+     - 24
+     - placement: 54,628 synthesized cells, starting utilization 50.957% (``route-p.rst``)
+     - +2.4
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 62,029
+     - 56.1%
+   * - ci-17
+     - ``f6cb545``
+     - 24
+     - ``.ci/run`` in a clean clone, empty environment: failed on the starting utilization (51.005%), 14.9 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-18
+     - ``67b48c1``
+     - 24
+     - ``.ci/run`` in a clean clone, empty environment: passed, 15.8 min (the utilization listed as open)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
    * - eco-x4
      - ``89ba3cf`` ECO database, ECO route of ``acc8624``
      - 24
@@ -403,8 +455,8 @@ Records:
 - `Static IR drop, route-i <ir-i.rst>`_ (shift and full-load reports with drop maps)
 - `Hand-off views, route-i <views-i.rst>`_ (the views read as integration would)
 - ``route-i.signoff.csv``: the figures that ``signoff run --record`` wrote for route-i (release
-  1.0); ``route-n.signoff.csv`` route-n's (release 1.1); ``signoff.csv`` holds eco-o2's (the
-  release 1.2 ECO)
+  1.0); ``route-n.signoff.csv`` route-n's (release 1.1); ``signoff.csv`` holds route-p's (release
+  1.3)
 - `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
   the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
@@ -420,6 +472,10 @@ Records:
   with ``059efc0``, repeatability of the stages, the ECO stage and its hold repair, sign-off of
   the ECO, the test-mode bench and the mutants); ``route-o.signoff.csv``: route-o's recorded
   figures
+- `route-p: release 1.3, the requeue select's start index in a new run <route-p.rst>`_ (the bug
+  and its bench, the mutant it answered, the flow's stages, closing rounds and sign-off);
+  ``eco-o2.signoff.csv``: the figures recorded before route-p (release 1.1's configuration and
+  release 1.2's ECO)
 
 Notes
 =====
