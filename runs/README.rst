@@ -29,7 +29,7 @@ A release is named by the commit whose clean ``make signoff`` run signed it off.
    * - 1.3
      - ``a621b2e`` (flow inputs of ``4b11133``)
      - route-p
-     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; cell target and starting utilization missed (pending)
+     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; ``--release`` 29 passed; cell target and starting utilization missed (pending)
 
 Table of runs
 =============
@@ -423,6 +423,17 @@ without taps. Utilization is the placer's design area over the core.
      - ``67b48c1``
      - 24
      - ``.ci/run`` in a clean clone, empty environment: passed, 15.8 min (the utilization listed as open)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-19
+     - ``f667c83``
+     - 24
+     - ``.ci/run`` in a clean clone, empty environment: passed, 12.3 min
      -
      -
      -

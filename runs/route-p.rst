@@ -186,9 +186,9 @@ chosen first (``lowest(|ready_above ? ready_above : ready_entries)``), synthesiz
 and started at 50.957%, with +2.4 ps at placement on the select path. It was not taken into this
 run, which had reached its ECO stage by then.
 
-Not run or not compared
-=======================
+Release run, and what was not compared
+======================================
 
 - route-p was not compared with another run of equal inputs.
-- ``signoff run --release`` on route-p's build was started after the make call and had not ended
-  when this record was written.
+- ``signoff run --release`` on route-p's build, run after the make call, gave ``SIGNOFF PASS``
+  with 29 checks passed (``record`` compared all 19 recorded figures).

@@ -23,7 +23,7 @@ shows the placed database of run `place-24b` with flops coloured by scan group.
 | 1.0 | `89ba3cf` | `route-i` | signed off: `SIGNOFF PASS`, own checks passed |
 | 1.1 | `e567ede` | `route-n` | signed off: `SIGNOFF PASS`, own checks passed; the cell target missed |
 | 1.2 | `667c33f` | `route-o` + `eco-o2` | ECO signed off: `SIGNOFF PASS` (29 checks, `frozen` included), own checks passed |
-| 1.3 | `a621b2e` (flow inputs of `4b11133`) | `route-p` | `SIGNOFF PASS` (28 checks passed), every own check passed, one make call from an empty build; not fully signed off: the cell target and the starting utilization are missed (`signoff/pending`) |
+| 1.3 | `a621b2e` (flow inputs of `4b11133`) | `route-p` | `SIGNOFF PASS` (28 checks passed), every own check passed, one make call from an empty build, `--release` 29 passed; not fully signed off: the cell target and the starting utilization are missed (`signoff/pending`) |
 
 Release 1.3 mends the slow queue's requeue select, which took the lowest ready entry of each bank.
 An entry that the select freed was the lowest free one, took the next insert and was taken again,
@@ -51,7 +51,7 @@ check passed, `check_floorplan` with the starting utilization printed as OPEN. T
 met every mode after one more ECO round (func setup -41.7 ps, then +14.7 ps). `runs/signoff.csv`
 holds its recorded figures (release 1.2's are in `runs/eco-o2.signoff.csv`). `make check_views`
 on its nine views then passed (`disp_valid[0]` in func at SS: 53.7 ps of slack in the model,
-44.3 ps with the 5% derate). `signoff run --release` on its build was started after the make call and had not ended when these figures were written. The record is `runs/route-p.rst`.
+44.3 ps with the 5% derate). `signoff run --release` on its build then gave `SIGNOFF PASS` with 29 checks passed (`record` compared all 19 recorded figures). The record is `runs/route-p.rst`.
 
 | Target (the specification's) | Limit | route-p (release 1.3) | Source |
 |---|---|---|---|
@@ -104,9 +104,10 @@ release 1.1 and the starting utilization (see Open). Earlier releases' tables an
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on the design
 description, the bench (with the test-mode bench as an extra bench), coverage and the mutants,
 beside the flow up to global placement, then the early constraint check on the placed database
-and the floorplan check. A clean clone with an empty environment took 15.8 minutes (`ci-18`, at
-`67b48c1`, beside an ECO route at fourteen threads); `ci-17` at `f6cb545` failed on the starting
-utilization, which `67b48c1` lists in `signoff/pending`.
+and the floorplan check. A clean clone with an empty environment took 12.3 minutes (`ci-19`, at
+`f667c83`) and 15.8 minutes (`ci-18`, at `67b48c1`, beside an ECO route at fourteen threads);
+`ci-17` at `f6cb545` failed on the starting utilization, which `67b48c1` lists in
+`signoff/pending`.
 
 | Command | What it does |
 |---|---|
