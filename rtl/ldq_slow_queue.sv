@@ -337,9 +337,12 @@ module ldq_slow_queue
 
     // REQUEUE SELECT
     // The select takes the lowest ready entry above the one it took last, and
-    // wraps to the lowest ready entry when none is above. Lowest-first alone
-    // let ready inserts into the low entries, which it frees, hold back the
-    // ready entries above them for as long as another thread kept inserting.
+    // wraps to the lowest ready entry when none is above. Taking the lowest
+    // ready entry alone would let ready inserts into the low entries, which
+    // the select frees, hold back the ready entries above them for as long as
+    // another thread kept inserting. One lowest-ready search serves both
+    // cases: it runs on the ready entries above the last taken when any is
+    // ready, else on all ready entries.
     logic [ENTRIES-1:0]     ready_entries;
     logic [ENTRIES-1:0]     above_last;
     logic [ENTRIES-1:0]     ready_above;
@@ -354,7 +357,7 @@ module ldq_slow_queue
 
     assign ready_entries = valid_q & ready_q;
     assign ready_above = ready_entries & above_last;
-    assign select_onehot = (|ready_above) ? lowest(ready_above) : lowest(ready_entries);
+    assign select_onehot = lowest((|ready_above) ? ready_above : ready_entries);
     assign select_index = encode(select_onehot);
     assign has_ready[b] = |ready_entries;
     assign taken = select_onehot & {ENTRIES{chosen[b] & select_room}};
