@@ -305,12 +305,15 @@ again every time. The start index makes the order within a bank fair. Each
 index is taken at most once in a sweep up to a waiting entry, so at most 31
 other loads of its bank are requeued ahead of a ready entry, counted from the
 cycle in which its ready bit is set, a ready bit that travels with a key
-from the result stage or the move register included. With the lowest ready entry alone,
-an entry that the select freed was the lowest free one, took the next
-insert, and was taken again, so a thread that kept inserting ready loads on
-a bank could hold back the other thread's ready entries for as long as it
-went on. The index is held in flops and compared beside the ready bits, so
-the select gains one multiplexer level. The key of a selected entry is
+from the result stage or the move register included. The index avoids a
+starvation: a select that took the lowest ready entry alone would free the
+lowest free entry, the next insert would take it, and the select would take
+it again, so a thread that kept inserting ready loads on a bank could hold
+back the other thread's ready entries for as long as it went on. The index is
+held in flops and compared with each entry's position. One lowest-ready search
+serves the bank: it runs on the ready entries above the index when any of them
+is ready, else on all ready entries, so the compare and that choice stand
+ahead of the search. The key of a selected entry is
 cleared in the select cycle, and its read address goes to the macro pair.
 Because writes go only to entries that were free at the start of the cycle, a
 selected entry is not written in the same cycle, and the read does not depend
