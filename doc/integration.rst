@@ -10,9 +10,9 @@ at the boundary and every output comes straight from a flop. The block
 therefore meets its neighbours only through the port budgets and the clock
 arrival at its port registers.
 
-The block is release 1.3. Its sign-off command passed every check, with two
-targets of the project's own missed (see Open items). The figures come from
-run route-p (``make signoff`` in a clean clone) unless they name another
+The block is release 1.4. Its sign-off command passed every check, with one
+target of the project's own missed (see Open items). The figures come from
+run route-q (``make signoff`` in a clean clone) unless they name another
 run.
 
 
@@ -78,7 +78,7 @@ pins must stay under the specification's 60 ps slew at TT.
 Port budgets count from the mean clock arrival at the registers of that clock
 inside the block, not from the clock pin, and the constraints name the flop
 nearest that mean as the reference. The own port skew check read the ``clk``
-mean at 353.2 ps at SS in route-p, and the models, written with propagated
+mean at 348.2 ps at SS in route-q, and the models, written with propagated
 clocks, include it.
 The specification requires every port register to lie within 5% of the period
 of the mean (62.5 ps on ``clk``).
@@ -186,7 +186,7 @@ to east and cut into four strips of equal count, one per group, and a chain
 takes the flops of one leaf gate after another within its strip. The phase
 ring and the reset synchronizers are the only flops outside the chains.
 
-In route-p the chains held 10,598 flops. Lengths differ by one at most.
+In route-q the chains held 10,598 flops. Lengths differ by one at most.
 Chains 0, 1, 4, 5, 8 and 12 hold 663 flops and the others 662.
 
 =====  ========  ==================================  ==================================
@@ -301,7 +301,7 @@ y (um)  x = 25 um   x = 75 um   x = 125 um   x = 175 um
 
 The specification allows a static drop of 3% per rail at 1.25 times the
 greater of full-load and shift power, which is 18.9 mV at the 0.63 V slow
-corner. Full load sets it (43.40 mW against 2.60 mW in shift). The drop of the
+corner. Full load sets it (43.47 mW against 2.59 mW in shift). The drop of the
 block is analysed from feed points on the straps of each pad at three heights,
 and covers the path from the bump down to the cells. The drop in the grid and
 package of the chip ahead of the bumps adds to it on the same rail. We hold
@@ -311,14 +311,14 @@ the block to 2% and leave 1% to the chip.
 Rail   Full load (sign-off)     1.25 times full load        Left for the chip
 =====  =======================  ==========================  =======================
 VDD    1.15%                    1.40% (8.84 mV)             1.60%
-VSS    1.13%                    1.33% (8.40 mV)             1.67%
+VSS    1.09%                    1.28% (8.06 mV)             1.72%
 =====  =======================  ==========================  =======================
 
-The figures come from route-p and rest partly on the typical-only macro model,
+The figures come from route-q and rest partly on the typical-only macro model,
 and they are therefore estimates. The last column is 3% less the block's drop
 at 1.25 times full load, of which the chip is given 1%. Sign-off holds the
 drop at the measured power to 2.4%, the same 3% scaled back by 1.25. The drop
-in shift was 0.09%, and sign-off put full-load power at 42.97 mW at SS, 22 mW
+in shift was 0.09%, and sign-off put full-load power at 42.98 mW at SS, 22 mW
 of it the specification's fixed macro power.
 
 
@@ -365,10 +365,10 @@ count from the clock port. The mean clock arrival at that corner is added to
 each input delay and taken off each output delay, and the header of the file
 gives the arrivals. Exceptions inside the block and derates are left out.
 
-The views of route-p were read back as chip integration would read them, with
+The views of route-q were read back as chip integration would read them, with
 the abstract over the kit LEFs and each model with its SDC under a
 one-instance top level. At SS in func, ``disp_valid[0]`` reaches its setup
-check in the model with 53.7 ps of slack, and 44.3 ps with the derate below.
+check in the model with 147.7 ps of slack, and 140.3 ps with the derate below.
 
 The models carry no OCV derate, because ``write_timing_model`` takes its arcs
 without one. The block was signed off with 5% early and late derates on
@@ -391,11 +391,9 @@ block's derates, so a parent that keeps to them needs no extra margin.
 Open items
 ==========
 
-* The block holds more cells than planned, 61,919 placed before the clock
-  tree and 63,677 at sign-off against about 50,000, and above the 60,000
+* The block holds more cells than planned, 62,029 placed before the clock
+  tree and 63,736 at sign-off against about 50,000, and above the 60,000
   of release 1.1's target.
-* Placement starts at 51.005% utilization on the fixed outline, 0.005
-  points past the 1 point held around the specification's 50%.
 * One mutant survives, 29 of 30 caught.
 * Timing and power through the macros rest on their typical-only models and
   are estimates.

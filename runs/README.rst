@@ -30,6 +30,10 @@ A release is named by the commit whose clean ``make signoff`` run signed it off.
      - ``a621b2e`` (flow inputs of ``4b11133``)
      - route-p
      - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; ``--release`` 29 passed; cell target and starting utilization missed (pending)
+   * - 1.4
+     - ``07b59fc``
+     - route-q
+     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; cell target missed (pending)
 
 Table of runs
 =============
@@ -397,6 +401,17 @@ without taps. Utilization is the placer's design area over the core.
      - 0 (detailed route and the ECO routes)
      - 63,677
      -
+   * - route-q
+     - ``07b59fc``
+     - 24
+     - release 1.4 (one lowest-ready search per bank in the requeue select), clean ``make signoff`` in one make call: 4 h 21 min, ``SIGNOFF PASS``, own checks passed, starting utilization 50.957%; closing check -55.8 ps and a slew miss, +14.8 ps after rounds 1 and 2 (``route-q.rst``)
+     - +14.8 at sign-off
+     -
+     - +5.4 (sign-off)
+     - 0
+     - 0 (detailed route and the ECO routes)
+     - 63,736
+     -
    * - place-q
      - ``67b48c1`` with one search on the chosen request (scratch copy)
      - 24
@@ -466,8 +481,8 @@ Records:
 - `Static IR drop, route-i <ir-i.rst>`_ (shift and full-load reports with drop maps)
 - `Hand-off views, route-i <views-i.rst>`_ (the views read as integration would)
 - ``route-i.signoff.csv``: the figures that ``signoff run --record`` wrote for route-i (release
-  1.0); ``route-n.signoff.csv`` route-n's (release 1.1); ``signoff.csv`` holds route-p's (release
-  1.3)
+  1.0); ``route-n.signoff.csv`` route-n's (release 1.1); ``route-p.signoff.csv`` route-p's
+  (release 1.3); ``signoff.csv`` holds route-q's (release 1.4)
 - `base-j: where the cells and the power of 1.0 go <base-j.rst>`_ (base-j, place-j0, cts-j1,
   the changes that followed, and the cause of the ECO route stop with eco-x4)
 - `grt-j2: the 1.1 changes to global route <grt-j2.rst>`_ (cells, power and timing against base-j)
@@ -487,6 +502,8 @@ Records:
   and its bench, the mutant it answered, the flow's stages, closing rounds and sign-off);
   ``eco-o2.signoff.csv``: the figures recorded before route-p (release 1.1's configuration and
   release 1.2's ECO)
+- `route-q: release 1.4, the requeue select with one search, in a new run <route-q.rst>`_ (the
+  equivalence of the two selects, the flow's stages, closing rounds and sign-off against route-p)
 
 Notes
 =====

@@ -3,19 +3,19 @@ fennel_ldq,bench_issue_per_kcycle,2999
 fennel_ldq,bench_wakeup_cycles,6
 fennel_ldq,bench_workload_end_ns,13996
 fennel_ldq,bench_workload_start_ns,3996
-fennel_ldq,cell_area_um2,10343.8
+fennel_ldq,cell_area_um2,10339
 fennel_ldq,core_area_um2,21723
 fennel_ldq,die_area_um2,22404.2
-fennel_ldq,excepted_endpoints,1504
+fennel_ldq,excepted_endpoints,1488
 fennel_ldq,exceptions,22
-fennel_ldq,hold_slack_ns,0.005892
+fennel_ldq,hold_slack_ns,0.0054
 fennel_ldq,max_delays_ns,1.25
 fennel_ldq,period_ns,1.25
-fennel_ldq,power_mw,42.9694
-fennel_ldq,setup_slack_ns,0.014727
-fennel_ldq,synth_cells,54688
-fennel_ldq,timed_endpoints,83608
-fennel_ldq,wire_length_um,792845
+fennel_ldq,power_mw,42.9836
+fennel_ldq,setup_slack_ns,0.014776
+fennel_ldq,synth_cells,54616
+fennel_ldq,timed_endpoints,83482
+fennel_ldq,wire_length_um,800081
 fennel_ldq-eco,bench_issue_per_kcycle,3000
 fennel_ldq-eco,bench_wakeup_cycles,6
 fennel_ldq-eco,bench_workload_end_ns,13996

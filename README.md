@@ -10,7 +10,7 @@ shift clocks in four groups and memory BIST on all twelve macros.
 
 ![fennel-ldq at hand-off: placed cells coloured by unit, the twelve macros named, pins on the north, south and west edges, M8/M9 straps faint](doc/images/final.png)
 
-The picture is the final database of run `route-p` (release 1.3, `make signoff` in a clean clone, see
+The picture is the final database of run `route-q` (release 1.4, `make signoff` in a clean clone, see
 below), drawn by `flow/write_floorplan_image.py` (`make images`) from its DEF: cells coloured by
 unit, the four table copies under the north edge and the eight payload macros in facing pairs
 across the middle, the pin sides, and the M8/M9 power straps as faint lines. `doc/images/place.png`
@@ -24,53 +24,54 @@ shows the placed database of run `place-24b` with flops coloured by scan group.
 | 1.1 | `e567ede` | `route-n` | signed off: `SIGNOFF PASS`, own checks passed; the cell target missed |
 | 1.2 | `667c33f` | `route-o` + `eco-o2` | ECO signed off: `SIGNOFF PASS` (29 checks, `frozen` included), own checks passed |
 | 1.3 | `a621b2e` (flow inputs of `4b11133`) | `route-p` | `SIGNOFF PASS` (28 checks passed), every own check passed, one make call from an empty build, `--release` 29 passed; not fully signed off: the cell target and the starting utilization are missed (`signoff/pending`) |
+| 1.4 | `07b59fc` | `route-q` | `SIGNOFF PASS` (28 checks passed), every own check passed, one make call from an empty build; the cell target of release 1.1 is missed (`signoff/pending`) |
 
-Release 1.3 mends the slow queue's requeue select, which took the lowest ready entry of each bank.
-An entry that the select freed was the lowest free one, took the next insert and was taken again,
-so a thread that kept inserting ready loads on a bank held back the other thread's ready entries
-for as long as it went on (four of six loads still waiting 2,000 cycles after their bank-free
-event). Each bank now takes the lowest ready entry above the one it took last, wrapping to the
-lowest, so at most 31 other loads of the bank are requeued ahead of a ready entry (specification,
-Requeue; interface, Ordering and conflicts). The bench's `starve` test, run after `wakeup`, holds
-that bound on every bank and failed all 16 of its cases on the old select.
+Release 1.4 builds the slow queue's requeue select with one lowest-ready search per bank. Each
+bank keeps the index of the entry that it took last and takes the lowest ready entry above it, or
+the lowest ready entry when none is above, so at most 31 other loads of the bank are requeued
+ahead of a ready entry (specification, Requeue; interface, Ordering and conflicts). The index
+stops a thread that keeps inserting ready loads on a bank from holding back the other thread's
+ready entries: a select of the lowest ready entry alone frees the lowest free entry, which takes
+the next insert and is taken again. The one search runs on the ready entries above the index when
+any of them is ready, else on all ready entries. The bench's `starve` test, run after `wakeup`,
+holds the bound on every bank. The function is release 1.3's; the structure brings the starting
+utilization to 50.957%, inside the band that `check_floorplan` holds.
 
-The change is brought into the layout by a new run, not an ECO. Release 1.2's scan shift gating
-is folded into `rtl/` and `tests/`, so one flow builds the release: every leaf gate's functional
-enable is forced off by `scan_shift = test_mode & scan_en`, and sign-off clocks every register
-in shift. Release 1.2's ECO files stay in `eco/` (`scan_shift.patch`, `scan_shift_eco.tcl`,
-`fennel_ldq_eco.toml`), outside the build and CI; they run at `f025504` (`make eco_signoff`
-there). The flow also repairs hold in the kit's shift view right after the clock tree.
+Release 1.2's scan shift gating is part of `rtl/` and `tests/`, so one flow builds the release:
+every leaf gate's functional enable is forced off by `scan_shift = test_mode & scan_en`, and
+sign-off clocks every register in shift. The flow repairs hold in the kit's shift view right
+after the clock tree. Release 1.2's ECO files stay in `eco/` (`scan_shift.patch`,
+`scan_shift_eco.tcl`, `fennel_ldq_eco.toml`), outside the build and CI; they run at `f025504`
+(`make eco_signoff` there).
 
-`route-p` was `make signoff SIGNOFF_ARGS=--record` in a clean clone next to the lock with an
-empty `build/`, at four threads (fourteen for detailed route and the ECO routes), started at
-`4b11133` (02:20); commits up to `67b48c1` that changed only the bench, documents, the model
-target and `check_floorplan` were pulled into the clone while the flow ran, before the checks
-read them, and no flow stage's inputs changed. It ran from 02:20 to 07:34 (5 hours 14 minutes) and gave `SIGNOFF PASS` with 28 checks passed
+`route-q` was `make signoff SIGNOFF_ARGS=--record` in a clean clone of `07b59fc` next to the
+lock with an empty `build/`, at four threads (fourteen for detailed route and the ECO routes). It
+ran from 11:03 to 15:24 (4 hours 21 minutes) and gave `SIGNOFF PASS` with 28 checks passed
 (`frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record` not applicable), and every own
-check passed, `check_floorplan` with the starting utilization printed as OPEN. The closing check
-met every mode after one more ECO round (func setup -41.7 ps, then +14.7 ps). `runs/signoff.csv`
-holds its recorded figures (release 1.2's are in `runs/eco-o2.signoff.csv`). `make check_views`
-on its nine views then passed (`disp_valid[0]` in func at SS: 53.7 ps of slack in the model,
-44.3 ps with the 5% derate). `signoff run --release` on its build then gave `SIGNOFF PASS` with 29 checks passed (`record` compared all 19 recorded figures). The record is `runs/route-p.rst`.
+check passed, `check_floorplan` with nothing listed. The closing check met every mode after one
+more ECO round (func setup -55.8 ps and a slew miss of 26.6 ps, then +14.8 ps and +1.3 ps).
+`runs/signoff.csv` holds its recorded figures (release 1.3's are in `runs/route-p.signoff.csv`).
+`make check_views` on its nine views then passed (`disp_valid[0]` in func at SS: 147.7 ps of
+slack in the model, 140.3 ps with the 5% derate). The record is `runs/route-q.rst`.
 
-| Target (the specification's) | Limit | route-p (release 1.3) | Source |
+| Target (the specification's) | Limit | route-q (release 1.4) | Source |
 |---|---|---|---|
-| Sustained issue rate, loads per 1000 cycles | at least 2970 | 2999 at 24 entries (3000 before the select change) | sign-off bench |
+| Sustained issue rate, loads per 1000 cycles | at least 2970 | 2999 at 24 entries | sign-off bench |
 | Event to woken load at the issue port | at most 7 cycles | 6 | sign-off bench `+test=wakeup,starve` |
 | Requeue bound (interface, Ordering and conflicts) | at most 31 other loads of the bank ahead | at most 31 (backlog of 32), 17 cycles or less for backlogs of 5 to 8, every bank | sign-off bench `+test=wakeup,starve` |
-| Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 61,919 at 24 entries before the clock tree, 63,677 at sign-off | flow logs, `check_slvt` |
-| Standard cells at sign-off (release 1.1 target) | at most 60,000 | 63,677: missed (pending) | `check_slvt` |
-| Starting utilization | 50% (held within 1 point) | 51.005%: missed by 0.005 points (pending) | `check_floorplan` |
-| Setup slack, every mode and corner, extracted parasitics | met | +14.7 ps (func SS, `last_taken_q` to `select_rob_id_q`, the requeue select) | sign-off `slack` |
-| Hold slack, every mode, SS and FF | met | +5.9 ps (func, shift and mbist at FF); every register clocked in shift (10,608 clock pins) | sign-off `slack`, `clocks` |
-| Port-register skew | within 5% of the period of the mean | 35.6 ps of 62.5 on `clk`, 49.1 ps of 500 in shift; 0 port registers over | sign-off `clocks`, own `port_skew` |
-| Clock pin slew at TT | at most 60 ps | 52.9 ps, 0 of 10,608 pins over | sign-off `clocks` |
-| Slew and capacitance limits (320 ps, Liberty's capacitance) | no pin over | worst 316.5 ps at FF, 0 pins over | sign-off `electrical` |
-| Routing, LVS, parasitics, DRC | no open, no short, no class beyond a stock block's | 0 of 64,792 nets open, 0 shorts, LVS and DRC pass | sign-off |
+| Placed cells (FAST_ENTRIES 24 to 40) | about 50,000 | 62,029 at 24 entries before the clock tree, 63,736 at sign-off | flow logs, `check_slvt` |
+| Standard cells at sign-off (release 1.1 target) | at most 60,000 | 63,736: missed (pending) | `check_slvt` |
+| Starting utilization | 50% (held within 1 point) | 50.957% | `check_floorplan` |
+| Setup slack, every mode and corner, extracted parasitics | met | +14.8 ps (func SS, `last_taken_q` to `select_valid_q`, the requeue select) | sign-off `slack` |
+| Hold slack, every mode, SS and FF | met | +5.4 ps (func, shift and mbist at FF); every register clocked in shift (10,608 clock pins) | sign-off `slack`, `clocks` |
+| Port-register skew | within 5% of the period of the mean | 27.6 ps of 62.5 on `clk`, 35.3 ps of 500 in shift; 0 port registers over | sign-off `clocks`, own `port_skew` |
+| Clock pin slew at TT | at most 60 ps | 59.1 ps, 0 of 10,608 pins over | sign-off `clocks` |
+| Slew and capacitance limits (320 ps, Liberty's capacitance) | no pin over | worst 318.7 ps at SS, 0 pins over | sign-off `electrical` |
+| Routing, LVS, parasitics, DRC | no open, no short, no class beyond a stock block's | 0 of 64,852 nets open, 0 shorts, LVS and DRC pass | sign-off |
 | Global route overflow, detailed route violations | none | 0; 0 after the detailed route and both ECO routes | flow logs |
-| SLVT share of cells | at most 32% | 0.157% | own `check_slvt` |
-| Full-load power of the standard cells at SS (release 1.1 target) | at most 22.0 mW | 21.45 mW (sign-off `power`: 42.97 mW with the macros, leakage 0.88 mW) | own `power_ir`, sign-off `power` |
-| Static IR drop per rail at 1.25 times the greater power | 3% (the block holds 2%) | full load 1.40% VDD, 1.33% VSS (estimate: typical-only macro model); shift 0.09% at 2.60 mW; sign-off `ir` 1.15% and 1.13% against 2.4% at the measured power | own `power_ir`, sign-off `ir` |
+| SLVT share of cells | at most 32% | 0.279% | own `check_slvt` |
+| Full-load power of the standard cells at SS (release 1.1 target) | at most 22.0 mW | 21.47 mW, leakage 0.90 mW (sign-off `power`: 42.98 mW with the macros) | own `power_ir`, sign-off `power` |
+| Static IR drop per rail at 1.25 times the greater power | 3% (the block holds 2%) | full load 1.40% VDD, 1.28% VSS (estimate: typical-only macro model); shift 0.09% at 2.59 mW; sign-off `ir` 1.15% and 1.09% against 2.4% at the measured power | own `power_ir`, sign-off `ir` |
 | Mutants caught | 26 of 30 overall, 14 of 20 in control | 29 of 30, 20 of 20 (own bench alone 93.3% and 95.0%) | sign-off `mutants` |
 | Line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
 | Equivalence, gate simulation, structure, placement, grid, crossings, constraints, macros | pass | pass | sign-off |
@@ -80,8 +81,8 @@ on its nine views then passed (`disp_valid[0]` in func at SS: 53.7 ps of slack i
 The outline is fixed at **211.68 x 105.84 um** since RTL freeze (`0061843`). Changes after freeze
 each have their reason and rows in `doc/design_review.rst`: the picker's entry gate enable (P1 to
 P3), the tracker's slot line (T1 to T4), the scan shift gating (G1 to G7) and the requeue select's
-start index (Q1 to Q7). `signoff/pending` holds two rows of the project's own: the cell target of
-release 1.1 and the starting utilization (see Open). Earlier releases' tables and records are in
+start index (Q1 to Q7). `signoff/pending` holds one row of the project's own: the cell target of
+release 1.1 (see Open). Earlier releases' tables and records are in
 `runs/README.rst` and the records it lists.
 
 ## Layout of the repository
@@ -136,15 +137,9 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out o
 
 ## Open
 
-- The cell target of release 1.1 (at most 60,000 standard cells) is missed: 63,677 on route-p's
-  final database (63,141 on route-n's, 63,380 on release 1.2's). `signoff/pending` lists the
-  attempts and what sets the count (`runs/base-j.rst`).
-- Starting utilization is 51.005% on release 1.3's netlist, 0.005 points past the 1 point that
-  `check_floorplan` allows around the specification's 50% (50.38% at RTL freeze, when the outline
-  was fixed). The second lowest-ready search that the start index gives each bank adds the area.
-  It stands in `signoff/pending`, and `check_floorplan` prints it as OPEN. One search on the
-  request chosen first gave 50.957% at synthesis and met the select path at placement by +2.4 ps
-  (+14.0 ps in route-p); it has not been through a layout run.
+- The cell target of release 1.1 (at most 60,000 standard cells) is missed: 63,736 on route-q's
+  final database (63,677 on route-p's, 63,141 on route-n's). `signoff/pending` lists the attempts
+  and what sets the count (`runs/base-j.rst`).
 - No Murphi model checks the requeue bound (review row Q4). `make model_rotating` runs the
   pipeline model with the block's select (no error, 486 s, past the five-minute limit of `make
   model`), with no invariant on the wait; the bench's `starve` test checks the bound.
@@ -158,7 +153,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out o
   settled.
 - Repeatability: at fixed thread counts synthesis, floorplan, global placement, placement and
   detailed route repeated exactly on equal input in earlier runs; the clock tree stage did not
-  (`runs/eco-o.rst`). route-p was not compared with another run.
+  (`runs/eco-o.rst`). route-q was not compared with another run.
 - The ECO's setup repair no longer removes buffers, because the incremental global router
   stopped on a removed placement buffer (GRT-0703) in route-m (`runs/route-m.rst`); the rule that
   picks such buffers is not known.
