@@ -394,6 +394,7 @@ Open items
 * The block holds more cells than planned, 62,029 placed before the clock
   tree and 63,736 at sign-off against about 50,000, and above the 60,000
   of release 1.1's target.
-* One mutant survives, 29 of 30 caught.
+* One mutant survives, 29 of 30 caught; the release run's draw of mutants
+  leaves three, 28 of 30 caught.
 * Timing and power through the macros rest on their typical-only models and
   are estimates.

@@ -33,7 +33,7 @@ A release is named by the commit whose clean ``make signoff`` run signed it off.
    * - 1.4
      - ``07b59fc``
      - route-q
-     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; cell target missed (pending)
+     - ``SIGNOFF PASS``, 28 checks passed, own checks passed, one make call from an empty build; ``--release`` 29 passed; cell target missed (pending)
 
 Table of runs
 =============
@@ -449,6 +449,17 @@ without taps. Utilization is the placer's design area over the core.
      - ``f667c83``
      - 24
      - ``.ci/run`` in a clean clone, empty environment: passed, 12.3 min
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-20
+     - ``89668e1``
+     - 24
+     - ``.ci/run`` in a clean clone, empty environment: passed, 12.8 min, starting utilization 50.957% with nothing listed
      -
      -
      -

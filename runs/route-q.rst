@@ -30,6 +30,12 @@ on the global placement, and ``check_floorplan`` with no pending row on the floo
 
     PASS starting utilization: 50.957% at the start of placement (target 50% within 1 point), 55.35% in this database
 
+The same check at ``89668e1``, with the row gone from ``signoff/pending``, on route-p's
+databases (release 1.3's netlist: power grid and global placement) fails::
+
+    FAIL starting utilization: 51.005% at the start of placement (target 50% within 1 point), 55.39% in this database
+    check_floorplan: 1 checks failed
+
 The bench's ``starve`` test printed the same figures as on release 1.3: longest waits of 17, 14,
 15 and 37 cycles with at most 11, 8, 9 and 31 other loads of the bank issued ahead, on every
 bank. The workload figure stayed at 2999 loads per 1,000 cycles.
@@ -176,3 +182,12 @@ Release run, and what was not compared
 ======================================
 
 - route-q was not compared with another run of equal inputs.
+- ``signoff run --release`` on route-q's build, run after the make call (15:27 to 16:05, beside
+  ``make check_views`` and ci-20), gave ``SIGNOFF PASS`` with 29 checks passed; ``record``
+  compared all 19 recorded figures, each equal to its record.
+- The release run's mutant draw differs from the plain run's: 28 of 30 caught and 19 of 20 in
+  control (limits 85% and 70%). Survivors: 2 (the skid register's pointer, as before), 14
+  (``rtl/ldq_clocks.sv:45``, ``u_clocks.phase[1]`` stuck at 1 in ``~|phase[2:0]``) and 94
+  (``rtl/ldq_clocks.sv:54``, ``scan_en`` stuck at 0 in ``test_mode & scan_en`` at
+  ``u_dispatch.g_input[0].g_slot[0].u_input_gate``). 94 is the known gap of the test-mode bench
+  (a missing force on the dispatch input gates alone); 14 is new. Neither has a better test yet.

@@ -24,7 +24,7 @@ shows the placed database of run `place-24b` with flops coloured by scan group.
 | 1.1 | `e567ede` | `route-n` | signed off: `SIGNOFF PASS`, own checks passed; the cell target missed |
 | 1.2 | `667c33f` | `route-o` + `eco-o2` | ECO signed off: `SIGNOFF PASS` (29 checks, `frozen` included), own checks passed |
 | 1.3 | `a621b2e` (flow inputs of `4b11133`) | `route-p` | `SIGNOFF PASS` (28 checks passed), every own check passed, one make call from an empty build, `--release` 29 passed; not fully signed off: the cell target and the starting utilization are missed (`signoff/pending`) |
-| 1.4 | `07b59fc` | `route-q` | `SIGNOFF PASS` (28 checks passed), every own check passed, one make call from an empty build; the cell target of release 1.1 is missed (`signoff/pending`) |
+| 1.4 | `07b59fc` | `route-q` | `SIGNOFF PASS` (28 checks passed), every own check passed, one make call from an empty build, `--release` 29 passed; the cell target of release 1.1 is missed (`signoff/pending`) |
 
 Release 1.4 builds the slow queue's requeue select with one lowest-ready search per bank. Each
 bank keeps the index of the entry that it took last and takes the lowest ready entry above it, or
@@ -52,7 +52,9 @@ check passed, `check_floorplan` with nothing listed. The closing check met every
 more ECO round (func setup -55.8 ps and a slew miss of 26.6 ps, then +14.8 ps and +1.3 ps).
 `runs/signoff.csv` holds its recorded figures (release 1.3's are in `runs/route-p.signoff.csv`).
 `make check_views` on its nine views then passed (`disp_valid[0]` in func at SS: 147.7 ps of
-slack in the model, 140.3 ps with the 5% derate). The record is `runs/route-q.rst`.
+slack in the model, 140.3 ps with the 5% derate). `signoff run --release` on its build then gave
+`SIGNOFF PASS` with 29 checks passed (`record` compared all 19 recorded figures). The record is
+`runs/route-q.rst`.
 
 | Target (the specification's) | Limit | route-q (release 1.4) | Source |
 |---|---|---|---|
@@ -72,7 +74,7 @@ slack in the model, 140.3 ps with the 5% derate). The record is `runs/route-q.rs
 | SLVT share of cells | at most 32% | 0.279% | own `check_slvt` |
 | Full-load power of the standard cells at SS (release 1.1 target) | at most 22.0 mW | 21.47 mW, leakage 0.90 mW (sign-off `power`: 42.98 mW with the macros) | own `power_ir`, sign-off `power` |
 | Static IR drop per rail at 1.25 times the greater power | 3% (the block holds 2%) | full load 1.40% VDD, 1.28% VSS (estimate: typical-only macro model); shift 0.09% at 2.59 mW; sign-off `ir` 1.15% and 1.09% against 2.4% at the measured power | own `power_ir`, sign-off `ir` |
-| Mutants caught | 26 of 30 overall, 14 of 20 in control | 29 of 30, 20 of 20 (own bench alone 93.3% and 95.0%) | sign-off `mutants` |
+| Mutants caught | 26 of 30 overall, 14 of 20 in control | 29 of 30, 20 of 20 (own bench alone 93.3% and 95.0%); the `--release` draw 28 of 30, 19 of 20 | sign-off `mutants` |
 | Line and branch coverage | 90% | 100% and 100% | sign-off `coverage` |
 | Equivalence, gate simulation, structure, placement, grid, crossings, constraints, macros | pass | pass | sign-off |
 | Scan shift through every chain, four-state reset, MBIST March test with injected faults | pass | pass on the final netlist (16 chains of 662 and 663, 10,598 flops, four captures; all twelve macros, four injected faults each reported) | own `scan_shift`, `reset_four_state`, `mbist_netlist` |
@@ -105,9 +107,8 @@ release 1.1 (see Open). Earlier releases' tables and records are in
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command on the design
 description, the bench (with the test-mode bench as an extra bench), coverage and the mutants,
 beside the flow up to global placement, then the early constraint check on the placed database
-and the floorplan check. A clean clone with an empty environment took 12.3 minutes (`ci-19`, at
-`f667c83`) and 15.8 minutes (`ci-18`, at `67b48c1`, beside an ECO route at fourteen threads);
-`ci-17` at `f6cb545` failed on the starting utilization, which `67b48c1` lists in
+and the floorplan check. A clean clone with an empty environment took 12.8 minutes (`ci-20`, at
+`89668e1`), with the starting utilization at 50.957% and nothing listed for the floorplan in
 `signoff/pending`.
 
 | Command | What it does |
@@ -144,7 +145,10 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` is kept out o
   pipeline model with the block's select (no error, 486 s, past the five-minute limit of `make
   model`), with no invariant on the wait; the bench's `starve` test checks the bound.
 - Mutant 2 (the skid register's pointer) survives; no port can tell it apart (argument in
-  `runs/eco-o.rst`). A stuck-at-1 on the requeue select's above-last compare at entries 16 to 31
+  `runs/eco-o.rst`). The `--release` run draws other mutants and caught 28 of 30 and 19 of
+  20: besides mutant 2, mutant 14 (`u_clocks.phase[1]` stuck at 1 in the phase ring's
+  `~|phase[2:0]`) and mutant 94 (`scan_en` stuck at 0 in `test_mode & scan_en`, at one dispatch
+  input gate) survive; neither has a better test yet. A stuck-at-1 on the requeue select's above-last compare at entries 16 to 31
   is not caught by the bench (scratch sweep, `runs/route-p.rst`). The test-mode bench cannot see a
   fault in the capture enable of groups 2 or 3 alone, or a missing force on the dispatch input
   gates alone.
